@@ -19,6 +19,16 @@ define run_layout
 	env $(3) LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# Extraction of a final database runs in OpenROAD, whose extractor sign-off uses. The layout tool's own
+# extractor gave the lane 2.5% more wire capacitance from the same rules.
+EXTRACTION = openroad -no_init -exit
+
+# $(call run_extraction,SCRIPT,LOG,ENVIRONMENT)
+define run_extraction
+	mkdir -p $(dir $(2))
+	env $(3) $(EXTRACTION) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
 # Equivalence of a layout netlist with the RTL. The tool refuses paths through symbolic links and inputs
 # in its own folder, so it runs in the resolved folder with its inputs one level down.
 # $(call run_equivalence,TOP,DIR,FILES,LIBS,NETLIST,STAGES,CLOCKS)
