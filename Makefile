@@ -6,9 +6,9 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
-CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-CELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # cells that the scan flow cannot use: latches, the plain clock gate and the hold cell
@@ -74,12 +74,12 @@ pictures: doc/layout/ornel_lane.png doc/layout/ornel_pf.png
 cts-lane: $(LANE)/5_cts.odb
 global-route-lane: $(LANE)/5_global_route.odb
 route-lane: $(LANE)/5_route.odb
-final-lane: $(LANE)/6_final.gds $(LANE_VIEWS)
+final-lane: $(LANE)/6_final.gds $(LANE_VIEWS) $(LANE)/reports/6_final.figures
 views-lane-final: $(LANE_VIEWS)
 cts-top: $(BUILD)/ornel_pf/5_cts.odb
 global-route-top: $(BUILD)/ornel_pf/5_global_route.odb
 route-top: $(BUILD)/ornel_pf/5_route.odb
-final-top: $(BUILD)/ornel_pf/6_final.gds
+final-top: $(BUILD)/ornel_pf/6_final.gds $(BUILD)/ornel_pf/reports/6_final.figures
 
 # Each stage has a stamp that changes only with the content of its inputs, so that a stage runs again only
 # when a script, a constraint or the database before it has changed.
@@ -148,6 +148,16 @@ $(BUILD)/%/final.sha: FORCE $(BUILD)/%/5_route.odb
 $(BUILD)/%/6_final.odb: $(BUILD)/%/final.sha
 	$(call run_layout,flow/steps/final.tcl,$(BUILD)/$*/logs/6_final.log,$(call flow_env,$*))
 
+# parasitics at nominal and one file a corner, extracted from the final DEF as sign-off extracts them
+PARASITICS = 6_final.spef parasitics/slow_1p08V_125C.spef parasitics/typ_1p20V_25C.spef parasitics/fast_1p32V_m40C.spef
+
+$(addprefix $(BUILD)/%/,$(PARASITICS)): $(BUILD)/%/6_final.odb flow/steps/extract.tcl flow/lib/kit.tcl $$(BLOCK_VIEWS_$$*)
+	$(call run_extraction,flow/steps/extract.tcl,$(BUILD)/$*/logs/6_final_extract.log,$(call flow_env,$*))
+
+# timing of the final database in every mode on those parasitics
+$(BUILD)/%/reports/6_final.figures: $(BUILD)/%/6_final.spef flow/steps/final_report.tcl
+	$(call run_layout,flow/steps/final_report.tcl,$(BUILD)/$*/logs/6_final_report.log,$(call flow_env,$*))
+
 # GDS of the final database, merged with the cells', the memories' and the lanes' own
 GDS_ornel_lane = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 GDS_ornel_pf = $(GDS_ornel_lane) $(LANE)/6_final.gds
@@ -161,8 +171,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/steps/gds.py $$(GDS_$$*)
 
 # Lane views for the top, one corner a session, from the placed lane or from the routed one. The stamp
 # names the source, so that the views follow a change between the two.
-$(LANE)/views/source.sha: FORCE $(LANE)/$(LANE_VIEWS_FROM).odb
-	$(call stamp,$(wildcard $(LANE)/$(LANE_VIEWS_FROM).odb $(LANE)/$(LANE_VIEWS_FROM).spef) flow/steps/views.tcl $(FLOW_LIB) $(call constraint_files,ornel_lane),$(LANE_VIEWS_FROM))
+VIEWS_PARASITICS_6_final = $(addprefix $(LANE)/,$(filter parasitics/%,$(PARASITICS)))
+
+$(LANE)/views/source.sha: FORCE $(LANE)/$(LANE_VIEWS_FROM).odb $(VIEWS_PARASITICS_$(LANE_VIEWS_FROM))
+	$(call stamp,$(LANE)/$(LANE_VIEWS_FROM).odb $(VIEWS_PARASITICS_$(LANE_VIEWS_FROM)) flow/steps/views.tcl $(FLOW_LIB) $(call constraint_files,ornel_lane),$(LANE_VIEWS_FROM))
 
 $(LANE)/views/ornel_lane.lef $(LANE)/views/ornel_lane_slow.lib &: $(LANE)/views/source.sha
 	$(call run_layout,flow/steps/views.tcl,$(LANE)/logs/views_slow.log,$(call flow_env,ornel_lane) CORNER=slow STAGE=$(LANE_VIEWS_FROM))

@@ -17,12 +17,6 @@ foreach corner $corners {
   }
 }
 
-# corner name as the libraries and the extracted parasitics spell it (slow_1p08V_125C)
-proc corner_label {corner} {
-  regsub {^sg13g2_stdcell_} [file rootname [file tail $::corner_cell_lib($corner)]] {} label
-  return $label
-}
-
 # A parasitics argument is one file, read at every corner, or a folder of one file a corner named by
 # the corner label, as extraction at sign-off writes them. A folder serves a session of one corner only.
 proc parasitics_file {argument} {
@@ -40,12 +34,6 @@ proc parasitics_file {argument} {
 }
 
 # libraries
-# The cells are timed with the flow platform's Liberty, which sign-off reads, in place of the kit's later
-# revision that the flow uses. The two differ in their delay tables, and the kit's times the lane's worst
-# path 0.21 ns slower at the slow corner.
-foreach corner $corners {
-  set corner_cell_lib($corner) $platform_dir/lib/[file tail $corner_cell_lib($corner)]
-}
 foreach corner $corners {
   read_liberty $corner_cell_lib($corner)
   read_liberty $corner_sram_lib($corner)

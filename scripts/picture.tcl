@@ -1,8 +1,6 @@
 # openroad -exit scripts/picture.tcl, with DEF_FILE, IMAGE_FILE and optional BLOCK_LEFS set
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib kit.tcl]
+read_kit_lef
 if {[info exists ::env(BLOCK_LEFS)]} {
   foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef

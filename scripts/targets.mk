@@ -8,8 +8,8 @@ endif
 CHECKS = $(BUILD)/checks
 TARGET_STA = sta -no_init -exit
 TARGET_OPENROAD = openroad -no_init -exit
-LANE_FINAL = $(LANE)/6_final.odb
-TOP_FINAL = $(BUILD)/ornel_pf/6_final.odb
+LANE_FINAL = $(LANE)/6_final.odb $(LANE)/6_final.spef
+TOP_FINAL = $(BUILD)/ornel_pf/6_final.odb $(BUILD)/ornel_pf/6_final.spef
 FLAT_MODES = func mbist capture shift
 
 .PHONY: targets targets-faults shift-edges shift-edges-lane shift-edges-top shift-edges-fault hold-buffers \
@@ -35,12 +35,11 @@ define expect_failure
 	grep -q '^$(5)' $(2)
 endef
 
-# the flow's parasitics by default; a folder of CORNER.spef files, such as sign-off's parasitics/, can
-# stand in for each, so that every corner gets its own extraction
+# the flow's parasitics, one file a corner; sign-off's parasitics/ folder can stand in for either
 FLAT_TOP_NETLIST ?= $(BUILD)/ornel_pf/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/ornel_pf/6_final.spef
+FLAT_TOP_SPEF ?= $(BUILD)/ornel_pf/parasitics
 FLAT_LANE_NETLIST ?= $(LANE)/6_final.v
-FLAT_LANE_SPEF ?= $(LANE)/6_final.spef
+FLAT_LANE_SPEF ?= $(LANE)/parasitics
 flat_lane_env = DESIGN=ornel_lane NETLIST=$(FLAT_LANE_NETLIST) SPEF=$(FLAT_LANE_SPEF) LANE_NETLIST= LANE_SPEF= \
   SDC_DIR=constraints/ornel_lane
 flat_top_env = DESIGN=ornel_pf NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) \

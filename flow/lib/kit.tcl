@@ -4,20 +4,32 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# the platform's technology LEF carries the via rules and track pitches that the router and the grid
-# generator were tuned with, so it is read in place of the kit's copy
+# The platform's technology LEF carries the via rules and track pitches that the router and the grid
+# generator were tuned with. The cells' LEF and Liberty are the platform's copies too (revision 0.1.3),
+# which sign-off reads. The kit's later revision times the lane's worst path about 0.2 ns slower.
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 
 array set corner_cell_lib [list \
-  slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  typical $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typical $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 array set corner_sram_lib [list \
   slow $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib \
   fast $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib \
   typical $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# Extraction as at sign-off: one nominal extraction with the kit's rules, whose capacitance is scaled
+# for the slow corner (maximum) and the fast one (minimum).
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set corner_capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# corner name as the libraries and the extracted parasitics spell it (slow_1p08V_125C)
+proc corner_label {corner} {
+  regsub {^sg13g2_stdcell_} [file rootname [file tail $::corner_cell_lib($corner)]] {} label
+  return $label
+}
 
 set site_name CoreSite
 set row_height 3.78

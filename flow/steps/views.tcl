@@ -10,7 +10,7 @@ if {$stage eq "4_place"} {
   load_stage 4_place $corner
   estimate_parasitics -placement
 } else {
-  # The routed views are timed on the final stage's extracted parasitics, from a copy of the constraints
+  # The routed views are timed on the final stage's parasitics of their corner, from a copy of the constraints
   # without the driving cells, because the model would otherwise count the clock port's driver into every
   # arc.
   set constraints $result_dir/views/constraints
@@ -34,7 +34,7 @@ if {$stage eq "4_place"} {
   read_sdc $constraints/[file tail $::env(SDC_FILE)]
   source $platform_dir/setRC.tcl
   set_propagated_clock [all_clocks]
-  read_spef $result_dir/$stage.spef
+  read_spef $result_dir/parasitics/[corner_label $corner].spef
 }
 
 if {$corner eq "slow"} {
