@@ -1,6 +1,8 @@
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-set_global_routing_layer_adjustment Metal2-Metal4 0.3
+# Metal4 carries the vertical runs to the lane pins along the spine, so it keeps most of its tracks.
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.1
 
 # Hold into the reorder memories needs 100 ps more than the timer's own estimate at the fast corner.
