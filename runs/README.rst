@@ -31,6 +31,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 18   29fa085    ornel_lane sign-off, whole  +0.877    0       +0.084       12         0        421,570 um2  `r09_make_signoff`_
 19   29fa085    ornel_pf   sign-off, whole  +0.275    0       +0.066       22         0        334,247 um2  `r09_make_signoff`_
 20   29fa085    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r09_make_signoff`_
+21   2e048ea    both       unit synthesis   n/a       n/a     n/a          not run    not run  n/a          `r10_planned_size`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -42,6 +43,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r07_first_signoff: r07_first_signoff.rst
 .. _r08_top_timing_fixes: r08_top_timing_fixes.rst
 .. _r09_make_signoff: r09_make_signoff.rst
+.. _r10_planned_size: r10_planned_size.rst
 
 Runs 18 and 19 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
