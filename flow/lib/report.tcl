@@ -16,6 +16,12 @@ proc report_stage_area {name} {
 
 # one line per figure, for the run table
 proc write_stage_figures {name} {
+  write_cell_figures $name
+  append_stage_figure $name setup_worst_slack_ns [format %.3f [worst_slack -max]]
+  append_stage_figure $name setup_tns_ns [format %.3f [total_negative_slack -max]]
+}
+
+proc write_cell_figures {name} {
   set block [ord::get_db_block]
   set cell_count 0
   set cell_area 0.0
@@ -42,8 +48,6 @@ proc write_stage_figures {name} {
   puts $file "cell_area_um2 [format %.0f $cell_area]"
   puts $file "flops $flop_count"
   puts $file "utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
-  puts $file "setup_worst_slack_ns [format %.3f [worst_slack -max]]"
-  puts $file "setup_tns_ns [format %.3f [total_negative_slack -max]]"
   close $file
 }
 

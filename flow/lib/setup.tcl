@@ -92,24 +92,27 @@ proc load_routed_stage {name {corners {slow fast}}} {
 # setup has been repaired in the main mode alone. The mode files lie beside the main SDC. The first named
 # mode takes over the session's unnamed one and its scenes, and drops its constraints, so the main SDC is
 # read again under its own name first.
-# A mode's port budgets count from its registers' mean clock arrival, which is measured while its SDC is
-# read. Its scenes are therefore made first. Read into a mode without scenes, the budgets counted from the
-# clock's source and missed the 3 ns tree of the shift clocks at the top.
+# A mode's port budgets count from the mean clock arrival at its registers, measured while its SDC is read
+# on the scenes of that moment, which are the main mode's. Where a test mode's clock exists only in that
+# mode, as the top's shift and test clocks do, its budgets count from the clock source, so port paths
+# of those modes launch up to 3 ns early here, pessimistic in hold. Their scenes cannot be made first: the budget
+# procedure then mixes every mode's scenes and takes references that the mode's clock does not reach.
+# Repair leaves port paths of those modes alone, and the final report times each mode in a session of
+# its own.
 proc add_timing_modes {modes {read_main 1}} {
   set sdc_dir [file dirname $::env(SDC_FILE)]
-  set main_mode [file rootname [file tail $::env(SDC_FILE)]]
   if {$read_main} {
-    read_sdc -mode $main_mode $::env(SDC_FILE)
+    read_sdc -mode [file rootname [file tail $::env(SDC_FILE)]] $::env(SDC_FILE)
   }
   foreach mode $modes {
-    set_mode $mode
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+  }
+  foreach mode $modes {
     foreach corner {slow fast} {
       set libs [concat $::corner_cell_lib($corner) $::corner_sram_lib($corner) $::block_libs($corner)]
       define_scene ${mode}_$corner -mode $mode -liberty $libs
     }
-    read_sdc -mode $mode $sdc_dir/$mode.sdc
   }
-  set_mode $main_mode
 }
 
 # A buffer at every port that switches. Inputs under case analysis are skipped by buffer_ports, so they get
