@@ -49,6 +49,7 @@ include scripts/checks.mk
 include scripts/gate.mk
 include scripts/targets.mk
 include scripts/handoff.mk
+include scripts/units.mk
 include scripts/signoff.mk
 include model/Makefile.model
 
