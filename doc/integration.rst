@@ -9,54 +9,377 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Placement and pins
-==================
+Figures come from the signed-off runs 18 to 20 on commit 29fa085
+(runs/README.rst) unless their table names another source. Each figure is
+given in one place only. The tables of pins, supply taps, clock arrival,
+reference registers and scan chains are generated from a build by
+scripts/integration_tables.py and scripts/integration_clocks.tcl, as
+described under "Regenerating the tables".
 
-The block is a rectangle of 2,133.44 x 3,390 um. The frame store,
-descriptor and video ports are on the south edge, west to east in that
-order, with clk_core and rst_core_n between the frame store and descriptor
-pins and clk_vid and rst_vid_n between the descriptor and video pins, so the
-three neighbours should sit south of the block in the same order. The
-AXI4-Lite port with clk_axil and rst_axil_n and the test pins are on the
-north edge.
+Outline and pins
+================
 
-The block routes on Metal1 to TopMetal1. TopMetal2 carries its power grid,
-which reaches six taps per rail, two on each of the north, east and west
-edges at their third points. The static IR drop inside the block is signed
-off at 0.8% of the supply at the top and 0.8% in each lane, so the grid that
-feeds the taps must keep its own drop within the remaining 0.4% of the 2%
-limit.
+The origin is the south-west corner of the die, and every position below is
+in um from it.
 
-Clocks and resets
-=================
+=================== ============================================ ===========
+Item                Size and position (um)                       Orientation
+=================== ============================================ ===========
+die                 2,051.84 x 3,390
+core rows           1,991.52 x 3,326.4 from (30.24, 30.24)
+lanes 0 and 1       805.92 x 1,540 at (40, 230.34) and           R0
+                    (40, 1,810.34)
+lanes 2 and 3       805.92 x 1,540 at (1,205.92, 230.34) and     MY
+                    (1,205.92, 1,810.34)
+reorder SRAMs       702.83 x 136.97 at (40, 79.14) and           R0
+                    (1,309.2, 79.14)
+=================== ============================================ ===========
 
-clk_core (7.5 ns) and clk_vid (13.468 ns) are inputs and have no relation
-to each other. Every crossing between them inside the block is
-synchronized. clk_test (10 ns) is used only in the test modes.
+The frame store, descriptor and video ports are on the south edge, west to
+east in that order, with clk_core and rst_core_n between the frame store and
+descriptor pins and clk_vid and rst_vid_n between the descriptor and video
+pins, so the three neighbours should sit south of the block in the same
+order. The AXI4-Lite port with clk_axil and rst_axil_n and the test pins are
+on the north edge, within the 360 um spine between the lane stacks, because
+no wire of the top crosses a lane. The east and west edges hold only supply
+pins.
 
-clk_axil is clk_core divided by 2 inside the block and driven out on the
-clk_axil port. The AXI4-Lite master must be clocked from this port. The
-input and output delays of s_axil_* are budgets of 7.5 ns each, measured at
-the clk_axil pin of the block, so the insertion delay of the master's own
-clock tree from that pin counts against the master's half of the cycle.
-clk_axil stops low while rst_core_n is asserted, after a complete high
-phase, and restarts with a complete high phase at the third clk_core edge
-after the release.
+Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
+edge. The pins of one edge are spread evenly over their stretch of it, bit 0
+of each bus first from the west. Positions are the pin centres along the
+edge (x), read from the abstract of run 19.
+
+South edge, 299 pins at a pitch of about 6.59 um:
+
+================== ========= ==== ====== ====================
+Port               Direction Bits Layer  Position (um)
+================== ========= ==== ====== ====================
+fs_req_valid       output    1    Metal4 43.20
+fs_req_ready       input     1    Metal4 49.92
+fs_req_addr[0:31]  output    32   Metal4 56.64 to 261.12
+fs_rsp_valid       input     1    Metal4 267.36
+fs_rsp_ready       output    1    Metal4 274.08
+fs_rsp_data[0:127] input     128  Metal4 280.80 to 1,118.40
+fs_rsp_last        input     1    Metal4 1,124.64
+clk_core           input     1    Metal4 1,131.36
+rst_core_n         input     1    Metal4 1,138.08
+desc_valid         input     1    Metal4 1,144.80
+desc_ready         output    1    Metal4 1,151.04
+desc_u[0:15]       input     16   Metal4 1,157.76 to 1,256.64
+desc_v[0:15]       input     16   Metal4 1,263.36 to 1,362.24
+desc_dudx[0:11]    input     12   Metal4 1,368.96 to 1,441.44
+desc_dvdx[0:11]    input     12   Metal4 1,448.16 to 1,520.64
+desc_dudy[0:11]    input     12   Metal4 1,527.36 to 1,599.84
+desc_dvdy[0:11]    input     12   Metal4 1,606.08 to 1,679.04
+desc_seq[0:11]     input     12   Metal4 1,685.28 to 1,757.76
+desc_sof           input     1    Metal4 1,764.48
+desc_eol           input     1    Metal4 1,771.20
+clk_vid            input     1    Metal4 1,777.92
+rst_vid_n          input     1    Metal4 1,784.16
+vid_valid          output    1    Metal4 1,790.88
+vid_ready          input     1    Metal4 1,797.60
+vid_y[0:9]         output    10   Metal4 1,804.32 to 1,863.36
+vid_cb[0:9]        output    10   Metal4 1,870.08 to 1,929.60
+vid_cr[0:9]        output    10   Metal4 1,935.84 to 1,995.36
+vid_sof            output    1    Metal4 2,002.08
+vid_eol            output    1    Metal4 2,008.32
+================== ========= ==== ====== ====================
+
+North edge, 179 pins at a pitch of about 1.9 um:
+
+=================== ========= ==== ====== ====================
+Port                Direction Bits Layer  Position (um)
+=================== ========= ==== ====== ====================
+clk_axil            output    1    Metal4 856.80
+rst_axil_n          input     1    Metal4 858.72
+s_axil_awvalid      input     1    Metal4 860.64
+s_axil_awready      output    1    Metal4 862.56
+s_axil_awaddr[0:11] input     12   Metal4 864.48 to 885.60
+s_axil_wvalid       input     1    Metal4 887.04
+s_axil_wready       output    1    Metal4 888.96
+s_axil_wdata[0:31]  input     32   Metal4 890.88 to 949.92
+s_axil_wstrb[0:3]   input     4    Metal4 951.84 to 957.60
+s_axil_bvalid       output    1    Metal4 959.52
+s_axil_bready       input     1    Metal4 961.44
+s_axil_bresp[0:1]   output    2    Metal4 963.36 to 965.28
+s_axil_arvalid      input     1    Metal4 967.20
+s_axil_arready      output    1    Metal4 969.12
+s_axil_araddr[0:11] input     12   Metal4 971.04 to 991.68
+s_axil_rvalid       output    1    Metal4 993.60
+s_axil_rready       input     1    Metal4 995.52
+s_axil_rdata[0:31]  output    32   Metal4 997.44 to 1,056.48
+s_axil_rresp[0:1]   output    2    Metal4 1,058.40 to 1,060.32
+clk_test            input     1    Metal4 1,062.24
+test_mode           input     1    Metal4 1,063.68
+scan_en             input     1    Metal4 1,065.60
+scan_in[0:31]       input     32   Metal4 1,067.52 to 1,126.56
+scan_out[0:31]      output    32   Metal4 1,128.48 to 1,187.52
+mbist_en            input     1    Metal4 1,189.44
+mbist_start         input     1    Metal4 1,191.36
+mbist_done          output    1    Metal4 1,193.28
+mbist_fail          output    1    Metal4 1,195.20
+=================== ========= ==== ====== ====================
+
+Layers and routing over the block
+---------------------------------
+
+The top routes its signals on Metal2 to TopMetal1 and its standard-cell
+rails on Metal1. TopMetal2 carries only the top's power grid. Each lane
+routes on Metal1 to Metal5, with its grid on Metal5 and TopMetal1.
+
+The abstract (``ornel_pf.lef``) blocks every layer from Metal1 to TopMetal2
+over the whole outline. No metal layer over the block is free, so the parent
+must route around it. The abstract carries the antenna data of every signal
+pin.
+
+Supply
+======
+
+VDD and VSS enter the block only at its supply ring, through twelve pins of
+16.5 x 16.5 um, two per net on each of the north, west and east sides at
+their third points. The pins lie inside the outline under the abstract's
+blockage and do not reach the die edge, so the parent must draw its supply
+wires onto them in the pins' own layer, TopMetal2 from the north and
+TopMetal1 from the west and east, because no layer above is free.
+
+The current of each pin is the sum over the grid resistors that leave it in
+sign-off's static IR solution of the top at the workload power of run 19
+(184.57 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+files of the sign-off output). The lower west and east pins carry the most,
+because the lanes' lower halves draw their current along the ring's west and
+east sides.
+
+=== ========= ===== ======== ======== ============= ============
+Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
+=== ========= ===== ======== ======== ============= ============
+VDD TopMetal2 north 683.95   3,379.75 16.50 x 16.50 9.67
+VDD TopMetal2 north 1,367.89 3,379.75 16.50 x 16.50 9.41
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 38.91
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 28.39
+VDD TopMetal1 east  2,041.59 1,130.00 16.50 x 16.50 39.03
+VDD TopMetal1 east  2,041.59 2,260.00 16.50 x 16.50 28.40
+VDD total                                           153.81
+VSS TopMetal2 north 683.95   3,360.75 16.50 x 16.50 9.38
+VSS TopMetal2 north 1,367.89 3,360.75 16.50 x 16.50 9.42
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 38.74
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 28.75
+VSS TopMetal1 east  2,022.59 1,130.00 16.50 x 16.50 38.81
+VSS TopMetal1 east  2,022.59 2,260.00 16.50 x 16.50 28.71
+VSS total                                           153.81
+=== ========= ===== ======== ======== ============= ============
+
+Under the project's own peak load, 1.25 times the testbench's peak run
+(217 mW, run 20), each net carries 181 mA. With the same split the lower
+west and east pins would carry about 46 mA each. The split at that load was
+not solved.
+
+Grid
+----
+
+=================== =========================== ========== ====================
+Element             Layer                       Width (um) Pitch (um)
+=================== =========================== ========== ====================
+ring, each net      TopMetal2 (north, south),   16.5       2.5 apart
+                    TopMetal1 (west, east)
+straps across the   TopMetal2                   12         40
+die
+straps in the       TopMetal1                   8          60
+spine, south band
+and edge margins
+straps over the     Metal5                      1.2        45.36
+reorder SRAMs
+cell rails          Metal1                      0.44       3.78
+=================== =========================== ========== ====================
+
+VDD is the outer ring, 2 to 18.5 um from the die edge, and VSS the inner one,
+21 to 37.5 um from it. The TopMetal2 straps of both nets cover about 60% of
+the die and join the lanes' TopMetal1 supply pins.
+
+Static IR drop
+--------------
+
+The static IR drop is allowed 2% of the 1.2 V supply in all, shared as 0.8%
+in the lane, 0.8% at the top and 0.4% (4.8 mV) for the parent's grid up to
+the supply pins. The drops of the two levels add.
+
+=========================== ============= =============== =============== =====
+Load                        Level         VDD             VSS             Run
+=========================== ============= =============== =============== =====
+workload, sign-off          ornel_lane    0.036%          0.028%          18
+workload, sign-off          ornel_pf      0.328%          0.339%          19
+1.25 x peak, own check      ornel_lane    0.077%          0.069%          20
+1.25 x peak, own check      ornel_pf      0.461%          0.487%          20
+1.25 x peak, own check      levels summed 0.539%          0.556%          20
+shift load, own check       ornel_lane    0.108%          0.044%          20
+shift load, own check       ornel_pf      0.535%          0.584%          20
+shift load, own check       levels summed 0.643%          0.628%          20
+=========================== ============= =============== =============== =====
+
+The workload power is 184.57 mW for the block with its lanes and 40.74 mW
+for one lane (runs 19 and 18), at the signed-off clock periods.
+
+Clocks
+======
+
+=========== ========= ================= ================= ============ ==========
+Port        Direction func (ns)         mbist (ns)        capture (ns) shift (ns)
+=========== ========= ================= ================= ============ ==========
+clk_core    input     7.5               7.5               not used     not used
+clk_vid     input     13.468            13.468            not used     not used
+clk_test    input     10.0 (phase ring) 10.0 (phase ring) 10.0         10.0
+clk_axil    output    15.0              15.0              20.0         100.0
+=========== ========= ================= ================= ============ ==========
+
+clk_core and clk_vid have no relation to each other, and every crossing
+between them inside the block is synchronized. In the test modes both are
+deselected by the clock multiplexers and may run or stop. In func and mbist
+clk_test only steps the ring counter of the shift phase generator, which has
+no function there, so it may be held low.
+
+Forwarded clk_axil
+------------------
+
+clk_axil is clk_core divided by 2 in a toggle register (``u_clk_div``) and
+driven out on the clk_axil port through a buffer (``u_clk_axil_buf``). The
+AXI4-Lite master must be clocked from this port. The input and output delays
+of s_axil_* are budgets of 7.5 ns each, measured at the clk_axil pin of the
+block, so the insertion delay of the master's own clock tree from that pin
+counts against the master's half of the cycle. clk_axil stops low while
+rst_core_n is asserted, after a complete high phase, and restarts with a
+complete high phase at the third clk_core edge after the release. In the test
+modes the divider, which is kept off the chains, halves clk_test in capture
+and the top shift phase in shift.
+
+The table gives the delay from the source clock pin to the clk_axil pin,
+counted from the clk_core edge in func and from the clk_test edge in capture
+and shift. It was timed with the clock arrivals under "Insertion delay".
+
+======= ============ ============ ============ ============
+Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
+======= ============ ============ ============ ============
+func    clk_axil_out 2.53 to 2.80 1.58 to 1.75 1.03 to 1.14
+capture clk_axil_out 2.56 to 2.84 1.58 to 1.75 1.03 to 1.14
+shift   clk_axil_out 2.58 to 2.87 1.59 to 1.77 1.05 to 1.16
+======= ============ ============ ============ ============
+
+The Liberty model of the top has no arc from clk_core to clk_axil, and it
+times every s_axil_* pin against clk_core. In the parent the timer then
+finds no path to a clock generated on the clk_axil pin and gives it no
+latency, so hold into the AXI4-Lite inputs reads as violated. It also
+captures those inputs at the clk_core edge 7.5 ns after the master's launch
+instead of 15 ns. The parent's constraints must therefore give the forwarded
+clock its latency from the table above, added to the arrival of clk_core at
+the block's pin, and must allow the AXI4-Lite paths two clk_core cycles. In
+the example below axil_input_pins and axil_output_pins hold the block's
+s_axil_* input and output pins::
+
+   create_generated_clock -name clk_axil -source [get_pins u_pf/clk_core] \
+       -divide_by 2 [get_pins u_pf/clk_axil]
+   set_clock_latency -source -early 2.53 [get_clocks clk_axil]
+   set_clock_latency -source -late 2.80 [get_clocks clk_axil]
+   set_multicycle_path -setup 2 -end -from [get_clocks clk_axil] -to $axil_input_pins
+   set_multicycle_path -hold 1 -end -from [get_clocks clk_axil] -to $axil_input_pins
+   set_multicycle_path -setup 2 -start -from [get_clocks clk_core] \
+       -through $axil_output_pins -to [get_clocks clk_axil]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk_core] \
+       -through $axil_output_pins -to [get_clocks clk_axil]
+
+The latencies shown are those of the slow corner. These constraints were
+tried on a parent of one master flop on clk_axil with the slow model of
+run 19, where the timer then checked the inputs against the clk_core edge
+15 ns after the launch and hold at the launch edge.
+
+Insertion delay
+---------------
+
+The table gives the earliest and the latest clock arrival at the register
+clock pins of the flat design (the top's netlist with the lane netlist in
+each lane, the memories left out), counted from the clock's edge at its
+input pin. The shift phases are counted from their own edges. The figure in
+brackets is sign-off's mean arrival at the top's own registers, from which
+the port budgets count. The flat design is that of runs 18 and 19, timed by
+scripts/integration_clocks.tcl with sign-off's parasitics of each corner and
+the platform's cell Liberty. At the slow and fast corners the ranges equal
+those of the flat timing of run 20 on sign-off's parasitics.
+
+======= =============== ===== =================== =================== ===================
+Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
+======= =============== ===== =================== =================== ===================
+func    clk_core        15986 1.32 to 3.43 (3.15) 0.82 to 2.12 (1.98) 0.54 to 1.42 (1.32)
+func    clk_axil        173   3.01 to 3.34 (3.17) 1.87 to 2.08 (1.98) 1.23 to 1.37 (1.30)
+func    clk_vid         313   2.30 to 2.67 (2.50) 1.48 to 1.71 (1.60) 1.01 to 1.16 (1.08)
+func    clk_test        5     2.92 to 3.23 (3.08) 1.81 to 2.00 (1.91) 1.18 to 1.31 (1.25)
+capture clk_test        16477 1.35 to 3.40 (3.16) 0.82 to 2.12 (1.97) 0.53 to 1.41 (1.30)
+shift   clk_test        5     2.92 to 3.23 (3.08) 1.81 to 2.00 (1.91) 1.18 to 1.31 (1.25)
+shift   clk_shift_top   3040  1.37 to 3.42 (3.18) 0.84 to 2.14 (1.98) 0.56 to 1.44 (1.32)
+shift   clk_shift_lane0 3358  4.29 to 4.93 (4.67) 2.58 to 2.96 (2.81) 1.63 to 1.87 (1.77)
+shift   clk_shift_lane1 3358  3.33 to 3.86 (3.67) 2.04 to 2.36 (2.24) 1.32 to 1.52 (1.44)
+shift   clk_shift_lane2 3358  2.86 to 3.30 (3.12) 1.77 to 2.04 (1.93) 1.16 to 1.33 (1.27)
+shift   clk_shift_lane3 3358  2.85 to 3.27 (3.08) 1.76 to 2.02 (1.89) 1.16 to 1.33 (1.25)
+======= =============== ===== =================== =================== ===================
+
+mbist has the func trees. In the hand-off SDC each port budget counts from
+the clock pin of one register near the mean arrival, found on the final
+database of run 19:
+
+======= ============= =================================================================
+Mode    Clock         Reference pin
+======= ============= =================================================================
+func    clk_core      ``u_collector.last_grant[0][0]$_DFFE_PN0P_/CLK``
+func    clk_vid       ``u_egress.armed$_DFFE_PN0P_/CLK``
+mbist   clk_core      ``u_scheduler.u_ingress.hold_v[2]$_DFF_P_/CLK``
+mbist   clk_vid       ``u_egress.armed$_DFFE_PN0P_/CLK``
+mbist   clk_axil      ``u_registers.u_underrun_sync.sync_meta[13]$_DFF_P_/CLK``
+capture clk_test      ``u_fill_arbiter.g_lane[0].g_entry[0].request_q[12]$_DFF_P_/CLK``
+shift   clk_shift_top ``u_reorder.written[1][129]$_DFFE_PN1P_/CLK``
+======= ============= =================================================================
+
+The parent should therefore balance its clock tree so that the neighbours'
+registers see the clock one mean arrival after the block's clock pin, as the
+reference register does. Any difference comes out of the neighbour's share
+of the budget.
+
+Resets
+======
 
 The three resets are active low, asserted asynchronously and released
-through synchronizers inside the block. They may be asserted in any order
-and alone. A core reset also resets the reorder read side on clk_vid. A
-video reset alone keeps every committed pixel, and an AXI reset alone
-returns the registers to their defaults while traffic continues.
+through two-stage synchronizers inside the block. They may be asserted in any
+order and alone, and released in any order. The effect of each reset alone
+is given in the specification (doc/specification.rst, "Clocks, resets and
+modes"), and the ports after each release in the interface specification
+("First cycle after a reset").
+
+=========== ============================================== =========================
+Reset alone Clears                                         Keeps
+=========== ============================================== =========================
+rst_core_n  scheduler, fill arbiter, reorder buffer and     the AXI4-Lite registers
+            every lane, the underrun count, and stops
+            clk_axil low
+rst_vid_n   vid_valid, the egress read-ahead buffer and    every committed pixel and
+            the underrun count                             the read pointer
+rst_axil_n  every register, to its reset value             traffic in flight
+=========== ============================================== =========================
+
+At power-up clk_core must run for at least three edges while rst_core_n is
+low, because the clk_axil divider has no reset and stops its output low only
+through a synchronizer on clk_core. The AXI4-Lite registers are cleared
+synchronously at clk_axil edges, which begin only after the release of
+rst_core_n, so rst_axil_n may be released before or after rst_core_n. While rst_core_n is
+asserted the AXI4-Lite master receives no clock edge. After the release of
+rst_core_n a descriptor is accepted at the fifth clk_core edge.
+
+The frame store must be reset with rst_core_n, so that no beat of a request
+made before a core reset arrives after it. In capture and shift every reset
+synchronizer passes rst_core_n directly, and rst_vid_n and rst_axil_n are
+not used.
 
 Frame store
 ===========
 
-The frame store must be reset with rst_core_n, so that no beat of a request
-made before a core reset arrives after it. It answers each 64-byte request
-with four 128-bit beats in request order, the fourth with fs_rsp_last. At
-most eight requests are outstanding. fs_rsp_ready is high whenever the core
-is out of reset, so the frame store never has to hold a beat.
+The frame store answers each 64-byte request with four 128-bit beats in
+request order, the fourth with fs_rsp_last. At most eight requests are
+outstanding. fs_rsp_ready is high whenever the core is out of reset, so the
+frame store never has to hold a beat.
 
 The source frame is stored in 8x8 tiles of 256 bytes in raster order of
 tiles, from FRAME_BASE, which must be 256-byte aligned. A frame start makes
@@ -104,41 +427,107 @@ capture     1         0       0        scan capture on clk_test
 shift       1         1       0        scan shift, five phases from clk_test
 =========== ========= ======= ======== =========================================
 
-test_mode, scan_en and mbist_en are static within a mode. In the test modes
-every reset synchronizer passes rst_core_n directly, so rst_core_n is the
-only reset that the tester drives, and it must stay high while the chains
-shift. The block has 4 * LANE_CHAINS (32) scan chains of at most 600 flops
-each, from scan_in to scan_out. In shift mode clk_test runs at 100 MHz and
-the block gates it into five phases, so each flop shifts at 20 MHz. Every
-shift sequence starts with the top phase. The clk_axil divider and the phase
-generator's ring counter are not on any chain, so clk_axil keeps running at
-half the core or test clock in every mode. The chain order is delivered with
-the netlist.
+test_mode, scan_en and mbist_en are static within a mode, and no path from
+them is timed. scan_en must change only while clk_test is stopped, and
+test_mode only while every clock is stopped, because it switches the clock
+multiplexers. mbist_en is raised and lowered with the block idle, as the
+MBIST sequence below describes.
+
+Scan
+----
+
+Every flop is on a chain except the five flops of the phase generator's ring
+counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
+from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
+then through a segment of top flops. The lengths below are traced from the
+final netlists of runs 18 and 19 into the STIL files.
+
+========== ====== ========== ===== ======== ============
+Level      Chains Length     Cells Inverted Master clock
+========== ====== ========== ===== ======== ============
+ornel_lane 8      419 to 420 3356  0        clk_lane
+ornel_pf   32     514 to 515 16468 0        clk_test
+========== ====== ========== ===== ======== ============
+
+In shift mode the block gates clk_test into five phases, one clk_test pulse
+each, so a shift step lasts five clk_test periods (50 ns) and every flop
+shifts once in it. Edge times are at the clk_test pin, from the first
+rising edge of the step.
+
+=============== =================================== ============ ============
+Phase           Flops                               Rising (ns)  Falling (ns)
+=============== =================================== ============ ============
+clk_shift_top   top segments                        0            5
+clk_shift_lane0 lane 0, and its reset synchronizer  10           15
+clk_shift_lane1 lane 1, and its reset synchronizer  20           25
+clk_shift_lane2 lane 2, and its reset synchronizer  30           35
+clk_shift_lane3 lane 3, and its reset synchronizer  40           45
+=============== =================================== ============ ============
+
+Every flop's shift edge must stay at least 7 ns from the edges of the other
+phases. The smallest separation measured is 7.292 ns, between lane 0 and
+lane 1 at the slow corner (run 20).
+
+A pattern is applied as follows.
+
+1. Set test_mode high, mbist_en low and rst_core_n high, with clk_test
+   stopped. rst_core_n clears every register through the bypassed
+   synchronizers and must stay high while the chains shift.
+2. Give at least one clk_test pulse with scan_en low, which is a capture
+   cycle. The ring counter has no reset and is loaded with the top phase
+   only at a clk_test edge with scan_en low, so every shift sequence then
+   starts with the top phase.
+3. Raise scan_en with clk_test stopped, and give 5 clk_test pulses per shift
+   step, 515 steps (2,575 pulses, 25.75 us) to load and unload the longest
+   chain. The tester changes scan_in within 4 ns of the top phase and
+   strobes scan_out in the last 20 ns of each step, before the next top
+   phase, both counted from the top phase's mean arrival (table under
+   "Insertion delay").
+4. Lower scan_en with clk_test stopped, and give the capture pulses at
+   10 ns. Every register then runs on clk_test. The tester drives the inputs
+   at the start of a test cycle and strobes the outputs 4 ns before its end,
+   both counted from the mean arrival of clk_test. rst_core_n may change
+   just after a capture edge.
+
+The chain order is delivered with the netlist as ``ornel_pf.stil``. The
+clk_axil divider keeps running in every test mode, so clk_axil toggles at the
+rates of the clock table.
 
 MBIST
 -----
 
-1. Stop the descriptor traffic, wait until STATUS.busy is low and every pixel
-   has left the video port.
-2. Raise mbist_en. The block waits until the video egress is idle and then
-   sets STATUS bit 1.
-3. Raise mbist_start and keep it high until mbist_done rises. March C- takes
-   10 operations per word, 2,560 per port, so a run takes a little over
-   5,120 clk_core cycles (about 39 us).
-4. Read mbist_fail, or the MBIST register for the failing engine.
-5. Lower mbist_start and then mbist_en. The tile caches are invalidated when
-   MBIST ends, so traffic may resume without a reset.
+March C- runs through the BIST port of every SRAM, port A first, at the
+clk_core period, with one engine in each lane and one for the two reorder
+SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
+and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
+7.5 ns (run 20).
 
-A new run needs mbist_start low and high again.
+1. With test_mode and scan_en low, clk_core and clk_vid running and every
+   reset released, stop the descriptor traffic and wait until STATUS.busy is
+   low and every pixel has left the video port.
+2. Raise mbist_en. The block stops the video egress, waits for its
+   synchronized acknowledge and then sets STATUS bit 1. The testbench reads
+   the bit 20 clk_core cycles after raising mbist_en.
+3. Raise mbist_start for at least three clk_core cycles, or keep it high
+   until mbist_done rises. The pin is synchronized to clk_core, and a start
+   raised before STATUS bit 1 is set runs once the mode is entered.
+4. mbist_done falls when the run starts and rises when every engine has
+   finished. mbist_fail is valid from the clk_core edge at which mbist_done
+   rises, and both hold until the next start or a core reset. The MBIST
+   register gives the failing engines (doc/interface.rst, "Registers").
+5. Lower mbist_start and then mbist_en. The tile caches are invalidated when
+   the run ends, so traffic may resume without a reset.
+
+A new run needs mbist_start low and then high again. mbist_done and
+mbist_fail are clk_core registers with the 3.75 ns output budget.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of each level from its final database into
 build/handoff/ornel_lane and build/handoff/ornel_pf, with a SHA256SUMS file
-in each folder. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) or fast (1.32 V, -40 C), and MODE for
-func, mbist, capture or shift.
+in each folder. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow,
+typical or fast, and MODE for func, mbist, capture or shift.
 
 ===================== ==========================================================
 File                  Content
@@ -154,27 +543,110 @@ LEVEL_MODE.sdc        constraints of one mode
 LEVEL.stil            scan chain description
 ===================== ==========================================================
 
-The timing models are written from the routed database and its extracted
-parasitics, one corner per session, because a session with several corners
-loaded gives the fast model the slow clock-to-output delays. The parasitics
-are extracted with the PDK's maximum, nominal and minimum rule sets for the
-slow, typical and fast corners.
+=========== =================== =================== ============================
+Corner      Cell Liberty and    SRAM Liberty (kit)  Capacitance of the nominal
+            LEF (platform,                          extraction
+            revision 0.1.3)
+=========== =================== =================== ============================
+slow        1.08 V, 125 C       1.08 V, 125 C       x 1.12
+typical     1.20 V, 25 C        1.20 V, 25 C        x 1.0
+fast        1.32 V, -40 C       1.32 V, -55 C       x 0.88
+=========== =================== =================== ============================
+
+The cell Liberty and LEF are the flow platform's copies, which sign-off
+reads, and the SRAM views are the kit's. The final database of each level
+is extracted once from its DEF with the kit's OpenRCX rules
+(IHP_rcx_patterns.rules) at nominal, and each corner's parasitics scale that
+extraction's capacitance as in the table, which equals sign-off's
+extraction. The timing models are written from the final database and that
+corner's parasitics, one corner a session, because a session with several
+corners loaded gives the fast model the slow clock-to-output delays. The
+hand-off SPEF files are extracted again by the hand-off step with the kit's
+maximum, nominal and minimum rule sets (scripts/handoff.mk), so they differ
+from the parasitics behind the timing models and sign-off.
+
+The views of runs 18 and 19 were written before the flow took the
+platform's cell views and the scaled extraction (commit 2040cbd). They were
+timed with the kit's cell Liberty of revision 0.1.4 on one unscaled nominal
+extraction with the platform's rules, and the next signed-off run replaces
+them.
 
 Each SDC file holds the committed constraints of its mode in one file, with
 every sourced file expanded in place. The port budgets of the committed
 files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such call
-is replaced by the register that it picks on the final database, so they
-read in any SDC timer. On the final database they give the same setup and
-hold slack as the committed files.
+is replaced by the register that it picks on the final database (table
+under "Insertion delay"), so they read in any SDC timer. On the final
+database they give the same setup and hold slack as the committed files.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
 traced from the final netlist. Each ScanChain gives its ScanIn and ScanOut
 ports and its ScanCells in shift order from scan_in. A link through an odd
 number of inverters is marked with ``!`` ahead of the cell it feeds, and
-ScanInversion gives the sense of the whole chain. At the top, chain
-k * 8 + c runs through chain c of lane k and then through a segment of top
-flops, and the names of lane flops carry the lane instance and a slash
-(``g_lane[0].u_lane/...``). Top chains hold 514 or 515 flops and lane chains
-419 or 420. ScanMasterClock is clk_test at the top, where the five shift
-phases are generated inside the block, and clk_lane at the lane.
+ScanInversion gives the sense of the whole chain. At the top the names of
+lane flops carry the lane instance and a slash
+(``g_lane[0].u_lane/...``). ScanMasterClock is clk_test at the top, where the
+five shift phases are generated inside the block, and clk_lane at the lane.
+
+Known limits
+============
+
+================================ ============================================= ==========
+Limit                            Figure                                        Source
+================================ ============================================= ==========
+raster fill rate (review case    2.37 fill beats a pixel at 1:1 (port limit    run 19
+R20, open)                       56.2 Mpixel/s), 9.14 at 2.6:1 (14.6
+                                 Mpixel/s), against 1.5 and 1.69 planned
+cell count                       119,033 placed (4 x 25,269 + 17,957) against  runs 18, 19
+                                 about 76,500, and 20,989 a lane in synthesis
+                                 against 16,000
+sustained 1x1 and 2x1 traffic    about 4 pixels per 11 cycles a lane           specification
+                                 (48 Mpixel/s), limited by the 4-entry output
+                                 FIFO
+================================ ============================================= ==========
+
+A raster frame at 1:1 is limited by the frame store port to 56.2 Mpixel/s,
+below the 74.25 Mpixel/s output rate. The dealer change that the review
+proposes is not made (doc/design_review.rst, R20). The budgeted workload of
+about 7 subsamples a pixel hits in the caches and reaches 76.18 Mpixel/s
+(run 19).
+
+The block's size is fixed by its frozen outline, and its power figures
+include the extra cells. The size bars locked for sign-off are twice the
+specification's estimates, so the size check is looser than the
+specification.
+
+Pixels of one, two or four subsamples are started more slowly than the
+stepper could launch them, because a first subsample waits until the free
+output FIFO entries exceed the pixels in flight (specification, "Lane queue
+and stepper"). Grids of three and of five or more subsamples are not slowed.
+
+No top-level testbench run fills a lane's output FIFO, so the full-FIFO case
+of the output FIFO rule is covered by the lane's own bench only.
+
+Regenerating the tables
+=======================
+
+The generated tables are rebuilt from a build folder (here BUILD) that holds
+the hand-off views, the sign-off output and the final netlists of both
+levels. Each command prints reStructuredText tables.
+
+::
+
+   python3 scripts/integration_tables.py pins BUILD/handoff/ornel_pf/ornel_pf.lef
+   python3 scripts/integration_tables.py taps BUILD/handoff/ornel_pf/ornel_pf.lef BUILD/signoff/ornel_pf
+   python3 scripts/integration_tables.py chains BUILD/handoff/ornel_lane/ornel_lane.stil \
+       BUILD/handoff/ornel_pf/ornel_pf.stil
+   python3 scripts/integration_tables.py references BUILD/handoff/ornel_pf/ornel_pf_*.sdc
+
+The clock tables need one timing session per mode and corner. For each MODE
+(func, capture, shift) and CORNER (slow, typical, fast)::
+
+   env DESIGN=ornel_pf NETLIST=BUILD/ornel_pf/6_final.v SPEF=BUILD/signoff/ornel_pf/parasitics \
+       LANE_NETLIST=BUILD/ornel_lane/6_final.v LANE_SPEF=BUILD/signoff/ornel_lane/parasitics \
+       SDC_DIR=constraints/ornel_pf MODES=MODE CORNERS=CORNER WORK_DIR=BUILD/integration/MODE_CORNER \
+       sta -no_init -exit scripts/integration_clocks.tcl > BUILD/integration/clocks_MODE_CORNER.log
+   python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf/report.json \
+       BUILD/integration/clocks_*.log
+
+Each session takes about a minute and a half and 1.2 GB.
