@@ -67,18 +67,14 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Each TopMetal1 strap drops a via stack on every row, which blocks the vertical tracks under it. The
-# straps stand symmetric in the spine, half a pitch from the lanes' pin edges, where the nets to the lane
-# pins and from the south band turn north.
-set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
-set strap_tm1_offset [expr {fmod($spine_middle + $strap_tm1_pitch / 2.0 - $core_margin, $strap_tm1_pitch)}]
-
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing -pad_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2.0}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch -offset [expr {$strap_tm2_pitch / 2.0}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail crossing takes a via stack no wider than four cuts. Full-width stacks under every 8 um strap
+# closed the vertical tracks beneath it on Metal2 to Metal5 and overflowed global routing beside them.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_boundary
