@@ -99,11 +99,16 @@ proc load_routed_stage {name {corners {slow fast}}} {
 # procedure then mixes every mode's scenes and takes references that the mode's clock does not reach.
 # Repair leaves port paths of those modes alone, and the final report times each mode in a session of
 # its own.
+set timing_modes {}
+
 proc add_timing_modes {modes {read_main 1}} {
   set sdc_dir [file dirname $::env(SDC_FILE)]
   if {$read_main} {
     read_sdc -mode [file rootname [file tail $::env(SDC_FILE)]] $::env(SDC_FILE)
   }
+  # a mode already in the session stays as it is
+  set modes [lmap mode $modes {expr {$mode in $::timing_modes ? [continue] : $mode}}]
+  lappend ::timing_modes {*}$modes
   foreach mode $modes {
     read_sdc -mode $mode $sdc_dir/$mode.sdc
   }

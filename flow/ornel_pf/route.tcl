@@ -1,20 +1,31 @@
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Metal4 carries the vertical runs to the lane pins along the spine, so it keeps most of its tracks.
+# TopMetal1 reaches no cell pins and is the only vertical layer over the reorder memories. A reserve
+# there left two of the three tracks in a 7.2 um gcell, which the nets that climb onto it below the
+# memories overflowed.
 set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Hold into the reorder memories needs 100 ps more than the timer's own estimate at the fast corner.
 set hold_margin 0.1
 
 # modes whose hold is repaired beside the functional one
-# Capture and shift are left out. The test clock reaches the multiplexers with over 2 ns of spread, so
-# their hold misses are beyond repair by delay cells, which cost functional setup slack instead.
-set test_modes {mbist}
+# None at the top. The test clock reaches the multiplexers with over 2 ns of spread, so capture and
+# shift hold misses are beyond repair by delay cells, which cost functional setup slack instead. Read
+# into the repair session, the test modes' port budgets are also measured on the functional scenes, and
+# mbist then showed vid_ready missing hold by 0.48 ns that sign-off, timing the mode alone, does not
+# have. The five delay cells added for it took capture setup to -0.07 ns.
+set test_modes {}
 
-# links between the domains' trees that only capture and shift time, each mended by a delay cell
-set link_hold_modes {capture shift}
+# modes whose setup alone is repaired, after hold
+# The reorder memories' port B read path runs at the core period only in mbist mode.
+set setup_modes {mbist}
+
+# register-to-register links that only the test modes time, such as a scan link between the domains'
+# trees or a memory port that mbist clocks from clk_core, each mended by a delay cell
+set link_hold_modes {mbist capture shift}
 
 set antenna_cell sg13g2_antennanp
 set block_halo $macro_halo

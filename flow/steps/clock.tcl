@@ -23,15 +23,18 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0
 
-# setup and hold in every mode
-# The reorder memories' port B read path runs at the core period only in mbist mode, so setup is
-# repaired there too.
+# setup and hold in the test modes that the level repairs, then setup alone in the others
 add_timing_modes $test_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $names_before]
+if {[llength $setup_modes] > 0} {
+  add_timing_modes $setup_modes 0
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+}
 
 detailed_placement
 check_placement -verbose

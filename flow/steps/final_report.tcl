@@ -30,7 +30,7 @@ write_cell_figures 6_final
 # one child session a scene
 set setup_worst {}
 set hold_worst {}
-foreach mode [lsort -unique [concat [file rootname [file tail $::env(SDC_FILE)]] $test_modes $link_hold_modes]] {
+foreach mode [lsort -unique [concat [file rootname [file tail $::env(SDC_FILE)]] $test_modes $setup_modes $link_hold_modes]] {
   foreach corner {slow fast} {
     set ::env(MODE) $mode
     set ::env(CORNER) $corner

@@ -24,6 +24,11 @@ repair_timing -setup -setup_margin 0
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $names_before]
+if {[llength $setup_modes] > 0} {
+  add_timing_modes $setup_modes 0
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0
+}
 if {[llength $link_hold_modes] > 0} {
   repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0
   set hold_cells [added_cells $names_before]
