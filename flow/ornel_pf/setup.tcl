@@ -26,7 +26,7 @@ set pin_layer Metal4
 # ports, west to east
 set ports_south {
   fs_req_valid fs_req_ready fs_req_addr fs_rsp_valid fs_rsp_ready fs_rsp_data fs_rsp_last
-  clk_core
+  clk_core rst_core_n
   desc_valid desc_ready desc_u desc_v desc_dudx desc_dvdx desc_dudy desc_dvdy desc_seq desc_sof desc_eol
   clk_vid rst_vid_n
   vid_valid vid_ready vid_y vid_cb vid_cr vid_sof vid_eol
@@ -36,7 +36,7 @@ set ports_north {
   s_axil_awvalid s_axil_awready s_axil_awaddr s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
   s_axil_bvalid s_axil_bready s_axil_bresp s_axil_arvalid s_axil_arready s_axil_araddr
   s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
-  clk_test test_mode rst_core_n scan_en scan_in scan_out mbist_en mbist_start mbist_done mbist_fail
+  clk_test test_mode scan_en scan_in scan_out mbist_en mbist_start mbist_done mbist_fail
 }
 
 # power grid
