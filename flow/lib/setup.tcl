@@ -88,35 +88,47 @@ proc load_routed_stage {name {corners {slow fast}}} {
   set_propagated_clock [all_clocks]
 }
 
-# The other modes' constraints join the main mode's for hold repair, each timed at both corners, after
-# setup has been repaired in the main mode alone. The mode files lie beside the main SDC. The first named
-# mode takes over the session's unnamed one and its scenes, and drops its constraints, so the main SDC is
-# read again under its own name first.
-# A mode's port budgets count from the mean clock arrival at its registers, measured while its SDC is read
-# on the scenes of that moment, which are the main mode's. Where a test mode's clock exists only in that
-# mode, as the top's shift and test clocks do, its budgets count from the clock source, so port paths
-# of those modes launch up to 3 ns early here, pessimistic in hold. Their scenes cannot be made first: the budget
-# procedure then mixes every mode's scenes and takes references that the mode's clock does not reach.
-# Repair leaves port paths of those modes alone, and the final report times each mode in a session of
-# its own.
+# The other modes' constraints join the main mode's, each timed at both corners. The mode files lie
+# beside the main SDC. The first named mode takes over the session's unnamed one and its scenes, and
+# drops its constraints, so the main SDC is read again under its own name first.
+# A mode's port budgets count from the mean clock arrival at its registers, which the budget procedure
+# measures on every scene of the session while the SDC is read, and on the registers that the clock
+# reaches in the main mode. A mode whose clocks exist in no other mode (own_clock_modes, the top's
+# capture and shift) gets its scenes first, so that its budgets see its own trees. The other modes are
+# read before their scenes exist and measured on the main mode's trees, which is right where a clock
+# reaches the same registers in both. Where it does not, as clk_vid at the reorder port B registers
+# that mbist clocks from clk_core, the mode's port hold reads wrong here, and the level leaves that
+# mode's hold to single delay cells on register links.
 set timing_modes {}
 
 proc add_timing_modes {modes {read_main 1}} {
   set sdc_dir [file dirname $::env(SDC_FILE)]
+  set main_mode [file rootname [file tail $::env(SDC_FILE)]]
   if {$read_main} {
-    read_sdc -mode [file rootname [file tail $::env(SDC_FILE)]] $::env(SDC_FILE)
+    read_sdc -mode $main_mode $::env(SDC_FILE)
   }
   # a mode already in the session stays as it is
   set modes [lmap mode $modes {expr {$mode in $::timing_modes ? [continue] : $mode}}]
   lappend ::timing_modes {*}$modes
   foreach mode $modes {
+    if {$mode in $::own_clock_modes} {
+      set_mode $mode
+      make_mode_scenes $mode
+    }
     read_sdc -mode $mode $sdc_dir/$mode.sdc
   }
   foreach mode $modes {
-    foreach corner {slow fast} {
-      set libs [concat $::corner_cell_lib($corner) $::corner_sram_lib($corner) $::block_libs($corner)]
-      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    if {$mode ni $::own_clock_modes} {
+      make_mode_scenes $mode
     }
+  }
+  set_mode $main_mode
+}
+
+proc make_mode_scenes {mode} {
+  foreach corner {slow fast} {
+    set libs [concat $::corner_cell_lib($corner) $::corner_sram_lib($corner) $::block_libs($corner)]
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
   }
 }
 

@@ -13,6 +13,7 @@ set hold_margin 0.1
 # modes whose hold is repaired beside the functional one
 set test_modes {mbist capture shift}
 set setup_modes {}
+set own_clock_modes {}
 set link_hold_modes {}
 
 set antenna_cell sg13g2_antennanp

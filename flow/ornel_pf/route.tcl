@@ -13,15 +13,20 @@ set hold_margin 0.1
 
 # modes whose hold is repaired beside the functional one
 # None at the top. The test clock reaches the multiplexers with over 2 ns of spread, so capture and
-# shift hold misses are beyond repair by delay cells, which cost functional setup slack instead. Read
-# into the repair session, the test modes' port budgets are also measured on the functional scenes, and
-# mbist then showed vid_ready missing hold by 0.48 ns that sign-off, timing the mode alone, does not
-# have. The five delay cells added for it took capture setup to -0.07 ns.
+# shift hold misses are beyond repair by delay cells, which cost functional setup slack instead. In
+# mbist the port budgets of clk_vid read wrong in the repair session (see add_timing_modes), and hold
+# repair added five delay cells on vid_ready for a 0.48 ns miss that sign-off, timing mbist alone, does
+# not have.
 set test_modes {}
 
 # modes whose setup alone is repaired, after hold
-# The reorder memories' port B read path runs at the core period only in mbist mode.
-set setup_modes {mbist}
+# The reorder memories' port B read path runs at the core period only in mbist mode, and in capture
+# rst_core_n must reach every core register through the reset bypass multiplexers within the 10 ns
+# test cycle.
+set setup_modes {mbist capture}
+
+# modes whose clocks exist in no other mode
+set own_clock_modes {capture shift}
 
 # register-to-register links that only the test modes time, such as a scan link between the domains'
 # trees or a memory port that mbist clocks from clk_core, each mended by a delay cell
