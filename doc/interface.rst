@@ -150,8 +150,8 @@ Port        Dir Width           Description
 clk_test    in  1               Test clock, 10 ns.
 test_mode   in  1               Test mode, static within a mode.
 scan_en     in  1               Scan shift enable, static within a mode.
-scan_in     in  4*LANE_CHAINS   Chain inputs (24).
-scan_out    out 4*LANE_CHAINS   Chain outputs (24), tied to 0 in the RTL and
+scan_in     in  4*LANE_CHAINS   Chain inputs (32).
+scan_out    out 4*LANE_CHAINS   Chain outputs (32), tied to 0 in the RTL and
                                 connected by the scan insertion.
 mbist_en    in  1               MBIST mode, static within a mode.
 mbist_start in  1               Starts MBIST, asynchronous, synchronized into

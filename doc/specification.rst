@@ -769,7 +769,7 @@ with its supply pins on TopMetal1.
 Top
 ---
 
-The top is a rectangle of 2,133.44 x 3,390 um. Lanes 0 and 1 are stacked
+The top is a rectangle of 2,051.84 x 3,390 um. Lanes 0 and 1 are stacked
 on the west, lanes 2 and 3 on the east, with a channel of at most 40 um
 between stacked lanes and a spine of about 360 um between the stacks. The
 spine holds the top's logic and carries the lane buses. A band along the
@@ -801,6 +801,10 @@ ring, each rail            TopMetal1,  16.5        2.5 apart
 straps across the die      TopMetal2   12          40
 straps in the spine        TopMetal1   8           60
 =========================  ==========  ==========  ==============
+
+Each rail crossing under a TopMetal1 strap takes a via stack of at most four
+cuts across, so that the stacks leave most of the vertical tracks under the
+straps free for signals.
 
 The ring fills the 40 um between the die edge and the lanes, because the
 lanes' lower halves draw their current along its east and west sides from
