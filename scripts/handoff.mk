@@ -1,33 +1,69 @@
-# hand-off views of both levels from their final databases
+# hand-off views of both levels from their final databases, each read back by the tool that consumes it
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = ornel_lane ornel_pf
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func mbist capture shift
 
-# the kit's extraction rules, wide wires at the slow corner and narrow at the fast one
-RC_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RC_RULES_slow = $(RC_RULES_DIR)/ihp-sg13g2.max.magic.rules
-RC_RULES_typical = $(RC_RULES_DIR)/ihp-sg13g2.nom.magic.rules
-RC_RULES_fast = $(RC_RULES_DIR)/ihp-sg13g2.min.magic.rules
+# the flow's parasitics of each corner, extracted as sign-off extracts them
+PARASITICS_slow = parasitics/slow_1p08V_125C.spef
+PARASITICS_typical = parasitics/typ_1p20V_25C.spef
+PARASITICS_fast = parasitics/fast_1p32V_m40C.spef
 
 handoff_env = $(call flow_env,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF)/$(1))
 
 # views that the flow already writes for the top's use of the lane, and the top's own from its final
 # database, one corner a session
-$(BUILD)/ornel_pf/views/ornel_pf.lef $(BUILD)/ornel_pf/views/ornel_pf_slow.lib &: $(BUILD)/ornel_pf/6_final.odb flow/steps/views.tcl
+$(BUILD)/ornel_pf/views/ornel_pf.lef $(BUILD)/ornel_pf/views/ornel_pf_slow.lib &: $(BUILD)/ornel_pf/6_final.odb \
+  $(BUILD)/ornel_pf/$(PARASITICS_slow) flow/steps/views.tcl
 	$(call run_layout,flow/steps/views.tcl,$(BUILD)/ornel_pf/logs/views_slow.log,$(call flow_env,ornel_pf) CORNER=slow STAGE=6_final)
 
 $(BUILD)/ornel_pf/views/ornel_pf_%.lib: $(BUILD)/ornel_pf/6_final.odb flow/steps/views.tcl
 	$(call run_layout,flow/steps/views.tcl,$(BUILD)/ornel_pf/logs/views_$*.log,$(call flow_env,ornel_pf) CORNER=$* STAGE=6_final)
 
+$(BUILD)/ornel_pf/views/ornel_pf_typical.lib: $(BUILD)/ornel_pf/$(PARASITICS_typical)
+$(BUILD)/ornel_pf/views/ornel_pf_fast.lib: $(BUILD)/ornel_pf/$(PARASITICS_fast)
+
 VIEWS_ornel_lane = $(LANE_VIEWS)
 VIEWS_ornel_pf = $(addprefix $(BUILD)/ornel_pf/views/,ornel_pf.lef $(foreach corner,$(HANDOFF_CORNERS),ornel_pf_$(corner).lib))
+
+# read-back tools: the timer that integration uses, KLayout for the layout and the gate-level shift bench
+TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_VIEWER = klayout -b -r
+CHAIN_CHECK = env NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' CELL_LEFS='$(abspath $(CELL_LEF) $(SRAM_LEF))' python3 scripts/handoff_chains.py
+HANDOFF_BLOCK_LIBS_ornel_lane =
+HANDOFF_BLOCK_LIBS_ornel_pf = $(HANDOFF)/ornel_lane/ornel_lane_$(1).lib
+
+# $(call timing_readback,LEVEL,CORNER,MODE,NETLIST,SPEF,SDC,RESULT)
+timing_readback = env DESIGN=$(1) CORNER=$(2) MODE=$(3) NETLIST=$(4) SPEF=$(5) SDC=$(6) \
+  BLOCK_LIBS='$(call HANDOFF_BLOCK_LIBS_$(1),$(2))' RESULT=$(7) $(TIMER) scripts/handoff_timing.tcl
+
+# $(call layout_readback,LEF,GDS)
+layout_readback = $(LAYOUT_VIEWER) scripts/handoff_layout.py -rd lef_file=$(1) -rd gds_file=$(2) \
+  -rd map_file=$(PLATFORM)/sg13g2.map
+
+# $(call logged,LOG,COMMAND): the log is kept whole under LOG and its end shown on a failure
+logged = mkdir -p $(dir $(1)) && { $(2); } > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+
+# $(call handoff_timing,LEVEL,CORNER,MODE)
+define handoff_timing
+$(HANDOFF)/$(1)/readback/timing_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(HANDOFF)/$(1)/$(1)_$(3).sdc $(call HANDOFF_BLOCK_LIBS_$(1),$(2)) scripts/handoff_timing.tcl flow/lib/kit.tcl
+	$$(call logged,$$(@:.tsv=.log),$$(call timing_readback,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1)_$(2).spef,$(HANDOFF)/$(1)/$(1)_$(3).sdc,$$@))
+endef
+
+# $(call handoff_spef,LEVEL,CORNER)
+define handoff_spef
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(PARASITICS_$(2))
+	mkdir -p $$(@D) && cp $$< $$@
+endef
 
 # $(call handoff_level,LEVEL)
 define handoff_level
 HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef .stil \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_TIMING_$(1) = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/readback/timing_$(corner)_$(mode).tsv))
+HANDOFF_READBACK_$(1) = $(HANDOFF)/$(1)/readback_timing.tsv $(HANDOFF)/$(1)/readback/layout.log $(HANDOFF)/$(1)/readback/chains.log
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -38,16 +74,26 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $$(VIEWS_$(1))
 	mkdir -p $$(@D) && cp $$(VIEWS_$(1)) $$(@D)/
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/6_final.odb scripts/handoff.tcl
-	$$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/$(1)/logs/spef_$$*.log,$$(call handoff_env,$(1)) HANDOFF_STEP=spef CORNER=$$* RC_RULES=$$(RC_RULES_$$*))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(corner))))
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb scripts/handoff.tcl $$(call constraint_files,$(1))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef scripts/handoff.tcl $$(call constraint_files,$(1))
 	$$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/$(1)/logs/sdc_$$*.log,$$(call handoff_env,$(1)) HANDOFF_STEP=sdc MODE=$$*)
 
-$(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_FILES_$(1))
-	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$^) > SHA256SUMS
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(1),$(corner),$(mode)))))
+
+$(HANDOFF)/$(1)/readback_timing.tsv: $$(HANDOFF_TIMING_$(1)) scripts/handoff_table.py
+	python3 scripts/handoff_table.py write $$@ $$(HANDOFF_TIMING_$(1))
+
+$(HANDOFF)/$(1)/readback/layout.log: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds scripts/handoff_layout.py
+	$$(call logged,$$@.run,$$(call layout_readback,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/$(1)/$(1).gds))
+	mv $$@.run $$@
+
+# The sums are written once every view of the level has been read back.
+$(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_FILES_$(1)) $$(HANDOFF_READBACK_$(1))
+	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))) > SHA256SUMS
 
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
+	@python3 scripts/handoff_table.py print $(HANDOFF)/$(1)/readback_timing.tsv $(BUILD)/signoff/$(1)/report.json
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -59,6 +105,51 @@ $(HANDOFF)/ornel_pf/ornel_pf.stil: $(BUILD)/ornel_pf/6_final.odb $(HANDOFF)/orne
 	$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/ornel_pf/logs/chains.log,$(call handoff_env,ornel_pf) HANDOFF_STEP=chains \
 	  LANE_CHAINS=$(abspath $(HANDOFF)/ornel_lane/ornel_lane.stil))
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
+# chains traced in the hand-off netlists and shifted on the simulator as the STIL describes them
+HANDOFF_CHAIN_INPUTS = $(addprefix $(HANDOFF)/ornel_lane/ornel_lane,.v .lef) scripts/handoff_chains.py \
+  tests/gate/ornel_scan_pkg.sv rtl/ornel_pkg.sv
+
+$(HANDOFF)/ornel_lane/readback/chains.log: $(HANDOFF_CHAIN_INPUTS) $(HANDOFF)/ornel_lane/ornel_lane.stil \
+  tests/gate/ornel_lane_scan_tb.sv tests/gate/ornel_lane_scan_tb.f
+	$(call logged,$@.run,$(CHAIN_CHECK) lane $(HANDOFF) $(HANDOFF)/ornel_lane/readback/chains)
+	mv $@.run $@
+
+$(HANDOFF)/ornel_pf/readback/chains.log: $(HANDOFF_CHAIN_INPUTS) $(addprefix $(HANDOFF)/ornel_pf/ornel_pf,.v .stil) \
+  tests/gate/ornel_pf_scan_tb.sv tests/gate/ornel_pf_scan_tb.f
+	$(call logged,$@.run,$(CHAIN_CHECK) top $(HANDOFF) $(HANDOFF)/ornel_pf/readback/chains)
+	mv $@.run $@
+
+# Planted faults: one damaged copy of each kind of view, and each read-back must reject its copy for the
+# reason planted. Every fault runs, and the goal fails at the end if any copy passed.
+HANDOFF_FAULTS = $(HANDOFF)/faults
+
+# $(call expect_rejection,NAME,COMMAND,REASON)
+define expect_rejection
+	@status=0; $(2) > $(HANDOFF_FAULTS)/$(1).log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '$(3)' $(HANDOFF_FAULTS)/$(1).log; then \
+	    echo "fault $(1) rejected: $$(grep -m1 '$(3)' $(HANDOFF_FAULTS)/$(1).log)"; \
+	  else \
+	    echo "fault $(1) NOT rejected: exit status $$status, log in $(HANDOFF_FAULTS)/$(1).log"; \
+	    echo $(1) >> $(HANDOFF_FAULTS)/missed; \
+	  fi
+endef
+
+.PHONY: handoff handoff-faults $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff_damage.py spef $(HANDOFF)/ornel_lane/ornel_lane_slow.spef $(HANDOFF_FAULTS)/ornel_lane_slow.spef
+	python3 scripts/handoff_damage.py sdc $(HANDOFF)/ornel_pf/ornel_pf_func.sdc $(HANDOFF_FAULTS)/ornel_pf_func.sdc
+	python3 scripts/handoff_damage.py lef $(HANDOFF)/ornel_lane/ornel_lane.lef $(HANDOFF_FAULTS)/ornel_lane.lef
+	python3 scripts/handoff_damage.py swap $(HANDOFF)/ornel_pf/ornel_pf.stil $(HANDOFF_FAULTS)/ornel_pf.stil
+	python3 scripts/handoff_damage.py drop $(HANDOFF)/ornel_lane/ornel_lane.stil $(HANDOFF_FAULTS)/ornel_lane.stil
+	$(call expect_rejection,spef,$(call timing_readback,ornel_lane,slow,func,$(HANDOFF)/ornel_lane/ornel_lane.v,$(HANDOFF_FAULTS)/ornel_lane_slow.spef,$(HANDOFF)/ornel_lane/ornel_lane_func.sdc,$(HANDOFF_FAULTS)/spef.tsv),READBACK FAIL: net .* no parasitics)
+	$(call expect_rejection,sdc,$(call timing_readback,ornel_pf,slow,func,$(HANDOFF)/ornel_pf/ornel_pf.v,$(HANDOFF)/ornel_pf/ornel_pf_slow.spef,$(HANDOFF_FAULTS)/ornel_pf_func.sdc,$(HANDOFF_FAULTS)/sdc.tsv),READBACK FAIL: SDC: .* not found)
+	$(call expect_rejection,lef,$(call layout_readback,$(HANDOFF_FAULTS)/ornel_lane.lef,$(HANDOFF)/ornel_lane/ornel_lane.gds),pin shape at)
+	$(call expect_rejection,stil_swap,$(CHAIN_CHECK) top $(HANDOFF) $(HANDOFF_FAULTS)/stil_swap --stil $(HANDOFF_FAULTS)/ornel_pf.stil,CHAIN ORDER FAIL)
+	$(call expect_rejection,stil_drop,$(CHAIN_CHECK) lane $(HANDOFF) $(HANDOFF_FAULTS)/stil_drop --stil $(HANDOFF_FAULTS)/ornel_lane.stil,CHAIN SHIFT FAIL)
+	@if [ -e $(HANDOFF_FAULTS)/missed ]; then \
+	  echo "HANDOFF FAULTS FAIL: not rejected: $$(cat $(HANDOFF_FAULTS)/missed | tr '\n' ' ')"; exit 1; fi
+	@echo "HANDOFF FAULTS PASS: every damaged view rejected, logs in $(HANDOFF_FAULTS)"

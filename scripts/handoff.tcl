@@ -1,6 +1,5 @@
 # usage: layout tool, with the flow's DESIGN, RESULT_DIR, THREADS, SDC_FILE and BLOCK_VIEWS, HANDOFF_DIR, and
 # HANDOFF_STEP set to one of
-#   spef     CORNER and RC_RULES: parasitics of the final database for that corner
 #   sdc      MODE: the mode's constraints in one file, port budgets resolved on the final database
 #   chains   LANE_CHAINS for the top: STIL scan structures of the final netlist
 
@@ -88,14 +87,6 @@ proc port_behind {iterm} {
 }
 
 switch $::env(HANDOFF_STEP) {
-  spef {
-    read_views slow
-    read_db $result_dir/6_final.odb
-    define_process_corner -ext_model_index 0 $::env(CORNER)
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $handoff_dir/${design}_$::env(CORNER).spef
-  }
-
   sdc {
     set mode $::env(MODE)
     set sdc [file dirname $::env(SDC_FILE)]/$mode.sdc
