@@ -1,5 +1,6 @@
-# Whole sign-off: both levels to GDS, the lane first because the top reads its routed views, the hand-off
-# views, the sign-off command at each level, and then the project's own checks. Every step runs even when
+# Whole sign-off: both levels to GDS, the lane first because the top reads its routed views, the sign-off
+# command at each level, the hand-off views, whose timing read-back is printed beside sign-off's figures,
+# and then the project's own checks. Every step runs even when
 # an earlier one fails, and the summary lists each step's result. The goal fails at the end if any did.
 
 SIGNOFF_DIR = $(BUILD)/signoff
@@ -32,9 +33,9 @@ signoff:
 	@printf '%-16s %-9s %7s  %s\n' step result time 'verdict or log' > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build-lane,$(SIGNOFF_MAKE) final-lane)
 	$(call signoff_step,build-top,$(SIGNOFF_MAKE) final-top)
-	$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff)
 	$(call signoff_step,signoff-lane,signoff run signoff/ornel_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_lane)
 	$(call signoff_step,signoff-top,signoff run signoff/ornel_pf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_pf)
+	$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff)
 	$(call signoff_step,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
 	$(call signoff_step,check-lane-final,$(SIGNOFF_MAKE) check-floorplan-lane-final)
 	$(call signoff_step,gate-tests,$(SIGNOFF_MAKE) gate-tests)
