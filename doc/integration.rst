@@ -561,15 +561,26 @@ extraction's capacitance as in the table, which equals sign-off's
 extraction. The timing models are written from the final database and that
 corner's parasitics, one corner a session, because a session with several
 corners loaded gives the fast model the slow clock-to-output delays. The
-hand-off SPEF files are extracted again by the hand-off step with the kit's
-maximum, nominal and minimum rule sets (scripts/handoff.mk), so they differ
-from the parasitics behind the timing models and sign-off.
+hand-off SPEF files are those per-corner parasitics, so the hand-off netlist,
+SPEF and SDC reproduce sign-off's timing.
+
+``make handoff`` reads every view back before it writes the checksums. A
+timing session of its own for each level, corner and mode reads the netlist,
+that corner's SPEF and Liberty and the mode's SDC, fails on any net without
+parasitics and on any constraint that matches nothing, and writes the worst
+setup and hold to readback_timing.tsv beside sign-off's figures. The LEF is
+compared with the GDS outline and pin shapes, and the STIL chains with the
+netlists, by a structural trace and by the gate-level shift bench. ``make
+handoff-faults`` damages one view of each kind and requires each read-back
+to reject it. The hand-off SDC files leave the clocks ideal, so a timing
+session must propagate them (set_propagated_clock [all_clocks]) after
+reading the SDC, as the read-back does.
 
 The views of runs 18 and 19 were written before the flow took the
 platform's cell views and the scaled extraction (commit 2040cbd). They were
 timed with the kit's cell Liberty of revision 0.1.4 on one unscaled nominal
-extraction with the platform's rules, and the next signed-off run replaces
-them.
+extraction with the platform's rules, and their SPEF came from the kit's
+magic rule sets. The next signed-off run replaces them.
 
 Each SDC file holds the committed constraints of its mode in one file, with
 every sourced file expanded in place. The port budgets of the committed
