@@ -120,7 +120,8 @@ def main():
     if not (args.gds and args.topcell and args.work):
         parser.error("--gds, --topcell and --work are needed")
 
-    work = pathlib.Path(args.work)
+    # the deck resolves relative paths from the input's folder
+    work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     deck = work / "antenna_strict.drc"
     report = work / "antenna_strict.lyrdb"
@@ -128,7 +129,8 @@ def main():
     write_deck(pathlib.Path(os.environ["PDK_ROOT"]) / KIT_DECK, deck, args.report_ratio)
     if report.exists():
         report.unlink()
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.topcell}",
+    gds = pathlib.Path(args.gds).resolve()
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.topcell}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     with open(log, "w") as handle:
         status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT)
