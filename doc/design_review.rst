@@ -118,16 +118,16 @@ runs/README.rst.
      - The reorder SRAMs move to a south band under the lane stacks, out of
        the spine's cross-section.
      - floorplan check of macro places and orientation. The top's global
-       route ends with an overflow of under 50 tracks on Metal2 and Metal4,
-       which detailed routing clears with no violation (run 19)
+       route ends with no overflow and detailed routing with no violation
+       (run 28)
    * - R10
      - medium
      - A lane of 820 x 1,540 um gives 36% utilization for about
        317,000 um2 of cells, against the required 53%.
      - Cache channel of about 40 um and a first-cut lane of 680 x 1,540 um.
        The final outline follows from the first synthesis.
-     - floorplan check of utilization on the lane's final database, 52.7%
-       in the 805.92 um outline (runs 17 and 20)
+     - floorplan check of utilization on the lane's final database, 52.8%
+       in the 805.92 um outline (runs 17 and 29)
    * - R11
      - medium
      - A top grid of TopMetal2 alone is horizontal straps that reach

@@ -32,6 +32,14 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 19   29fa085    ornel_pf   sign-off, whole  +0.275    0       +0.066       22         0        334,247 um2  `r09_make_signoff`_
 20   29fa085    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r09_make_signoff`_
 21   2e048ea    both       unit synthesis   n/a       n/a     n/a          not run    not run  n/a          `r10_planned_size`_
+22   aeb315f    ornel_lane sign-off, part   +0.985    0       +0.053       0          not run  422,518 um2  `r11_flow_signoff_libraries`_
+23   aeb315f    ornel_pf   sign-off, part   +0.387    0       +0.089       0          not run  326,427 um2  `r11_flow_signoff_libraries`_
+24   3535157    ornel_lane sign-off, whole  +0.985    0       +0.053       0          0        422,518 um2  `r13_closing_run`_
+25   3535157    ornel_pf   sign-off, whole  +0.387    0       +0.089       0          0        326,427 um2  `r13_closing_run`_
+26   3535157    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r13_closing_run`_
+27   546b24a    ornel_lane sign-off, whole  +0.985    0       +0.053       0          0        422,518 um2  `r13_closing_run`_
+28   546b24a    ornel_pf   sign-off, whole  +0.387    0       +0.089       0          0        326,427 um2  `r13_closing_run`_
+29   546b24a    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r13_closing_run`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -44,6 +52,9 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r08_top_timing_fixes: r08_top_timing_fixes.rst
 .. _r09_make_signoff: r09_make_signoff.rst
 .. _r10_planned_size: r10_planned_size.rst
+.. _r11_flow_signoff_libraries: r11_flow_signoff_libraries.rst
+.. _r12_overflow_antennas: r12_overflow_antennas.rst
+.. _r13_closing_run: r13_closing_run.rst
 
-Runs 18 and 19 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
+Runs 27 and 28 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
