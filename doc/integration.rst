@@ -9,12 +9,14 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs 18 to 20 on commit 29fa085
-(runs/README.rst) unless their table names another source. Each figure is
-given in one place only. The tables of pins, supply taps, clock arrival,
-reference registers and scan chains are generated from a build by
-scripts/integration_tables.py and scripts/integration_clocks.tcl, as
-described under "Regenerating the tables".
+Figures come from the signed-off runs on commit 546b24a (runs/README.rst):
+run 27 for the lane, run 28 for the top and run 29 for the project's own
+checks and the hand-off views. A figure from another source names it. Each
+figure is given in one place only. The tables of pins, supply taps, clock
+arrival, reference registers and scan chains are generated from the build of
+these runs by scripts/integration_tables.py and
+scripts/integration_clocks.tcl, as described under "Regenerating the
+tables".
 
 Outline and pins
 ================
@@ -47,7 +49,7 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 19.
+edge (x), read from the abstract of run 29.
 
 South edge, 299 pins at a pitch of about 6.59 um:
 
@@ -143,8 +145,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 19
-(184.57 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 28
+(184.89 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -152,25 +154,25 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 683.95   3,379.75 16.50 x 16.50 9.67
-VDD TopMetal2 north 1,367.89 3,379.75 16.50 x 16.50 9.41
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 38.91
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 28.39
-VDD TopMetal1 east  2,041.59 1,130.00 16.50 x 16.50 39.03
-VDD TopMetal1 east  2,041.59 2,260.00 16.50 x 16.50 28.40
-VDD total                                           153.81
-VSS TopMetal2 north 683.95   3,360.75 16.50 x 16.50 9.38
-VSS TopMetal2 north 1,367.89 3,360.75 16.50 x 16.50 9.42
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 38.74
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 28.75
-VSS TopMetal1 east  2,022.59 1,130.00 16.50 x 16.50 38.81
-VSS TopMetal1 east  2,022.59 2,260.00 16.50 x 16.50 28.71
-VSS total                                           153.81
+VDD TopMetal2 north 683.95   3,379.75 16.50 x 16.50 9.32
+VDD TopMetal2 north 1,367.89 3,379.75 16.50 x 16.50 9.09
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 38.56
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 29.23
+VDD TopMetal1 east  2,041.59 1,130.00 16.50 x 16.50 38.63
+VDD TopMetal1 east  2,041.59 2,260.00 16.50 x 16.50 29.24
+VDD total                                           154.07
+VSS TopMetal2 north 683.95   3,360.75 16.50 x 16.50 8.96
+VSS TopMetal2 north 1,367.89 3,360.75 16.50 x 16.50 8.89
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 37.88
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 30.22
+VSS TopMetal1 east  2,022.59 1,130.00 16.50 x 16.50 37.92
+VSS TopMetal1 east  2,022.59 2,260.00 16.50 x 16.50 30.20
+VSS total                                           154.07
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(217 mW, run 20), each net carries 181 mA. With the same split the lower
-west and east pins would carry about 46 mA each. The split at that load was
+(215 mW, run 29), each net carries 179 mA. With the same split the lower
+west and east pins would carry about 45 mA each. The split at that load was
 not solved.
 
 Grid
@@ -193,7 +195,10 @@ cell rails          Metal1                      0.44       3.78
 
 VDD is the outer ring, 2 to 18.5 um from the die edge, and VSS the inner one,
 21 to 37.5 um from it. The TopMetal2 straps of both nets cover about 60% of
-the die and join the lanes' TopMetal1 supply pins.
+the die and join the lanes' TopMetal1 supply pins. Each cell rail reaches a
+TopMetal1 strap through a via stack of at most four cuts across the strap,
+which leaves the routing tracks under the rest of the strap free on Metal2
+to Metal5.
 
 Static IR drop
 --------------
@@ -205,18 +210,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.036%          0.028%          18
-workload, sign-off          ornel_pf      0.328%          0.339%          19
-1.25 x peak, own check      ornel_lane    0.077%          0.069%          20
-1.25 x peak, own check      ornel_pf      0.461%          0.487%          20
-1.25 x peak, own check      levels summed 0.539%          0.556%          20
-shift load, own check       ornel_lane    0.108%          0.044%          20
-shift load, own check       ornel_pf      0.535%          0.584%          20
-shift load, own check       levels summed 0.643%          0.628%          20
+workload, sign-off          ornel_lane    0.041%          0.046%          27
+workload, sign-off          ornel_pf      0.399%          0.401%          28
+1.25 x peak, own check      ornel_lane    0.091%          0.104%          29
+1.25 x peak, own check      ornel_pf      0.566%          0.578%          29
+1.25 x peak, own check      levels summed 0.657%          0.682%          29
+shift load, own check       ornel_lane    0.096%          0.052%          29
+shift load, own check       ornel_pf      0.646%          0.652%          29
+shift load, own check       levels summed 0.742%          0.704%          29
 =========================== ============= =============== =============== =====
 
-The workload power is 184.57 mW for the block with its lanes and 40.74 mW
-for one lane (runs 19 and 18), at the signed-off clock periods.
+The workload power is 184.89 mW for the block with its lanes and 41.23 mW
+for one lane (runs 28 and 27), at the signed-off clock periods.
 
 Clocks
 ======
@@ -257,9 +262,9 @@ and shift. It was timed with the clock arrivals under "Insertion delay".
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 2.53 to 2.80 1.58 to 1.75 1.03 to 1.14
-capture clk_axil_out 2.56 to 2.84 1.58 to 1.75 1.03 to 1.14
-shift   clk_axil_out 2.58 to 2.87 1.59 to 1.77 1.05 to 1.16
+func    clk_axil_out 2.27 to 2.52 1.43 to 1.58 0.95 to 1.05
+capture clk_axil_out 2.31 to 2.56 1.44 to 1.59 0.95 to 1.05
+shift   clk_axil_out 2.31 to 2.57 1.44 to 1.59 0.95 to 1.05
 ======= ============ ============ ============ ============
 
 The Liberty model of the top has no arc from clk_core to clk_axil, and it
@@ -274,9 +279,9 @@ the example below axil_input_pins and axil_output_pins hold the block's
 s_axil_* input and output pins::
 
    create_generated_clock -name clk_axil -source [get_pins u_pf/clk_core] \
-       -divide_by 2 [get_pins u_pf/clk_axil]
-   set_clock_latency -source -early 2.53 [get_clocks clk_axil]
-   set_clock_latency -source -late 2.80 [get_clocks clk_axil]
+       -master_clock clk_core -divide_by 2 [get_pins u_pf/clk_axil]
+   set_clock_latency -source -early 2.27 [get_clocks clk_axil]
+   set_clock_latency -source -late 2.52 [get_clocks clk_axil]
    set_multicycle_path -setup 2 -end -from [get_clocks clk_axil] -to $axil_input_pins
    set_multicycle_path -hold 1 -end -from [get_clocks clk_axil] -to $axil_input_pins
    set_multicycle_path -setup 2 -start -from [get_clocks clk_core] \
@@ -284,10 +289,36 @@ s_axil_* input and output pins::
    set_multicycle_path -hold 1 -start -from [get_clocks clk_core] \
        -through $axil_output_pins -to [get_clocks clk_axil]
 
-The latencies shown are those of the slow corner. These constraints were
-tried on a parent of one master flop on clk_axil with the slow model of
-run 19, where the timer then checked the inputs against the clk_core edge
-15 ns after the launch and hold at the launch edge.
+The latencies shown are those of func at the slow corner. These constraints
+were tried on a parent that holds only the block and brings its s_axil_*
+pins out to ports at the 7.5 ns budgets against the forwarded clock. The
+slow and fast models of run 29 were read, each with the latencies of its
+corner from the table. The timer then checked the inputs against the
+clk_core edge 15 ns after the launch and hold at the launch edge. Without
+-master_clock it did not finish within 30 minutes.
+
+In that parent the model's slack on the s_axil_* paths differs from the
+block's own timing by up to 3.2 ns in either direction. The table gives the
+worst slack of each check in the parent and in the flat timing of the final
+netlists of runs 27 and 28 with their parasitics and the committed func
+constraints, which hold the same budgets at the clk_axil pin.
+
+======= ===== ========== ========= ========== =========
+Pins    Check Slow model Slow flat Fast model Fast flat
+              (ns)       (ns)      (ns)       (ns)
+======= ===== ========== ========= ========== =========
+inputs  setup 3.49       4.67      5.86       6.23
+inputs  hold  3.09       0.41      1.30       0.15
+outputs setup 8.44       5.26      7.93       6.47
+outputs hold  -0.39      0.90      -0.17      0.34
+======= ===== ========== ========= ========== =========
+
+The model overstates the hold slack of the inputs and the setup slack of the
+outputs. The negative hold slack of the outputs comes from the model alone,
+because the flat timing meets it at both corners. The parent must therefore keep its side of every s_axil_* path
+within the 7.5 ns budget, as the block does on its side, and time these
+paths with the hand-off netlist and SPEF wherever it needs more than the
+budget.
 
 Insertion delay
 ---------------
@@ -296,43 +327,43 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers, from which
-the port budgets count. The flat design is that of runs 18 and 19, timed by
-scripts/integration_clocks.tcl with sign-off's parasitics of each corner and
-the platform's cell Liberty. At the slow and fast corners the ranges equal
-those of the flat timing of run 20 on sign-off's parasitics.
+brackets is sign-off's mean arrival at the top's own registers (run 28),
+from which the port budgets count. The flat design is that of runs 27 and
+28, timed by scripts/integration_clocks.tcl with the parasitics of each
+corner and the platform's cell Liberty. At the slow and fast corners the
+ranges equal those of the flat timing of run 29.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
-func    clk_core        15986 1.32 to 3.43 (3.15) 0.82 to 2.12 (1.98) 0.54 to 1.42 (1.32)
-func    clk_axil        173   3.01 to 3.34 (3.17) 1.87 to 2.08 (1.98) 1.23 to 1.37 (1.30)
-func    clk_vid         313   2.30 to 2.67 (2.50) 1.48 to 1.71 (1.60) 1.01 to 1.16 (1.08)
-func    clk_test        5     2.92 to 3.23 (3.08) 1.81 to 2.00 (1.91) 1.18 to 1.31 (1.25)
-capture clk_test        16477 1.35 to 3.40 (3.16) 0.82 to 2.12 (1.97) 0.53 to 1.41 (1.30)
-shift   clk_test        5     2.92 to 3.23 (3.08) 1.81 to 2.00 (1.91) 1.18 to 1.31 (1.25)
-shift   clk_shift_top   3040  1.37 to 3.42 (3.18) 0.84 to 2.14 (1.98) 0.56 to 1.44 (1.32)
-shift   clk_shift_lane0 3358  4.29 to 4.93 (4.67) 2.58 to 2.96 (2.81) 1.63 to 1.87 (1.77)
-shift   clk_shift_lane1 3358  3.33 to 3.86 (3.67) 2.04 to 2.36 (2.24) 1.32 to 1.52 (1.44)
-shift   clk_shift_lane2 3358  2.86 to 3.30 (3.12) 1.77 to 2.04 (1.93) 1.16 to 1.33 (1.27)
-shift   clk_shift_lane3 3358  2.85 to 3.27 (3.08) 1.76 to 2.02 (1.89) 1.16 to 1.33 (1.25)
+func    clk_core        15986 1.15 to 3.02 (2.74) 0.72 to 1.89 (1.72) 0.48 to 1.25 (1.15)
+func    clk_axil        173   2.71 to 3.02 (2.86) 1.70 to 1.89 (1.79) 1.12 to 1.26 (1.19)
+func    clk_vid         313   2.27 to 2.62 (2.45) 1.46 to 1.70 (1.57) 0.99 to 1.16 (1.07)
+func    clk_test        5     2.73 to 3.02 (2.88) 1.70 to 1.88 (1.79) 1.12 to 1.25 (1.18)
+capture clk_test        16477 1.18 to 3.10 (2.80) 0.73 to 1.93 (1.74) 0.48 to 1.29 (1.16)
+shift   clk_test        5     2.73 to 3.02 (2.88) 1.70 to 1.88 (1.79) 1.12 to 1.25 (1.18)
+shift   clk_shift_top   3040  1.19 to 3.11 (2.80) 0.73 to 1.94 (1.74) 0.48 to 1.29 (1.16)
+shift   clk_shift_lane0 3358  4.15 to 4.74 (4.45) 2.50 to 2.85 (2.67) 1.58 to 1.81 (1.69)
+shift   clk_shift_lane1 3358  3.07 to 3.51 (3.29) 1.89 to 2.16 (2.01) 1.23 to 1.42 (1.31)
+shift   clk_shift_lane2 3358  2.72 to 3.14 (2.96) 1.70 to 1.96 (1.83) 1.13 to 1.31 (1.21)
+shift   clk_shift_lane3 3358  2.72 to 3.12 (2.97) 1.69 to 1.94 (1.82) 1.11 to 1.29 (1.19)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC each port budget counts from
-the clock pin of one register near the mean arrival, found on the final
-database of run 19:
+mbist has the func trees. In the hand-off SDC of run 29 each port budget
+counts from the clock pin of one register near the mean arrival, found on
+the final database of run 28:
 
-======= ============= =================================================================
+======= ============= ===========================================================
 Mode    Clock         Reference pin
-======= ============= =================================================================
-func    clk_core      ``u_collector.last_grant[0][0]$_DFFE_PN0P_/CLK``
-func    clk_vid       ``u_egress.armed$_DFFE_PN0P_/CLK``
-mbist   clk_core      ``u_scheduler.u_ingress.hold_v[2]$_DFF_P_/CLK``
-mbist   clk_vid       ``u_egress.armed$_DFFE_PN0P_/CLK``
-mbist   clk_axil      ``u_registers.u_underrun_sync.sync_meta[13]$_DFF_P_/CLK``
-capture clk_test      ``u_fill_arbiter.g_lane[0].g_entry[0].request_q[12]$_DFF_P_/CLK``
-shift   clk_shift_top ``u_reorder.written[1][129]$_DFFE_PN1P_/CLK``
-======= ============= =================================================================
+======= ============= ===========================================================
+func    clk_core      ``u_collector.g_lane[0].g_entry[2].seq_q[5]$_DFF_P_/CLK``
+func    clk_vid       ``u_reorder.g_bank[0].u_sram.b_capture[30]$_DFF_P_/CLK``
+mbist   clk_core      ``u_collector.g_lane[0].g_entry[2].data_q[15]$_DFF_P_/CLK``
+mbist   clk_vid       ``u_vid_reset_sync.sync_meta$_DFF_PP0_/CLK``
+mbist   clk_axil      ``u_registers.budget_q[5]$_DFFE_PP_/CLK``
+capture clk_test      ``u_scheduler.u_ingress.width_tiles[6]$_DFFE_PN1P_/CLK``
+shift   clk_shift_top ``u_scheduler.sized_v[11]$_DFF_P_/CLK``
+======= ============= ===========================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
 registers see the clock one mean arrival after the block's clock pin, as the
@@ -439,8 +470,11 @@ Scan
 Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
-then through a segment of top flops. The lengths below are traced from the
-final netlists of runs 18 and 19 into the STIL files.
+then through a segment of 95 or 96 top flops. The lengths below are those
+of the STIL files of run 29, traced from the final netlists of runs 27 and
+28, and are exact. The floorplan check of run 29 gives the top's chains as
+515 to 516 flops, because it adds the longest lane chain (420) to every top
+segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
 Level      Chains Length     Cells Inverted Master clock
@@ -465,8 +499,8 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 =============== =================================== ============ ============
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
-phases. The smallest separation measured is 7.292 ns, between lane 0 and
-lane 1 at the slow corner (run 20).
+phases. The smallest separation measured is 7.603 ns, between lane 0 and
+lane 1 at the slow corner on the nominal extraction (run 29).
 
 A pattern is applied as follows.
 
@@ -500,7 +534,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 20).
+7.5 ns (run 29).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -576,19 +610,15 @@ to reject it. The hand-off SDC files leave the clocks ideal, so a timing
 session must propagate them (set_propagated_clock [all_clocks]) after
 reading the SDC, as the read-back does.
 
-The views of runs 18 and 19 were written before the flow took the
-platform's cell views and the scaled extraction (commit 2040cbd). They were
-timed with the kit's cell Liberty of revision 0.1.4 on one unscaled nominal
-extraction with the platform's rules, and their SPEF came from the kit's
-magic rule sets. The next signed-off run replaces them.
-
 Each SDC file holds the committed constraints of its mode in one file, with
 every sourced file expanded in place. The port budgets of the committed
 files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such call
 is replaced by the register that it picks on the final database (table
-under "Insertion delay"), so they read in any SDC timer. On the final
-database they give the same setup and hold slack as the committed files.
+under "Insertion delay"), so they read in any SDC timer. The read-back of
+run 29 gives sign-off's worst setup and hold slack of every mode and corner
+within 4.4 ps at both levels, because the hand-off files fix each reference
+register once and sign-off picks it again at each corner.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
 traced from the final netlist. Each ScanChain gives its ScanIn and ScanOut
@@ -605,27 +635,34 @@ Known limits
 ================================ ============================================= ==========
 Limit                            Figure                                        Source
 ================================ ============================================= ==========
-raster fill rate (review case    2.37 fill beats a pixel at 1:1 (port limit    run 19
-R20, open)                       56.2 Mpixel/s), 9.14 at 2.6:1 (14.6
+raster fill rate (review case    2.373 fill beats a pixel at 1:1 (port limit   run 28
+R20, open)                       56.2 Mpixel/s), 9.138 at 2.6:1 (14.6
                                  Mpixel/s), against 1.5 and 1.69 planned
-cell count                       119,033 placed (4 x 25,269 + 17,957) against  runs 18, 19
-                                 about 76,500, and 20,989 a lane in synthesis
-                                 against 16,000
+cell count                       120,144 placed (4 x 25,530 + 18,024) against  runs 27, 28
+                                 the requirement's estimate of about 76,500.
+                                 In synthesis 21,085 a lane against 16,000,
+                                 and 11,132 for the top's own logic against
+                                 12,500
 sustained 1x1 and 2x1 traffic    about 4 pixels per 11 cycles a lane           specification
                                  (48 Mpixel/s), limited by the 4-entry output
                                  FIFO
+timing model at the s_axil_*     overstates the hold slack of the inputs and   run 29
+pins                             the setup slack of the outputs (table under
+                                 "Forwarded clk_axil")
 ================================ ============================================= ==========
 
 A raster frame at 1:1 is limited by the frame store port to 56.2 Mpixel/s,
 below the 74.25 Mpixel/s output rate. The dealer change that the review
 proposes is not made (doc/design_review.rst, R20). The budgeted workload of
 about 7 subsamples a pixel hits in the caches and reaches 76.18 Mpixel/s
-(run 19).
+(run 28).
 
-The block's size is fixed by its frozen outline, and its power figures
-include the extra cells. The size bars locked for sign-off are twice the
-specification's estimates, so the size check is looser than the
-specification.
+The specification plans each level at its synthesized size, with the cells
+of each unit from run 21 (doc/specification.rst, "Planned size"). The
+block's size is fixed by its frozen outline, which a die-area goal of
+sign-off holds at both levels, and its power figures include every placed
+cell. The cell bars locked for sign-off are twice the requirement's
+estimates.
 
 Pixels of one, two or four subsamples are started more slowly than the
 stepper could launch them, because a first subsample waits until the free
@@ -639,8 +676,9 @@ Regenerating the tables
 =======================
 
 The generated tables are rebuilt from a build folder (here BUILD) that holds
-the hand-off views, the sign-off output and the final netlists of both
-levels. Each command prints reStructuredText tables.
+the hand-off views, the sign-off output and the final netlists and
+parasitics of both levels. The tables above were rebuilt from the build of
+runs 27 to 29. Each command prints reStructuredText tables.
 
 ::
 
@@ -653,8 +691,8 @@ levels. Each command prints reStructuredText tables.
 The clock tables need one timing session per mode and corner. For each MODE
 (func, capture, shift) and CORNER (slow, typical, fast)::
 
-   env DESIGN=ornel_pf NETLIST=BUILD/ornel_pf/6_final.v SPEF=BUILD/signoff/ornel_pf/parasitics \
-       LANE_NETLIST=BUILD/ornel_lane/6_final.v LANE_SPEF=BUILD/signoff/ornel_lane/parasitics \
+   env DESIGN=ornel_pf NETLIST=BUILD/ornel_pf/6_final.v SPEF=BUILD/ornel_pf/parasitics \
+       LANE_NETLIST=BUILD/ornel_lane/6_final.v LANE_SPEF=BUILD/ornel_lane/parasitics \
        SDC_DIR=constraints/ornel_pf MODES=MODE CORNERS=CORNER WORK_DIR=BUILD/integration/MODE_CORNER \
        sta -no_init -exit scripts/integration_clocks.tcl > BUILD/integration/clocks_MODE_CORNER.log
    python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf/report.json \
