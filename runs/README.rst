@@ -40,6 +40,9 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 27   546b24a    ornel_lane sign-off, whole  +0.985    0       +0.053       0          0        422,518 um2  `r13_closing_run`_
 28   546b24a    ornel_pf   sign-off, whole  +0.387    0       +0.089       0          0        326,427 um2  `r13_closing_run`_
 29   546b24a    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r13_closing_run`_
+30   aa557d9    ornel_lane sign-off, whole  +0.985    0       +0.053       0          0        422,518 um2  `r14_release_run`_
+31   aa557d9    ornel_pf   sign-off, whole  +0.387    0       +0.089       0          0        326,427 um2  `r14_release_run`_
+32   aa557d9    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r14_release_run`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -55,6 +58,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r11_flow_signoff_libraries: r11_flow_signoff_libraries.rst
 .. _r12_overflow_antennas: r12_overflow_antennas.rst
 .. _r13_closing_run: r13_closing_run.rst
+.. _r14_release_run: r14_release_run.rst
 
-Runs 27 and 28 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
+Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
