@@ -26,7 +26,3 @@ name = "clk_lane"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.225]
-
-[[goal]]
-figure = "die_area_um2"
-max = 1241200

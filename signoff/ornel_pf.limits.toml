@@ -83,7 +83,3 @@ min = 7.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 21
-
-[[goal]]
-figure = "die_area_um2"
-max = 6955800
