@@ -1,7 +1,7 @@
 package ornel_pkg;
 
   // descriptor queue depth per lane (4 to 16)
-  localparam int DESC_DEPTH = 4;
+  localparam int DESC_DEPTH = 8;
 
   // scan chains per lane; the top has 4 * LANE_CHAINS
   localparam int LANE_CHAINS = 8;

@@ -5,8 +5,9 @@ module ornel_dealer
   input  logic             rst_n,
   input  logic [4:0]       cfg_run,
 
-  // one pixel to deal this cycle
+  // one pixel offered this cycle, and whether it was dealt
   input  logic             in_valid,
+  output logic             taken,
   output logic [LANES-1:0] deal,
 
   // credits from the lanes, and the same pulses a cycle later
@@ -20,6 +21,10 @@ module ornel_dealer
   logic [4:0]             run_length;
   logic [CREDIT_BITS-1:0] credit [LANES];
   logic [LANES-1:0]       has_credit;
+  logic [LANES-1:0]       well_stocked;
+  logic [LANES-1:0]       eligible;
+  logic                   run_done;
+  logic                   hold_back;
   logic [LANE_BITS-1:0]   lane;
   logic [4:0]             run_count;
   logic                   stay;
@@ -40,6 +45,7 @@ module ornel_dealer
   always_comb begin
     for (int index = 0; index < LANES; index++) begin
       has_credit[index] = credit[index] != '0;
+      well_stocked[index] = credit[index] >= CREDIT_BITS'(DESC_DEPTH - 2);
     end
   end
 
@@ -53,21 +59,29 @@ module ornel_dealer
     end
   endfunction
 
-  assign next_lane = next_with_credit(lane, has_credit);
+  // A run shorter than RUN moves on for lack of credit only to a lane that holds at least
+  // DESC_DEPTH - 2 credits; otherwise the pixel waits for its own lane, so that raster runs keep
+  // their tile rows together.
+  assign run_done = run_count >= run_length;
+  assign eligible = run_done ? has_credit : has_credit & well_stocked;
+  assign next_lane = next_with_credit(lane, eligible);
 
-  assign stay = has_credit[lane] & (run_count < run_length);
+  assign stay = has_credit[lane] & ~run_done;
   assign chosen = stay ? lane : next_lane;
+  assign hold_back = ~stay & ~eligible[next_lane];
+  assign taken = in_valid & ~hold_back;
 
   always_comb begin
     deal = '0;
-    deal[chosen] = in_valid;
+    deal[chosen] = taken;
   end
 
+  // lane and run count change only on a deal
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane <= '0;
       run_count <= '0;
-    end else if (in_valid) begin
+    end else if (taken) begin
       lane <= chosen;
       run_count <= stay ? run_count + 5'd1 : 5'd1;
     end

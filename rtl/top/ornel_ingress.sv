@@ -38,7 +38,8 @@ module ornel_ingress
   input  logic [LANES-1:0]    credit_return,
   output logic                busy,
 
-  // to the grid size stage
+  // to the grid size stage, whose room is a register
+  input  logic                out_ready,
   output logic                out_valid,
   output logic [15:0]         out_u,
   output logic [15:0]         out_v,
@@ -89,7 +90,7 @@ module ornel_ingress
 
   // a descriptor with desc_sof waits at the port until the frame has started,
   // which is the only path from an input to desc_ready
-  assign advance = hold_valid & pool_ok & window_ok;
+  assign advance = hold_valid & pool_ok & window_ok & out_ready;
   assign desc_ready = running & (~hold_valid | advance) & (~desc_sof | frame_started);
   assign accept = desc_valid & desc_ready;
 

@@ -83,7 +83,25 @@ module ornel_scheduler
   logic [1:0]          sized_ny;
   logic [1:0]          budget_nx;
   logic [1:0]          budget_ny;
+  logic                taken;
   logic [LANES-1:0]    deal;
+
+  logic                sized_load;
+  logic                sized_clk;
+  logic                skid_valid;
+  logic                skid_load;
+  logic                skid_clk;
+  logic [15:0]         skid_u;
+  logic [15:0]         skid_v;
+  logic [11:0]         skid_dudx;
+  logic [11:0]         skid_dvdx;
+  logic [11:0]         skid_dudy;
+  logic [11:0]         skid_dvdy;
+  logic [SEQ_BITS-1:0] skid_seq;
+  logic                skid_sof;
+  logic                skid_eol;
+  logic [1:0]          skid_nx;
+  logic [1:0]          skid_ny;
 
   // c1 port register
   ornel_ingress u_ingress (
@@ -115,6 +133,7 @@ module ornel_scheduler
     .fill_idle(fill_idle),
     .credit_return(credit_return),
     .busy(busy),
+    .out_ready(~skid_valid),
     .out_valid(ingress_valid),
     .out_u(ingress_u),
     .out_v(ingress_v),
@@ -137,27 +156,82 @@ module ornel_scheduler
     .ny(grid_ny)
   );
 
+  // Sized stage and skid entry. The dealer can hold a pixel back, so the sized stage loads only when
+  // it is empty or dealt. A pixel that arrives behind a held one waits in the skid entry, and the
+  // ingress sends only while that entry is empty, which keeps desc_ready on registered state.
+  assign sized_load = ~sized_valid | taken;
+  assign skid_load = sized_valid & ~taken & ingress_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sized_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      sized_valid <= ingress_valid;
+      if (sized_load) begin
+        sized_valid <= skid_valid | ingress_valid;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (taken) begin
+        skid_valid <= 1'b0;
+      end
     end
   end
 
-  // data registers load every cycle, because their sources hold between pixels
-  always_ff @(posedge clk) begin
-    sized_u <= ingress_u;
-    sized_v <= ingress_v;
-    sized_dudx <= ingress_dudx;
-    sized_dvdx <= ingress_dvdx;
-    sized_dudy <= ingress_dudy;
-    sized_dvdy <= ingress_dvdy;
-    sized_seq <= ingress_seq;
-    sized_sof <= ingress_sof;
-    sized_eol <= ingress_eol;
-    sized_nx <= grid_nx;
-    sized_ny <= grid_ny;
+  ornel_clock_gate u_sized_gate (
+    .clk(clk),
+    .enable(sized_load),
+    .test_enable(scan_en),
+    .gated_clk(sized_clk)
+  );
+
+  always_ff @(posedge sized_clk) begin
+    if (skid_valid) begin
+      sized_u <= skid_u;
+      sized_v <= skid_v;
+      sized_dudx <= skid_dudx;
+      sized_dvdx <= skid_dvdx;
+      sized_dudy <= skid_dudy;
+      sized_dvdy <= skid_dvdy;
+      sized_seq <= skid_seq;
+      sized_sof <= skid_sof;
+      sized_eol <= skid_eol;
+      sized_nx <= skid_nx;
+      sized_ny <= skid_ny;
+    end else begin
+      sized_u <= ingress_u;
+      sized_v <= ingress_v;
+      sized_dudx <= ingress_dudx;
+      sized_dvdx <= ingress_dvdx;
+      sized_dudy <= ingress_dudy;
+      sized_dvdy <= ingress_dvdy;
+      sized_seq <= ingress_seq;
+      sized_sof <= ingress_sof;
+      sized_eol <= ingress_eol;
+      sized_nx <= grid_nx;
+      sized_ny <= grid_ny;
+    end
+  end
+
+  ornel_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_u <= ingress_u;
+    skid_v <= ingress_v;
+    skid_dudx <= ingress_dudx;
+    skid_dvdx <= ingress_dvdx;
+    skid_dudy <= ingress_dudy;
+    skid_dvdy <= ingress_dvdy;
+    skid_seq <= ingress_seq;
+    skid_sof <= ingress_sof;
+    skid_eol <= ingress_eol;
+    skid_nx <= grid_nx;
+    skid_ny <= grid_ny;
   end
 
   // c3 budget and deal
@@ -165,7 +239,7 @@ module ornel_scheduler
     .clk(clk),
     .rst_n(rst_n),
     .cfg_budget(cfg_budget),
-    .in_valid(sized_valid),
+    .in_valid(taken),
     .in_nx(sized_nx),
     .in_ny(sized_ny),
     .out_nx(budget_nx),
@@ -177,6 +251,7 @@ module ornel_scheduler
     .rst_n(rst_n),
     .cfg_run(cfg_run),
     .in_valid(sized_valid),
+    .taken(taken),
     .deal(deal),
     .desc_credit(lane_desc_credit),
     .credit_return(credit_return)
