@@ -1,9 +1,9 @@
 # outline
-# The final database of the 791.04 um lane held 421,877 um2 of standard cells (scan twins, repair, the
-# clock tree, hold cells and diodes included), 54.3% of its 776,865 um2 of free core. For 52.8% the free
-# core must grow by about 22,000 um2, which over the core height of 1527.12 um is 14.88 um of width. The
-# height stays at the first cut's 1540 um.
-set die_width 805.92
+# At DESC_DEPTH 8 the lane's logic grows by about 13%. A first cut 876 um wide held 460,819 um2 of standard
+# cells at its final database (scan twins, repair, the clock tree, hold cells and diodes included), 50.6% of
+# its free core. For 52.5% the free core must shrink by about 33,000 um2, which over the core height of
+# 1530.4 um is 21.6 um of width. The height stays at 1540 um.
+set die_width 854.4
 set die_height 1540.0
 set core_margin 4.8
 
