@@ -28,8 +28,8 @@ hand-off views      for each level: GDS, LEF, final netlist with scan and MBIST,
 checks              the sign-off command at both levels (``make signoff``) and the project's own
                     checks: floorplan and chains, gate-level scan shift, four-state reset, MBIST on
                     the final netlists, shift-edge separation, hold cells, flat timing, static IR at
-                    peak and shift load, hand-off read-back and strict antennas, each also run once
-                    on a planted fault
+                    peak and shift load, hand-off read-back and strict antennas (removed in 1.1),
+                    each also run once on a planted fault
 documents           specification, interface, design review, integration notes, run records
 ==================  ==============================================================================
 

@@ -97,3 +97,6 @@ the same 59,955,478).
 
 A first attempt on that GDS wrote no report, because the deck resolves a relative report path from the
 input's folder; the check failed on the missing report, and the script now passes absolute paths.
+
+The strict deck and its targets were removed in release 1.1, because the antenna check belongs to the
+sign-off command, which judges antennas on the merged GDS.

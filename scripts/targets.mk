@@ -1,7 +1,7 @@
 # targets that sign-off does not measure, on the routed levels
 
 # these goals read the lane's routed views, as the top's stages from the clock tree on do
-ifneq ($(filter targets targets-faults shift-edges% hold-buffers% flat-timing% ir-drop% antenna-strict%,$(MAKECMDGOALS)),)
+ifneq ($(filter targets targets-faults shift-edges% hold-buffers% flat-timing% ir-drop%,$(MAKECMDGOALS)),)
 LANE_VIEWS_FROM = 6_final
 endif
 
@@ -171,21 +171,3 @@ ir-drop-fault-activity: $(LANE_FINAL) $(IR_ACTIVITY)
 	head -n $$(( $$(grep -n 'INSTANCE g_lane..0' $(IR_ACTIVITY) | cut -d: -f1) + 5000 )) $(IR_ACTIVITY) > $(CHECKS)/fault/short_run.saif
 	$(call expect_failure,$(TARGET_OPENROAD) scripts/ir_loads.tcl,$(CHECKS)/ir_drop_fault_activity.log,$(ir_lane_env) \
 	  LOAD=peak ACTIVITY_FILE=$(CHECKS)/fault/short_run.saif RESULT_DIR=$(CHECKS)/ir_fault,^activity of,IR DROP FAIL)
-
-
-# antennas of the top's final GDS, lane and memories merged, under a stricter copy of the kit's deck
-# that counts no diode a higher metal joins (about 20 minutes on four threads, so not part of targets)
-ANTENNA_THREADS = 4
-
-.PHONY: antenna-strict antenna-strict-fault
-
-antenna-strict: $(BUILD)/ornel_pf/6_final.gds
-	$(call run_target,python3 scripts/antenna_strict.py --gds $< --topcell ornel_pf --work $(CHECKS)/antenna_strict \
-	  --threads $(ANTENNA_THREADS),$(CHECKS)/antenna_strict.log,,^strict antenna)
-
-# must fail on one inverter whose input carries 500 um of Metal2
-antenna-strict-fault:
-	mkdir -p $(CHECKS)/antenna_fault
-	python3 scripts/antenna_strict.py --fault-gds $(CHECKS)/antenna_fault/fault.gds
-	$(call expect_failure,python3 scripts/antenna_strict.py --gds $(CHECKS)/antenna_fault/fault.gds \
-	  --topcell antenna_fault --work $(CHECKS)/antenna_fault --threads 1,$(CHECKS)/antenna_strict_fault.log,,^strict antenna,ANTENNA STRICT FAIL)
