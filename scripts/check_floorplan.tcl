@@ -1,7 +1,8 @@
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl
-# environment: the flow's DESIGN, RESULT_DIR, THREADS, SDC_FILE and BLOCK_VIEWS, and CHECK_DEF, the placed DEF
-# to judge; CHECK_LANE_CHAINS names the lane's chain report when DESIGN is ornel_pf. With PLANT_FAULT_DEF set,
-# the script writes a copy of CHECK_DEF with two faulty scan links to that file instead of judging it.
+# environment: the flow's DESIGN, RESULT_DIR, THREADS, SDC_FILE and BLOCK_VIEWS, and CHECK_DEF, the DEF to
+# judge; CHECK_STAGE (place or final) selects the lane's utilization window; CHECK_LANE_CHAINS names the
+# lane's chain report when DESIGN is ornel_pf. With PLANT_FAULT_DEF set, the script writes a copy of CHECK_DEF
+# with two faulty scan links to that file instead of judging it.
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/setup.tcl
 source [file dirname [file normalize [info script]]]/scan_trace.tcl
@@ -107,8 +108,6 @@ if {[info exists ::env(PLANT_FAULT_DEF)]} {
 }
 
 # targets of the specification
-set utilization_max 0.53
-set utilization_min 0.40
 set chain_limit 600
 set chain_spread 0.95
 set lane_channel_max 40.0
@@ -231,8 +230,21 @@ if {$design eq "ornel_lane"} {
   set halo_y $macro_halo
 }
 
+# The lane's final database must lie at 52.0 to 53.0% utilization. The clock trees, repair and hold
+# cells come after placement, and placed over final cell area was 0.950 in two builds: 438,882 of
+# 462,209 um2 at commit 2351516 (the 854.4 um outline) and 401,454 of 422,518 um2 at the release 1.0
+# commit aa557d9. The placed window is the final one scaled by 0.94 to 0.96, which leaves a point of
+# margin on that ratio and is still narrower than 5%, so an outline grown by 5% leaves either window.
+set utilization_window(final) {0.520 0.530}
+set utilization_window(place) {0.489 0.509}
+
 # utilization over the core less macros and their halos
 if {$design eq "ornel_lane"} {
+  set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+  if {![info exists utilization_window($stage)]} {
+    error "CHECK_STAGE is '$stage', wanted one of [lsort [array names utilization_window]]"
+  }
+  lassign $utilization_window($stage) utilization_min utilization_max
   set core [$block getCoreArea]
   set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
   foreach inst $macros {
@@ -242,9 +254,9 @@ if {$design eq "ornel_lane"} {
   set utilization [expr {$cell_area / $free_area}]
   set text [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2)" [expr {100 * $utilization}] $cell_area $free_area]
   if {$utilization > $utilization_max || $utilization < $utilization_min} {
-    fail "$text, wanted [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%"
+    fail [format "%s, wanted %.1f to %.1f%% at %s" $text [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] $stage]
   } else {
-    pass $text
+    pass [format "%s, within %.1f to %.1f%% at %s" $text [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] $stage]
   }
 }
 
