@@ -1,0 +1,3 @@
+# run: +load=raster +depth=8
+# expect: dealt 0 times
+/^      advance = hold_valid/s/ && !skid_valid;/;/
