@@ -7,12 +7,14 @@ Each case below was worked through the plan until it failed, the plan was
 changed, and the fix stands in the specification. Cases R1 to R13 came from
 the review of the plan. Cases R14 to R19 were found later by reading the
 plan against its own rules, and were handled in the same way. Case R20 was
-found in the raster run on the first RTL and is still open.
+found in the raster run on the first RTL and is fixed in release 1.1, with
+the cases of the review after release 1.0 (below).
 
 Testbench runs are named as the testbench names them: smoke, random,
 workload, peak, latency, raster, resets, limits, mbist, mbist_fault, frames
 and hazards. Unit benches are named by their file in tests/unit. Every run
-and unit bench named below exists and contains the check described. The
+and unit bench named below exists and contains the check described, except
+those marked pending, which are planned and not yet in the repository. The
 checks of netlists and layouts named below (gate-level shift and MBIST
 simulation, timing by mode, global route, static IR and the clock-domain
 crossing check) ran on the routed levels of the whole sign-off runs listed in
@@ -240,15 +242,107 @@ runs/README.rst.
        1:1 (a port limit of 45.6 Mpixel/s) against the 1.5 of R1, and 9.0
        at 2.6:1. Of 5,302 pixels dealt, 1,989 runs held one pixel and 8
        held eight. At DESC_DEPTH 4 it measures 2.37 at 1:1 (56.2 Mpixel/s)
-       and 9.14 at 2.6:1. The cycle model with fills gives 2.855 beats per
-       pixel and 44.68 Mpixel/s at DESC_DEPTH 8.
-     - Open. The change below is not implemented and awaits review.
-       Proposed: a run shorter than RUN ends for lack of credit only when
-       another lane holds at least DESC_DEPTH - 2 credits, and the dealer
-       otherwise waits for its lane, which needs a stall between the
-       ingress and the dealer. In the cycle model this keeps the cached
-       load at 76.19 Mpixel/s for every depth from 4 to 16 (76.08 at depth
-       6, RUN 8). It brings the 1:1 raster to 1.497 beats per pixel and
-       89.01 Mpixel/s at DESC_DEPTH 8, but only to 2.247 beats and
-       59.31 Mpixel/s at DESC_DEPTH 4.
-     - raster run (beats per pixel) and the cycle model's raster load
+       and 9.14 at 2.6:1. With this dealer the cycle model gives 2.916 beats
+       per pixel and 45.81 Mpixel/s at DESC_DEPTH 8 and a frame store
+       latency of 8 cycles.
+     - Fixed in release 1.1 (commit 8dec4c1), with R21 and R22. A run
+       shorter than RUN ends for lack of credit only when another lane
+       holds at least DESC_DEPTH - 2 credits, and the pixel otherwise waits
+       in the sized stage for its own lane. DESC_DEPTH is 8. The raster run
+       measures 1.500 beats per pixel at 1:1 and 3.699 at 2.6:1, and the
+       cycle model gives 77.94 Mpixel/s at a frame store latency of 8
+       cycles and 74.61 at 16, with the cached load unchanged at
+       76.19 Mpixel/s.
+     - raster runs (pending): raster_mpix_s_1_to_1 at latencies of 8 and
+       16 cycles, a run at the 13.468 ns video period with no underrun, and
+       2.6:1 at no more than 9.14 beats per pixel. The cycle model's raster
+       load (make cycle-model)
+
+
+Review after release 1.0
+========================
+
+The review after release 1.0 weighed two ways to fix R20: (a) the dealer
+rule of R20, and (b) joining identical row-pair requests of several lanes in
+the fill arbiter, so that one read serves every lane that asked for it.
+Option (a) is taken, with the changes of R21 to R23. Option (b) is not taken,
+because no run has measured what it would gain and it changes the fill
+routing that the protocol model checks. R24 and R25 stand as the cases that a
+joining arbiter would have to meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - high
+     - The dealer waits with pixel P in the sized stage while the ingress
+       has already accepted pixel Q. If only the ingress advance is gated,
+       P is lost. If the valid bit is held, the sized stage's data
+       registers load Q, so Q is dealt twice and P never, the commit
+       pointer stops at P, and after 512 pixels desc_ready stays low. The
+       budget balance, the lane and the run count were also updated in
+       every cycle with a valid input, so a waiting pixel would be charged
+       once a cycle and its grid cut.
+     - One deal-taken term. The sized stage loads only when it is empty or
+       its pixel is dealt. The balance, lane, run count and credits change
+       only on a deal. The new lane is chosen among the lanes that hold at
+       least DESC_DEPTH - 2 credits.
+     - unit bench ornel_scheduler_stall (pending), which holds every lane's
+       credits at zero for many cycles and checks the balance, the grids and the
+       sequence numbers. Workload and raster runs against the reference
+       model. The cycle model's checks that every pixel is dealt once with
+       the grid of the budget in pixel order, each shown failing on a
+       planted fault (make cycle-model-faults)
+   * - R22
+     - high
+     - The wait term would reach desc_ready through the ingress advance,
+       from the four credit counters, the run counter and the RUN register,
+       which sits at the north end of the spine about 3 mm from the
+       descriptor pins. desc_ready has a 3.0 ns output budget, and desc_sof
+       to desc_ready was already the top's worst path.
+     - A registered stall of two entries, the sized stage and a skid entry,
+       so that desc_ready depends on registers and desc_sof only. The cycle
+       model was run again with it. The hit latency stays 19 cycles,
+       because a pixel enters an empty sized stage directly.
+     - func-mode timing of the top at the slow corner, with the desc_ready
+       path reported (release 1.1 run record, pending). Latency run
+       (hit_latency_cycles). The cycle model's table (make cycle-model)
+   * - R23
+     - high
+     - DESC_DEPTH 8 adds about 13% of standard-cell area to the lane, about
+       375,900 um2 in synthesis against 333,200 um2, which would fill the
+       lane outline of release 1.0 to about 59.5% against the 53% target.
+     - The lane is cut again from its DESC_DEPTH 8 synthesis at 53%
+       utilization, and the top outline is derived again with channels of
+       at most 40 um. Scan chains stay under 600 flops.
+     - utilization and channel checks on the final databases, and the
+       chain check (release 1.1 run record, pending)
+   * - R24
+     - high, joining only
+     - Lane 1 holds requests for B (tile 3) and then A (tile 4). Lane 0's
+       request for A is granted as entry E0 and lane 1's B as E1, and lane
+       1's A joins E0. The beats of E0 then go into lane 1's B slot and
+       those of E1 into its A slot, and both are marked valid with the
+       wrong pixels.
+     - None, because joining is not taken. A joining arbiter would need a
+       lane mask in the order FIFO, and a lane would join an entry only
+       while the entry's first beat has not left and the entry is younger
+       than every outstanding entry of that lane. The fill messages model
+       would be extended first, with a planted join behind an older request.
+     - nothing, since joining is not taken
+   * - R25
+     - high, joining only
+     - A join counted as an issue raises the outstanding count with no read
+       behind it. After eight joins the arbiter issues nothing more, every
+       lane waits for fills, and no frame start is taken again.
+     - None, because joining is not taken. A joining arbiter would keep a
+       take, one for each joining lane, apart from an issue, which is a new
+       read. The outstanding count would count reads only, and the keys
+       would be compared from the registered buffer heads beside the grant.
+     - nothing, since joining is not taken

@@ -55,6 +55,18 @@ requests in any four cycles. A request, once valid, is held with its address
 until fs_req_ready. The frame store must be reset with rst_core_n, so that no
 beat of a request made before a core reset arrives after it.
 
+The read latency is counted in clk_core cycles from the edge that accepts a
+request to the edge from which the first beat of its response is offered on
+fs_rsp_valid. With a latency of L cycles, a request accepted at edge A has
+its first beat transferred at edge A + L + 1. The output rates of the
+specification hold for latencies of up to 16 cycles, when the frame store
+offers a beat in every cycle in which one is due. At 16 cycles a 1:1 raster
+frame runs at 74.6 Mpixel/s in the cycle model (specification, Throughput),
+above the video rate of 74.25 Mpixel/s. A longer latency, or a response with
+gaps between its beats, keeps every pixel correct and only lowers the raster
+rate. At 24 cycles the same frame runs at 69.1 Mpixel/s. The rate of frames
+whose footprints hit in the tile caches does not depend on the latency.
+
 Descriptor port
 ---------------
 
@@ -75,8 +87,9 @@ desc_eol                                    in  1     Last pixel of a line.
 desc_ready is the only output of the block that depends on an input in the
 same cycle: it is low while desc_sof is high and the frame has not started
 (see the table of requests that meet). The source must therefore not form
-desc_sof from desc_ready. No other output depends on desc_valid or desc_sof
-within a cycle.
+desc_sof from desc_ready. Apart from desc_sof, desc_ready depends on
+registers only, the dealer's wait for a lane included. No other output
+depends on desc_valid or desc_sof within a cycle.
 
 Video port
 ----------
@@ -244,6 +257,13 @@ Requests that meet
    * - A desc_credit pulse and a deal to one lane in one cycle
      - Both apply. The lane's credit count is incremented and decremented
        at one edge and stays as it was.
+   * - Descriptor while the dealer holds a pixel back
+     - A descriptor is accepted whenever the port register is empty or its
+       pixel moves on in that cycle, as at any other time. Behind the held
+       pixel the block takes at most two more descriptors, one that moves
+       on into the skid entry and one that stays in the port register.
+       desc_ready is then low until the cycle after the held pixel is
+       dealt, and no descriptor is lost or taken twice.
    * - Descriptor as the window closes
      - The descriptor is accepted into the port register when it is empty.
        It leaves the port register only while fewer than 512 pixels
@@ -360,7 +380,7 @@ Credits
 =============== ================ =================== =============================
 Path            Sender's credits Receiver            Credit return
 =============== ================ =================== =============================
-descriptors     DESC_DEPTH       lane queue          desc_credit one cycle after
+descriptors     DESC_DEPTH (8)   lane queue          desc_credit one cycle after
                                                      the release of the pixel
 fill requests   4                top buffer, 4 deep  fill_req_credit when the
                                                      arbiter takes the request

@@ -35,7 +35,8 @@ Unit           Level   Function
 ============== ======= ==========================================================
 ingress        top     Port register, sequence check, frame start, reorder
                        window and descriptor credit pool.
-scheduler      top     Grid size per axis from the Jacobian, budget clamp.
+scheduler      top     Grid size per axis from the Jacobian, sized stage and
+                       skid entry, budget clamp.
 dealer         top     Runs of consecutive pixels to one lane, on credits.
 fill arbiter   top     Round robin over the lanes' row-pair requests, one
                        frame store read port, responses broadcast to the lanes.
@@ -250,13 +251,28 @@ Dealer and credits
 
 The dealer hands runs of consecutive pixels to one lane. It holds one credit
 counter per lane, set to DESC_DEPTH by the core reset, decremented for each
-pixel dealt to the lane and incremented for each desc_credit pulse. In every
-cycle in which a budgeted pixel is waiting, the dealer deals it to the current
-lane if that lane has a credit and fewer than RUN pixels of the current run.
-Otherwise it ends the run and, in the same cycle, deals the pixel to the next
-lane in round-robin order after the current one that has a credit, which
-starts a new run. When no lane has a credit, the pixel waits. The RUN register
-acts as 1 when 0.
+pixel dealt to the lane and incremented for each desc_credit pulse. The block
+is built with DESC_DEPTH 8 (ornel_pkg), the depth that the requirement plans.
+In every cycle in which a pixel is in the sized stage, the dealer decides on
+it as follows:
+
+* While the current run has fewer than RUN pixels and its lane has a credit,
+  the pixel is dealt to that lane.
+* When the run has RUN pixels, the pixel is dealt to the next lane in
+  round-robin order after the current one that has a credit, and a new run
+  starts there. When no other lane has a credit, the current lane starts the
+  new run.
+* When the run has fewer than RUN pixels and its lane has no credit, the
+  pixel is dealt to the next lane in round-robin order that holds at least
+  DESC_DEPTH - 2 credits, and a new run starts there. When no lane holds that
+  many, the pixel waits in the sized stage until its own lane has a credit
+  or another lane reaches DESC_DEPTH - 2.
+
+The RUN register acts as 1 when 0. The lane, the run count, the credits and
+the budget balance change only at an edge at which a pixel is dealt, so a
+waiting pixel is charged against the budget once, at its deal. The third
+rule keeps the runs of a raster frame whole while the lanes wait for fills
+(review case R20), and it needs the registered stall below.
 
 The ingress also holds a pool of LANES * DESC_DEPTH credits, and a pixel
 leaves the port register only while the pool is not empty, so a pixel that
@@ -268,6 +284,27 @@ dealer's counter, so it can be spent in a deal at edge R + 5, and the pool
 is refilled in time for a pixel to leave the port register at the same
 edge. A desc_credit pulse and a deal to the same lane at one edge both
 apply, and the lane's count is unchanged.
+
+Sized stage and skid entry
+--------------------------
+
+Between the port register and the dealer the scheduler holds two entries: the
+sized stage, whose pixel the dealer decides on, and a one-entry skid register.
+The sized stage loads when it is empty or its pixel is dealt, from the skid
+entry when that is full and otherwise from the port register. A pixel that
+leaves the port register while the sized stage holds a waiting pixel goes
+into the skid entry, and the skid entry empties at the next deal.
+
+The port register sends a pixel only while the skid entry is empty. The skid
+entry's full flag is a register, so desc_ready depends on registers and on
+desc_sof alone, and the dealer's wait, which is formed from the credit
+counters, the run count and the RUN register, never reaches the descriptor
+port. While the dealer holds a pixel back, the block therefore takes at most
+two more descriptors, one into the skid entry and one into the port register,
+and desc_ready stays low from then until the cycle after the held pixel is
+dealt.
+When the sized stage is empty, a pixel goes straight into it, so the hit
+latency stays at 19 cycles.
 
 Lane queue and stepper
 ----------------------
@@ -521,76 +558,88 @@ a pair, in its own tile and in the next, which gives 2,880 beats for a line of
 tiles and a line spans 240. At 2.6:1 each output pixel covers 6.76 new source
 pixels even with perfect reuse. The raster runs of the testbench report the
 measured fill beats per pixel and the port-limited rate at both ratios. The
-figures assume runs of RUN pixels. Shorter runs spread a tile over several
-lanes, which then fetch the same row pairs (review case R20, open). At
-DESC_DEPTH 4 the raster run measures 2.37 beats per pixel at 1:1 (a port
-limit of 56.2 Mpixel/s) and 9.14 at 2.6:1, and the workload run measures
-76.19 Mpixel/s at a mean of 7.001 subsamples.
+figures assume runs of RUN pixels. Runs cut short spread a tile over several
+lanes, which then fetch the same row pairs (review case R20). With the dealer
+above at DESC_DEPTH 8, the testbench on commit 8dec4c1 measures 1.500 beats
+per pixel at 1:1 (a port limit of 88.9 Mpixel/s) and 3.699 at 2.6:1
+(36.0 Mpixel/s) in the raster run, and 76.19 Mpixel/s at a mean of 7.001
+subsamples in the workload run.
+
+A 1:1 raster frame does not reach the port limit at DESC_DEPTH 8. A lane's
+queue holds one run, so the lane fetches the row pairs of its next run only
+as the current run drains, and the rate depends on the frame store's read
+latency. The cycle model below gives the rate against that latency.
 
 Cycle model
 -----------
 
-The cycle model (model/cycle/) steps the dealer, the credits, the four lanes
-and the result collector cycle by cycle with the offsets of the latency
-table. A queue entry is freed with its pixel's last subsample, the output
-FIFO rule is applied at each pixel's first subsample, and the descriptor
-port is always offered a descriptor. It runs two loads. The cached load is
+The cycle model (model/cycle/) steps the port register, the sized stage and
+skid entry, the dealer and the budget, the credits, the four lanes with their
+prefetchers and tag lookups, the fill path to the frame store and the result
+collector cycle by cycle, with the offsets of the RTL. The descriptor port is
+always offered a descriptor. The model runs two loads. The cached load is
 20,000 pixels whose requested grids are 3 or 4 on each axis, clamped by the
 budget to a mean of 7.0 subsamples, and every subsample hits in the tile
 cache. The raster load is eight lines of 1,920 pixels at 1:1 with one
-subsample each. Its lanes prefetch row pairs into 16 tile slots, and the
-fills share one frame store port that returns one beat a cycle after eight
-cycles of latency.
+subsample each. Its row pairs come from a frame store that returns one beat
+a cycle in request order, with a read latency L counted as the interface
+specification counts it (frame store read port). Occupancy and rate are
+measured between the 2,000th reorder write and the 2,000th before the last.
+model/cycle/README.rst lists the offsets and compares the raster rates with
+the testbench's, which they match within 0.6 Mpixel/s at DESC_DEPTH 4, 8 and
+16 and L from 8 to 32.
 
-Occupancy and rate are measured between the 2,000th reorder write and the
-2,000th before the last. The model is run with::
+``make cycle-model`` gives, with the dealer of the RTL, the rates in
+Mpixel/s and the fill beats per pixel of the raster load:
 
-   verilator --binary -Wno-fatal --top-module ornel_cycle_model \
-       -Mdir build/model/cycle/obj model/cycle/ornel_cycle_model.sv
-   build/model/cycle/obj/Vornel_cycle_model
+============ ============= ============== ================= =================
+DESC_DEPTH   Cached, RUN 8 Cached, RUN 31 Raster, RUN 8,    Raster, RUN 8,
+                                          L = 8             L = 16
+============ ============= ============== ================= =================
+4            76.19         76.19          48.50 (2.250)     41.03 (2.250)
+6            76.08         76.19          63.86 (1.800)     57.88 (1.800)
+8            76.19         76.19          77.94 (1.500)     74.61 (1.502)
+16           76.19         76.19          89.05 (1.497)     89.02 (1.497)
+============ ============= ============== ================= =================
 
-With the dealer of this specification, which ends a run after RUN pixels or
-when its lane has no credit:
+In the cached load all four lanes launch a subsample in every cycle at every
+depth and run length, except at depth 6 and RUN 8 (99.85%). The dealer's
+waits and the credit loop therefore cost nothing, and the rate is the lanes'
+full capacity at 133.3 MHz (mean grid 7.001). The smallest depth still has
+slack, because a freed entry is refilled and ready ten cycles after its
+pixel's last subsample, while the three entries behind it hold at least 18
+cycles of work. With a dealer that ends a run only after RUN pixels, as
+review case R2 found it, depth 4 and RUN 8 leave each lane 36.84% busy and
+give 28.07 Mpixel/s.
 
-======= ============ ===== ================== ========= ===========
-Load    DESC_DEPTH   RUN   Lane occupancy, %  Mpixel/s  Beats/pixel
-======= ============ ===== ================== ========= ===========
-cached  4 to 16      8     100.00 each        76.19
-cached  4 to 16      31    100.00 each        76.19
-raster  8            8     7.88 to 8.90       44.68     2.855
-======= ============ ===== ================== ========= ===========
+The raster load at DESC_DEPTH 8 runs at 77.94 Mpixel/s with the testbench's
+latency of 8 cycles. The dealer of release 1.0, which ends a run whenever its
+lane has no credit, fetches 2.916 beats per pixel there and gives
+45.81 Mpixel/s (review case R20). The rate falls as the latency grows:
 
-Every depth from 4 to 16 keeps all four lanes launching a subsample in every
-cycle of the cached load, at both run lengths, so the dealer and the credit
-loop cost nothing and the rate is the lanes' full capacity at 133.3 MHz
-(mean grid 7.001). The smallest depth still has slack, because a freed entry
-is refilled and ready ten cycles after its pixel's last subsample, while the
-three entries behind it hold at least 18 cycles of work. With a dealer that
-ends a run only after RUN pixels, as review case R2 found it, depth 4 and
-RUN 8 leave each lane 36.84% busy and give 28.07 Mpixel/s.
+============ ====== ====== ====== ====== ====== ====== ======
+L, cycles    8      12     16     20     24     28     32
+============ ====== ====== ====== ====== ====== ====== ======
+Mpixel/s     77.94  76.70  74.61  73.11  69.09  64.29  59.26
+============ ====== ====== ====== ====== ====== ====== ======
 
-The raster load shows review case R20. The lanes wait for fills, so their
-queues stay full, the credit rule cuts the runs short, and neighbouring
-lanes fetch the same row pairs. The dealer that waits out its run fetches
-1.497 beats per pixel and reaches the port limit of 89.01 Mpixel/s. A dealer
-that ends a run for lack of credit only when another lane has at most two
-pixels queued (a credit count of DESC_DEPTH - 2) keeps both:
+At 16 cycles the raster load still runs above the video rate of
+74.25 Mpixel/s, by 0.36 Mpixel/s. At 17 cycles the model gives 74.65 but
+the testbench, with its raster run lengthened to the model's eight lines,
+measures 74.08 (model/cycle/README.rst). The longest read latency at which
+the interface specification promises the video rate for 1:1 raster frames is
+therefore 16 cycles.
 
-============ ================ ================= ========================
-DESC_DEPTH   Cached, RUN 8    Cached, RUN 31    Raster, RUN 8
-============ ================ ================= ========================
-4            76.19            76.19             59.31 (2.247 beats)
-6            76.08            76.19             71.14 (1.861 beats)
-8 to 16      76.19            76.19             88.91 to 89.02 (1.497 to
-                                                1.499 beats)
-============ ================ ================= ========================
-
-The model checks that no queue, output FIFO or result buffer overflows, that
-every credit and slot claim returns, that every pixel is committed once, and
-that the first cached pixel is written at cycle 18 plus its subsample count.
-All checks passed for seeds 1 and 7. The model leaves out tag stalls of the
-cached load, demand misses, frame starts and the video port.
-
+The model checks that no queue, output FIFO, result buffer or fill request
+buffer overflows, that every credit, slot claim and pending row pair
+returns, that every pixel is dealt and committed exactly once with the grid
+that the budget gives in pixel order, and that the first cached pixel is
+written at cycle 18 plus its subsample count. All checks passed for seeds 1
+and 7. ``make cycle-model-faults`` plants three faults (the port register
+sending into a full skid entry, a sized stage that loads while its pixel
+waits, and a budget charged in every cycle of a wait), and each stops the
+model with its error. The model leaves out tag stalls of the cached load,
+frame starts, the video port and the 2.6:1 raster.
 
 Clocks, resets and modes
 ========================
@@ -686,7 +735,7 @@ Scan
 
 Every flop is a scan flop except the five flops of the phase generator's ring
 counter. Every functional clock gate (sg13g2_slgcp_1) is enabled by scan_en.
-A lane contains 20 of them at DESC_DEPTH 4: 14 in its port registers and
+A lane contains 24 of them at DESC_DEPTH 8: 14 in its port registers and
 datapath, one for each queue entry, one for the stepper and one for the bank
 write register.
 The five phase gates are the exception: their test enable is tied low, so the
@@ -1040,8 +1089,8 @@ Model                        Language         Use
 ============================ ================ =====================================
 bit-accurate reference model SystemVerilog    the testbench's scoreboard (tb/)
                              package
-cycle model                  SystemVerilog,   dealer, credits and lane occupancy
-                             run in Verilator (model/cycle/)
+cycle model                  SystemVerilog    ingress stall, dealer, credits, fills
+                                              and lane occupancy (model/cycle/)
 protocol models              Murphi           tile slots and fill routing
                                               (model/murphi/)
 ============================ ================ =====================================
@@ -1106,8 +1155,8 @@ The protocol models check the tile-slot protocol (prefetch, demand miss,
 row-pair fill, replacement with index wrap, stall) and the fill arbiter's
 response routing at the smallest size at which requests collide: two lanes,
 four slots, a 3-bit pixel index and one-beat fills. ``make model`` runs both,
-compiled with -O2 and four threads, and fails a model that runs past five
-minutes.
+compiled with -O2 and four threads, after the cycle model, and fails a model
+that runs past five minutes.
 
 =================  ===========  ==============  ======  ========
 Model              States       Rules fired     Time    Result
@@ -1123,7 +1172,8 @@ asked for it) and deadlock (every pixel finishes). ``make model-faults``
 plants six faults (the released bit dropped, a claim for the pixel that
 finishes in that cycle, no invalidate at frame start, a frame store not reset
 with the core, responses routed by the round-robin pointer, a credit returned
-on arrival) and fails unless each gives an error trace.
+on arrival) and fails unless each gives an error trace. It runs the cycle
+model's planted faults as well.
 
 The rules of the tile slots above were fixed while the models were written:
 a descriptor stays queued until its last subsample is read, a claim wins over
@@ -1143,9 +1193,9 @@ model/murphi/README.rst lists each trace and the testbench case made from it.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ef7a711. A later change to rtl/
+The RTL of both levels was frozen at commit ef7a711. A later change to rtl/
 needs a reason from a run report, a review case or a failing test, named in
-its commit. One item stands open at the freeze: review case R20 (the fill
-rate of raster frames), whose dealer change is proposed and not made. The
-lane's size, about 21,000 cells in synthesis against the early estimate of
-16,000, is now the planned size (Sizes and margins).
+its commit. Release 1.1 changes it once, at commit 8dec4c1, for review case
+R20: the dealer rule, the sized stage with its skid entry and DESC_DEPTH 8
+(review cases R20 to R23). The lane's size in synthesis, above the early
+estimate of 16,000 cells, is the planned size (Sizes and margins).
