@@ -535,7 +535,7 @@ module ornel_cycle_model;
     int  drain;
     int  accept_edge;
     int  first_beat;
-    int  k;
+    int  miscounted;
 
     reset_state(depth);
     first_measured = 2000;
@@ -790,14 +790,14 @@ module ornel_cycle_model;
 
     // every pixel dealt and committed once, every credit and claim home
     check(commit == pixel_total, $sformatf("%0d of %0d pixels committed", commit, pixel_total));
-    k = 0;
+    miscounted = 0;
     for (int index = 0; index < pixel_total; index++) begin
       if (dealt_count[index] != 1) begin
-        if (k < 3) check(0, $sformatf("pixel %0d dealt %0d times", index, dealt_count[index]));
-        k++;
+        if (miscounted < 3) check(0, $sformatf("pixel %0d dealt %0d times", index, dealt_count[index]));
+        miscounted++;
       end
     end
-    check(k == 0, $sformatf("%0d pixels not dealt exactly once", k));
+    check(miscounted == 0, $sformatf("%0d pixels not dealt exactly once", miscounted));
     check(!sized_valid && !skid_valid && !hold_valid, "a pixel left in the ingress");
     check(outstanding == 0 && fill_stage.size() == 0, "fills left outstanding");
     for (int index = 0; index < LANES; index++) begin
