@@ -1,4 +1,67 @@
-source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
+set script [file normalize [info script]]
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+
+# One corner a session, so that each corner reads its own parasitics and the phases, which are generated
+# clocks, take their source latency from that corner alone. Edges are compared only within a corner, so
+# the tables of the sessions are joined as they are.
+if {[llength $corners] > 1} {
+  set work_dir $::env(WORK_DIR)
+  set design $::env(DESIGN)
+  set rows {}
+  set failures 0
+  foreach corner $corners {
+    set table $work_dir/$corner/separation.tsv
+    file delete $table
+    set ::env(CORNERS) $corner
+    set ::env(WORK_DIR) $work_dir/$corner
+    puts "shift edges of $design at the $corner corner"
+    set status [catch {exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]
+
+    # a corner that ends without its table was not timed
+    if {![file exists $table]} {
+      incr failures
+      puts "$design was not timed at the $corner corner"
+      continue
+    }
+    set file [open $table]
+    set text [string trim [read $file]]
+    close $file
+    set violations 0
+    foreach line [split $text \n] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "failures"} {
+        set violations [lindex $fields 1]
+      } else {
+        lappend rows [concat $corner $fields]
+      }
+    }
+    incr failures $violations
+    if {$status && $violations == 0} {
+      incr failures
+      puts "the $corner session of $design failed without a violation in its table"
+    }
+  }
+
+  puts ""
+  puts "shift edges of $design (ns), one corner a session"
+  puts [format "%-6s %-16s %6s %7s %-16s %10s" corner clock flops spread nearest separation]
+  foreach row $rows {
+    lassign $row corner clock_name flops earliest latest spread nearest smallest
+    puts [format "%-6s %-16s %6d %7.3f %-16s %10.3f" $corner $clock_name $flops $spread $nearest $smallest]
+  }
+  if {$failures == 0} {
+    puts [format "SHIFT EDGES PASS %s at %s (separation at least %.1f ns)" $design [join $corners ", "] \
+      $::env(SHIFT_SEPARATION_NS)]
+    exit 0
+  }
+  puts "SHIFT EDGES FAIL $design at [join $corners {, }], $failures failures"
+  exit 1
+}
+
+source [file join [file dirname $script] flat_design.tcl]
 
 set shift_period 50.0
 set separation_limit $::env(SHIFT_SEPARATION_NS)
@@ -28,6 +91,7 @@ proc separation {first second} {
 }
 
 set failures {}
+set rows {}
 report_clock_arrivals
 
 if {"shift" ni $modes} {
@@ -94,6 +158,7 @@ foreach corner $corners {
     }
     puts [format "%-16s %6d %9.3f %9.3f %7.3f %-16s %10.3f" $clock_name [llength $pins] $earliest $latest \
       $spread $nearest $smallest]
+    lappend rows [list $clock_name [llength $pins] $earliest $latest $spread $nearest $smallest]
     if {$spread_limit ne "" && $spread > $spread_limit} {
       lappend failures [format "%s at %s spreads %.3f ns, over %.1f ns" $clock_name $corner $spread $spread_limit]
     }
@@ -108,6 +173,15 @@ foreach corner $corners {
 foreach failure $failures {
   puts "  $failure"
 }
+
+# the table for a session that times every corner
+set file [open $::env(WORK_DIR)/separation.tsv w]
+foreach row $rows {
+  puts $file [join $row \t]
+}
+puts $file "failures\t[llength $failures]"
+close $file
+
 if {[llength $failures] == 0} {
   puts [format "SHIFT EDGES PASS %s (separation at least %.1f ns)" $design $separation_limit]
 } else {

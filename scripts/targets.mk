@@ -52,27 +52,24 @@ SHIFT_SPREAD_NS = 3.0
 # the ring counter of the phase generator runs on the test clock and holds no shift data
 SHIFT_EXEMPT = u_phase_gen.ring_q*
 shift_env = SHIFT_SEPARATION_NS=$(SHIFT_SEPARATION_NS) SHIFT_EXEMPT="$(SHIFT_EXEMPT)"
-# The edges of both corners are compared in one session, on the nominal parasitics, because the flow's
-# corner files serve a session of one corner only.
-shift_lane_spef = SPEF=$(LANE)/6_final.spef
-shift_top_spef = SPEF=$(BUILD)/ornel_pf/6_final.spef LANE_SPEF=$(LANE)/6_final.spef
 
+# each corner in a session of its own, on that corner's parasitics of both levels
 shift-edges: shift-edges-lane shift-edges-top
 
 shift-edges-lane: $(LANE_FINAL)
 	$(call run_target,$(TARGET_STA) scripts/shift_edges.tcl,$(CHECKS)/shift_edges_lane.log,$(flat_lane_env) \
-	  $(shift_lane_spef) MODES=shift WORK_DIR=$(CHECKS)/shift_edges_lane $(shift_env) SHIFT_SPREAD_NS=$(SHIFT_SPREAD_NS) SHIFT_CLOCKS=1,^clock insertion)
+	  MODES=shift WORK_DIR=$(CHECKS)/shift_edges_lane $(shift_env) SHIFT_SPREAD_NS=$(SHIFT_SPREAD_NS) SHIFT_CLOCKS=1,^clock insertion)
 
 shift-edges-top: $(LANE_FINAL) $(TOP_FINAL)
 	$(call run_target,$(TARGET_STA) scripts/shift_edges.tcl,$(CHECKS)/shift_edges_top.log,$(flat_top_env) \
-	  $(shift_top_spef) MODES=shift WORK_DIR=$(CHECKS)/shift_edges_top $(shift_env) SHIFT_SPREAD_NS= SHIFT_CLOCKS=5,^clock insertion)
+	  MODES=shift WORK_DIR=$(CHECKS)/shift_edges_top $(shift_env) SHIFT_SPREAD_NS= SHIFT_CLOCKS=5,^clock insertion)
 
 # must fail on a top whose first AXI register is clocked from the test clock net
 shift-edges-fault: $(LANE_FINAL) $(TOP_FINAL)
 	mkdir -p $(CHECKS)/fault
 	tclsh scripts/damage.tcl moved_clock $(BUILD)/ornel_pf/6_final.v $(CHECKS)/fault/moved_clock.v
 	$(call expect_failure,$(TARGET_STA) scripts/shift_edges.tcl,$(CHECKS)/shift_edges_fault.log,$(flat_top_env) \
-	  $(shift_top_spef) NETLIST=$(CHECKS)/fault/moved_clock.v MODES=shift WORK_DIR=$(CHECKS)/shift_edges_fault $(shift_env) SHIFT_SPREAD_NS= \
+	  NETLIST=$(CHECKS)/fault/moved_clock.v MODES=shift WORK_DIR=$(CHECKS)/shift_edges_fault $(shift_env) SHIFT_SPREAD_NS= \
 	  SHIFT_CLOCKS=5,^clock insertion,SHIFT EDGES FAIL)
 
 # hold repair cells
