@@ -18,6 +18,7 @@ module ornel_dealer_tb;
 
   logic [4:0]       cfg_run = 5'd8;
   logic             in_valid = 1'b0;
+  logic             taken;
   logic [LANES-1:0] deal;
   logic [LANES-1:0] desc_credit = '0;
   logic [LANES-1:0] credit_return;
@@ -27,6 +28,7 @@ module ornel_dealer_tb;
     .rst_n(rst_n),
     .cfg_run(cfg_run),
     .in_valid(in_valid),
+    .taken(taken),
     .deal(deal),
     .desc_credit(desc_credit),
     .credit_return(credit_return)
@@ -45,23 +47,29 @@ module ornel_dealer_tb;
   int run_started_at;
   int runs_ended_by_length;
   int runs_ended_by_credit;
+  int waits;
   int deals [LANES];
 
   function automatic int clamp_run(input logic [4:0] value);
     return value == 0 ? 1 : int'(value);
   endfunction
 
-  task automatic expected_deal(output int lane);
-    bit stay;
-    stay = reference_credit[reference_lane] > 0 && reference_count < reference_run;
-    lane = reference_lane;
-    if (!stay) begin
-      for (int offset = 1; offset <= LANES; offset++) begin
-        if (reference_credit[(reference_lane + offset) % LANES] > 0) begin
-          lane = (reference_lane + offset) % LANES;
-          break;
-        end
-      end
+  // A run ends after RUN pixels, or early for lack of credit only towards a lane that holds at least
+  // DESC_DEPTH - 2 credits; otherwise the pixel waits. Returns -1 for a wait.
+  function automatic int expected_lane();
+    bit run_done;
+    run_done = reference_count >= reference_run;
+    if (reference_credit[reference_lane] > 0 && !run_done) return reference_lane;
+    for (int offset = 1; offset <= LANES; offset++) begin
+      int candidate;
+      candidate = (reference_lane + offset) % LANES;
+      if (reference_credit[candidate] > 0 && (run_done || reference_credit[candidate] >= DESC_DEPTH - 2)) return candidate;
+    end
+    return -1;
+  endfunction
+
+  task automatic expected_deal(input int lane);
+    if (lane != reference_lane || reference_count >= reference_run || reference_credit[lane] == 0) begin
       if (reference_count >= reference_run) begin
         runs_ended_by_length++;
       end else begin
@@ -73,6 +81,7 @@ module ornel_dealer_tb;
     reference_count++;
   endtask
 
+  // a pixel that is not taken stays offered, as the sized stage holds it
   task automatic run_phase(input logic [4:0] run, input int cycles, input int offer_chance);
     int lane;
     logic [LANES-1:0] dealt;
@@ -80,24 +89,34 @@ module ornel_dealer_tb;
     cfg_run = run;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      in_valid = pool > 0 && $urandom_range(99) < offer_chance;
+      if (!in_valid) begin
+        in_valid = pool > 0 && $urandom_range(99) < offer_chance;
+      end
       for (int index = 0; index < LANES; index++) begin
         desc_credit[index] = queue_fill[index] > 0 && $urandom_range(99) < drain_chance[index];
       end
       reference_run = clamp_run(cfg_run);
       #1;
       if (in_valid) begin
-        expected_deal(lane);
-        check(deal == LANES'(1) << lane, $sformatf("dealt %b, expected lane %0d", deal, lane));
-        check(reference_credit[lane] > 0, "reference dealt without credit");
-        deals[lane]++;
+        lane = expected_lane();
+        if (lane >= 0) begin
+          check(taken && deal == LANES'(1) << lane, $sformatf("dealt %b, taken %b, expected lane %0d", deal, taken, lane));
+          expected_deal(lane);
+          deals[lane]++;
+        end else begin
+          check(!taken && deal == '0, $sformatf("dealt %b, taken %b, expected a wait", deal, taken));
+          waits++;
+        end
       end else begin
-        check(deal == '0, "deal without a pixel");
+        check(!taken && deal == '0, "deal without a pixel");
       end
       dealt = deal;
       returned = credit_return;
       @(posedge clk);
       #0.1;
+      if (dealt != '0) begin
+        in_valid = 1'b0;
+      end
       for (int index = 0; index < LANES; index++) begin
         if (dealt[index]) begin
           queue_fill[index]++;
@@ -128,6 +147,7 @@ module ornel_dealer_tb;
     reference_run = 8;
     runs_ended_by_length = 0;
     runs_ended_by_credit = 0;
+    waits = 0;
 
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -148,10 +168,11 @@ module ornel_dealer_tb;
     drain_chance = '{60, 60, 60, 60};
     run_phase(5'd8, 3000, 100);
 
-    $display("runs ended by length %0d, by credit %0d; deals %0d %0d %0d %0d",
-             runs_ended_by_length, runs_ended_by_credit, deals[0], deals[1], deals[2], deals[3]);
+    $display("runs ended by length %0d, by credit %0d; %0d cycles waited; deals %0d %0d %0d %0d",
+             runs_ended_by_length, runs_ended_by_credit, waits, deals[0], deals[1], deals[2], deals[3]);
     check(runs_ended_by_length > 100, "too few runs ended by length");
     check(runs_ended_by_credit > 100, "too few runs ended by credit");
+    check(waits > 100, "too few waits for the run's own lane");
     for (int index = 0; index < LANES; index++) begin
       check(deals[index] > 100, $sformatf("lane %0d starved", index));
     end
