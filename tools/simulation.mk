@@ -1,5 +1,5 @@
-# simulator commands of the gate-level and four-state benches, which scripts/gate.mk names only through
-# the variables and the macro below
+# simulator commands of the gate-level, four-state and unit benches, which scripts/gate.mk and
+# scripts/unit_benches.mk name only through the variables and macros below
 
 SIMULATOR = poppy sim
 
@@ -11,3 +11,7 @@ random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # $(call write_activity,FILE,THREADS): the run writes every net's toggle count and high time to FILE as SAIF
 write_activity = --activity $(1) --threads $(2) --build-threads $(2)
+
+# $(call simulate_bench,FILES,TOP): compiles and runs one bench at once, and exits 1 on an $error or a failed
+# assertion
+simulate_bench = $(SIMULATOR) -f $(1) --top $(2)
