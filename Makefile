@@ -47,6 +47,7 @@ flow_env = DESIGN=$(1) RESULT_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) SD
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/gate.mk
+include scripts/unit_benches.mk
 include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/units.mk
