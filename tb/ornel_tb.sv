@@ -7,6 +7,7 @@ module ornel_tb;
   localparam int SCAN_CHAINS = 4 * ornel_pkg::LANE_CHAINS;
   localparam int WINDOW = 512;
   localparam int MAX_FILLS = 8;
+  localparam real OUTPUT_RATE = 74.25;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -1090,7 +1091,6 @@ module ornel_tb;
   task automatic run_workload();
     localparam int TOTAL = 16384;
     localparam int FIRST = 1024;
-    localparam real OUTPUT_RATE = 74.25;
     real rate;
     real mean;
     real port_limit;
@@ -1171,40 +1171,100 @@ module ornel_tb;
     check(worst <= 21, $sformatf("hit latency of %0d cycles is above 21", worst));
   endtask
 
+  // A band of full lines at one frame-store latency, with every pixel's video port time recorded
+  task automatic raster_band(input int lines, input int scale, input int latency, output int pixels, output int beats);
+    fs_latency_min = latency;
+    fs_latency_max = latency;
+    beats = beat_count;
+    requested_pairs.delete();
+    output_times.delete();
+    record_times = 1'b1;
+    pixels = send_band(lines, scale, 1920);
+    wait_idle();
+    record_times = 1'b0;
+    beats = beat_count - beats;
+    check(output_times.size() == pixels, $sformatf("%0d of %0d pixels of the band left the video port", output_times.size(), pixels));
+    $display("raster %0d lines at %0d/16, latency %0d: %0d row pairs fetched, %0d distinct", lines, scale, latency, beats / 4,
+             requested_pairs.num());
+  endtask
+
+  // The reorder buffer's writes are not seen at the ports. With clk_vid at 5 ns and vid_ready high a
+  // pixel leaves the video port a few clk_vid cycles after its commit, so the time from the band's first
+  // to its last pixel there stands for the time from its first to its last write. The start-up fill
+  // before the first pixel is left out.
+  function automatic real band_rate();
+    if (output_times.size() < 2) return 0.0;
+    return real'(output_times.size() - 1) * 1000.0 / (output_times[output_times.size()-1] - output_times[0]);
+  endfunction
+
   task automatic run_raster();
+    localparam int LINES = 16;
+    localparam int VIDEO_LINES = 8;
+    localparam int LATENCY = 8;
+    localparam int LONGEST_LATENCY = 16;
+    localparam real BEATS_LIMIT_2_6_TO_1 = 9.14;
+    localparam real SIGNED_OFF_VID_PERIOD = 13.468;
+    localparam int BLANKING_CYCLES = 280;
     int pixels;
     int beats;
+    int idle_cycles;
     real beats_per_pixel;
-    realtime start;
-    fs_latency_min = 8;
-    fs_latency_max = 8;
+    real rate;
+    real run_vid_period;
 
     axil_write(ADDR_FRAME_BASE, 32'h0);
     axil_write(ADDR_FRAME_SIZE, 32'h0000_87F0);
-    beats = beat_count;
-    start = $realtime;
-    requested_pairs.delete();
     count_pairs = 1'b1;
-    pixels = send_band(2, 16, 1920);
-    wait_idle();
-    $display("raster 1:1: %0d row pairs fetched, %0d distinct", (beat_count - beats) / 4, requested_pairs.num());
-    beats_per_pixel = real'(beat_count - beats) / real'(pixels);
+
+    // 1:1 at the bench's frame-store latency
+    raster_band(LINES, 16, LATENCY, pixels, beats);
+    beats_per_pixel = real'(beats) / real'(pixels);
+    rate = band_rate();
+    $display("FIGURE raster_mpix_s_1_to_1 %0.2f", rate);
     $display("FIGURE raster_beats_per_pixel_1_to_1 %0.3f", beats_per_pixel);
     $display("FIGURE raster_port_limit_mpix_s_1_to_1 %0.1f", 1000.0 / core_period / beats_per_pixel);
-    $display("raster 1:1: %0d pixels, %0d beats, %0.1f Mpixel/s at the video port", pixels, beat_count - beats,
-             real'(pixels) * 1000.0 / (last_output_time - start));
+    check(rate >= OUTPUT_RATE, $sformatf("1:1 raster at a frame-store latency of %0d cycles: %0.2f Mpixel/s, below %0.2f",
+                                         LATENCY, rate, OUTPUT_RATE));
 
-    beats = beat_count;
-    start = $realtime;
-    requested_pairs.delete();
-    pixels = send_band(2, 42, 1920);
-    wait_idle();
-    $display("raster 2.6:1: %0d row pairs fetched, %0d distinct", (beat_count - beats) / 4, requested_pairs.num());
-    beats_per_pixel = real'(beat_count - beats) / real'(pixels);
+    // The same band at the longest latency for which the interface gives the video rate runs below it, so
+    // its rate is reported and not checked (tb/pending, raster_latency_16).
+    raster_band(LINES, 16, LONGEST_LATENCY, pixels, beats);
+    $display("FIGURE raster_mpix_s_1_to_1_latency_%0d %0.2f", LONGEST_LATENCY, band_rate());
+    $display("FIGURE raster_beats_per_pixel_1_to_1_latency_%0d %0.3f", LONGEST_LATENCY, real'(beats) / real'(pixels));
+
+    // 2.6:1
+    raster_band(2, 42, LATENCY, pixels, beats);
+    beats_per_pixel = real'(beats) / real'(pixels);
     $display("FIGURE raster_beats_per_pixel_2_6_to_1 %0.3f", beats_per_pixel);
     $display("FIGURE raster_port_limit_mpix_s_2_6_to_1 %0.1f", 1000.0 / core_period / beats_per_pixel);
-    $display("raster 2.6:1: %0d pixels, %0d beats, %0.1f Mpixel/s at the video port", pixels, beat_count - beats,
-             real'(pixels) * 1000.0 / (last_output_time - start));
+    $display("raster 2.6:1: %0.1f Mpixel/s at the video port", band_rate());
+    check(beats_per_pixel <= BEATS_LIMIT_2_6_TO_1, $sformatf("2.6:1 raster fetches %0.3f beats a pixel, above %0.2f",
+                                                               beats_per_pixel, BEATS_LIMIT_2_6_TO_1));
+
+    // The sink starts active video one horizontal blanking interval after the first pixel is offered (280
+    // of the 2,200 clk_vid cycles of a line of 1080-line video at 74.25 MHz) and then holds vid_ready high,
+    // so every clk_vid cycle between the band's first and last pixel that carries no pixel is an underrun.
+    run_vid_period = vid_period;
+    vid_period = SIGNED_OFF_VID_PERIOD;
+    vid_hold = 1'b1;
+    fork
+      begin
+        @(posedge clk_vid iff vid_valid === 1'b1);
+        repeat (BLANKING_CYCLES) @(posedge clk_vid);
+        vid_hold = 1'b0;
+      end
+    join_none
+    raster_band(VIDEO_LINES, 16, LATENCY, pixels, beats);
+    if (output_times.size() == pixels) begin
+      idle_cycles = $rtoi((output_times[pixels-1] - output_times[0]) / vid_period + 0.5) - (pixels - 1);
+      $display("raster at clk_vid %0.3f ns: %0d lines, %0d pixels, %0d underrun cycles", vid_period, VIDEO_LINES, pixels,
+               idle_cycles);
+      check(idle_cycles == 0, $sformatf("%0d underrun cycles in %0d lines of 1:1 raster at clk_vid %0.3f ns", idle_cycles,
+                                        VIDEO_LINES, vid_period));
+    end
+    vid_period = run_vid_period;
+    count_pairs = 1'b0;
+    check_underrun();
   endtask
 
   task automatic run_resets();
