@@ -293,10 +293,11 @@ joining arbiter would have to meet.
        its pixel is dealt. The balance, lane, run count and credits change
        only on a deal. The new lane is chosen among the lanes that hold at
        least DESC_DEPTH - 2 credits.
-     - unit bench ornel_scheduler_stall (pending), which holds every lane's
-       credits at zero for many cycles and checks the balance, the grids and the
-       sequence numbers. Workload and raster runs against the reference
-       model. The cycle model's checks that every pixel is dealt once with
+     - unit bench ornel_scheduler_stall, which holds every lane's credits
+       at zero for many cycles and checks the balance, the grids and the
+       sequence numbers, and fails on a budget charged in every cycle of a
+       wait (make unit-tests-fault). Workload and raster runs against the
+       reference model. The cycle model's checks that every pixel is dealt once with
        the grid of the budget in pixel order, each shown failing on a
        planted fault (make cycle-model-faults)
    * - R22
