@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $placement_density
 
+# the level's own placement of particular cells, ahead of the chains
+if {[file exists $flow_dir/$design/place.tcl]} {
+  source $flow_dir/$design/place.tcl
+}
+
 # scan chains in placement order
 source $flow_dir/$design/scan.tcl
 
