@@ -111,6 +111,14 @@ holds vid_ready low outside active video, because every clk_vid cycle with
 vid_ready high and no pixel after the first pixel of a frame is counted as an
 underrun.
 
+The output rate assumes that the block has a lead at the start of a frame.
+The sink raises vid_ready for the first pixel at least 280 clk_vid cycles
+after vid_valid first rises in the frame, which is one horizontal blanking
+interval of 1080-line video, and holds it high through active video. With
+that lead and a frame-store latency of 8 cycles, the testbench's raster run
+(``+test=raster``, one of sign-off's bench runs) shows no underrun in 8 lines
+of 1:1 raster taken without blanking, with clk_vid at 13.468 ns (74.25 MHz).
+
 AXI4-Lite slave
 ---------------
 
