@@ -114,8 +114,7 @@ module ornel_cycle_model;
 
   // fill requests from the lane to the frame store and back
   int  fill_credit [LANES];
-  int  route_count [LANES];
-  int  buffer_slot [LANES][$];
+  int  buffer_tile [LANES][$];
   int  buffer_pair [LANES][$];
   int  buffer_ready [LANES][$];
   int  last_grant;
@@ -123,11 +122,30 @@ module ornel_cycle_model;
   int  outstanding;
   int  bus_free;
   int  beats;
-  int  fill_lane [$];
-  int  fill_slot [$];
-  int  fill_pair [$];
-  int  fill_last_beat [$];
-  int  fill_stage [$];
+  int  requests;
+
+  // the lane's routing FIFO in its own request order, and row pairs about to land
+  int  route_tile [LANES][$];
+  int  route_slot [LANES][$];
+  int  route_pair [LANES][$];
+  int  landing_slot [LANES][$];
+  int  landing_pair [LANES][$];
+  int  landing_edge [LANES][$];
+
+  // reads in issue order, each with the lanes that take its beats
+  bit  join_enabled;
+  int  read_id [$];
+  int  read_tile [$];
+  int  read_pair [$];
+  int  read_first_beat [$];
+  bit [LANES-1:0] read_lanes [$];
+  int  read_take_edge [LANES][$];
+  bit  read_counted [$];
+  int  reads_issued;
+  int  youngest_read [LANES];
+  int  joins;
+  int  refused_started;
+  int  refused_older;
 
   // top result side
   int  buffer_pixel [LANES][$];
@@ -225,11 +243,17 @@ module ornel_cycle_model;
     outstanding = 0;
     bus_free = 0;
     beats = 0;
-    fill_lane.delete();
-    fill_slot.delete();
-    fill_pair.delete();
-    fill_last_beat.delete();
-    fill_stage.delete();
+    requests = 0;
+    read_id.delete();
+    read_tile.delete();
+    read_pair.delete();
+    read_first_beat.delete();
+    read_lanes.delete();
+    read_counted.delete();
+    reads_issued = 0;
+    joins = 0;
+    refused_started = 0;
+    refused_older = 0;
     for (int index = 0; index < LANES; index++) begin
       credit[index] = depth;
       queue_pixel[index].delete();
@@ -251,10 +275,17 @@ module ornel_cycle_model;
       demand_active[index] = 0;
       demand_cleared[index] = -1;
       fill_credit[index] = FILL_REQ_CREDITS;
-      route_count[index] = 0;
-      buffer_slot[index].delete();
+      buffer_tile[index].delete();
       buffer_pair[index].delete();
       buffer_ready[index].delete();
+      route_tile[index].delete();
+      route_slot[index].delete();
+      route_pair[index].delete();
+      landing_slot[index].delete();
+      landing_pair[index].delete();
+      landing_edge[index].delete();
+      read_take_edge[index].delete();
+      youngest_read[index] = -1;
       victim_pointer[index] = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_tile[index][slot] = -1;
@@ -369,17 +400,117 @@ module ornel_cycle_model;
   endfunction
 
   function automatic bit can_request(input int index);
-    return fill_credit[index] > 0 && route_count[index] < ROUTE_DEPTH;
+    return fill_credit[index] > 0 && route_tile[index].size() < ROUTE_DEPTH;
   endfunction
 
   function automatic void request(input int index, input int slot, input int pair, input int t);
     slot_pending[index][slot][pair] = 1;
     fill_credit[index]--;
-    route_count[index]++;
-    buffer_slot[index].push_back(slot);
+    requests++;
+    route_tile[index].push_back(slot_tile[index][slot]);
+    route_slot[index].push_back(slot);
+    route_pair[index].push_back(pair);
+    buffer_tile[index].push_back(slot_tile[index][slot]);
     buffer_pair[index].push_back(pair);
     buffer_ready[index].push_back(t + REQUEST_TO_ISSUE);
-    check(buffer_slot[index].size() <= FILL_REQ_CREDITS, "fill request buffer overflow");
+    check(buffer_tile[index].size() <= FILL_REQ_CREDITS, "fill request buffer overflow");
+  endfunction
+
+  // a new read for the head of the lane's receiver buffer
+  function automatic void issue_read(input int index, input int t);
+    int first_beat;
+    int matching;
+    matching = youngest_match(index);
+    if (join_enabled && matching >= 0) begin
+      if (read_first_beat[matching] <= t) refused_started++;
+      else refused_older++;
+    end
+    first_beat = max_int(t + ISSUE_TO_ACCEPT + fs_latency + 1, bus_free);
+    bus_free = first_beat + 4;
+    beats += 4;
+    outstanding++;
+    check(outstanding <= FILL_OUTSTANDING, $sformatf("%0d reads outstanding", outstanding));
+    read_id.push_back(reads_issued);
+    read_tile.push_back(buffer_tile[index].pop_front());
+    read_pair.push_back(buffer_pair[index].pop_front());
+    read_first_beat.push_back(first_beat);
+    read_lanes.push_back(LANES'(1) << index);
+    read_counted.push_back(0);
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      read_take_edge[lane_index].push_back(lane_index == index ? t : -1);
+    end
+    void'(buffer_ready[index].pop_front());
+    youngest_read[index] = reads_issued;
+    reads_issued++;
+    fill_credit_due[index][ring(t + ISSUE_TO_CREDIT)]++;
+  endfunction
+
+  // the youngest read of the same row pair as the lane's buffer head, -1 if none
+  function automatic int youngest_match(input int index);
+    for (int n = read_id.size() - 1; n >= 0; n--) begin
+      if (read_tile[n] == buffer_tile[index][0] && read_pair[n] == buffer_pair[index][0]) return n;
+    end
+    return -1;
+  endfunction
+
+  // a lane joins a read only while the read's first beat has not left and the read is younger than
+  // every read the lane has taken, so that its beats still arrive in the lane's request order
+  function automatic int join_target(input int index, input int t);
+    int matching;
+    matching = youngest_match(index);
+    if (matching < 0) return -1;
+    if (read_first_beat[matching] <= t) return -1;
+    if (read_id[matching] <= youngest_read[index]) return -1;
+    return matching;
+  endfunction
+
+  // a join takes the head and returns the lane's credit, but it is no read
+  function automatic void join_read(input int index, input int n, input int t);
+    check(!read_lanes[n][index], $sformatf("lane %0d joined read %0d twice", index, read_id[n]));
+    read_lanes[n][index] = 1;
+    read_take_edge[index][n] = t;
+    youngest_read[index] = read_id[n];
+    joins++;
+    void'(buffer_tile[index].pop_front());
+    void'(buffer_pair[index].pop_front());
+    void'(buffer_ready[index].pop_front());
+    fill_credit_due[index][ring(t + ISSUE_TO_CREDIT)]++;
+  endfunction
+
+  // the oldest read's last beat has reached every lane that took it, and each of those lanes writes
+  // the beats into the slot at the head of its own routing FIFO
+  function automatic void deliver();
+    int first_beat;
+    int received;
+    first_beat = read_first_beat[0];
+    for (int index = 0; index < LANES; index++) begin
+      if (read_lanes[0][index]) begin
+        // a lane bit written at the edge of a take steers only the beats of later edges
+        received = 0;
+        for (int edge_number = first_beat; edge_number < first_beat + 4; edge_number++) begin
+          if (edge_number > read_take_edge[index][0]) received++;
+        end
+        check(received == 4, $sformatf("lane %0d took %0d of the 4 beats of read %0d", index, received, read_id[0]));
+        if (route_tile[index].size() == 0) begin
+          check(0, $sformatf("lane %0d took read %0d with its routing FIFO empty", index, read_id[0]));
+        end else begin
+          check(route_tile[index][0] == read_tile[0] && route_pair[index][0] == read_pair[0],
+                $sformatf("lane %0d wrote tile %0d pair %0d into the slot of tile %0d pair %0d", index,
+                          read_tile[0], read_pair[0], route_tile[index][0], route_pair[index][0]));
+          void'(route_tile[index].pop_front());
+          landing_slot[index].push_back(route_slot[index].pop_front());
+          landing_pair[index].push_back(route_pair[index].pop_front());
+          landing_edge[index].push_back(first_beat + 3 + LAST_BEAT_TO_LAUNCH);
+        end
+      end
+      void'(read_take_edge[index].pop_front());
+    end
+    void'(read_id.pop_front());
+    void'(read_tile.pop_front());
+    void'(read_pair.pop_front());
+    void'(read_first_beat.pop_front());
+    void'(read_lanes.pop_front());
+    void'(read_counted.pop_front());
   endfunction
 
   function automatic int lowest_pair(input bit [3:0] pairs);
@@ -533,9 +664,10 @@ module ornel_cycle_model;
     int  pixel;
     int  grid_sum;
     int  drain;
-    int  accept_edge;
-    int  first_beat;
     int  miscounted;
+    int  in_flight_reads;
+    int  target;
+    bit  joining [LANES];
 
     reset_state(depth);
     first_measured = 2000;
@@ -578,53 +710,57 @@ module ornel_cycle_model;
       pool += pool_due[ring(t)];
       pool_due[ring(t)] = 0;
 
-      // responses: the arbiter's count, the lane's routing FIFO, then the row pair
-      for (int n = 0; n < fill_stage.size(); n++) begin
-        if (fill_stage[n] == 0 && fill_last_beat[n] + LAST_BEAT_TO_ISSUE <= t) begin
+      // responses: the arbiter's count, the lanes' routing FIFOs, then the row pairs
+      in_flight_reads = 0;
+      for (int n = 0; n < read_id.size(); n++) begin
+        if (!read_counted[n] && read_first_beat[n] + 3 + LAST_BEAT_TO_ISSUE <= t) begin
           outstanding--;
-          fill_stage[n] = 1;
+          read_counted[n] = 1;
         end
-        if (fill_stage[n] == 1 && fill_last_beat[n] + LAST_BEAT_TO_ROUTE <= t) begin
-          route_count[fill_lane[n]]--;
-          fill_stage[n] = 2;
-        end
+        if (!read_counted[n]) in_flight_reads++;
       end
-      while (fill_stage.size() > 0 && fill_stage[0] == 2 && fill_last_beat[0] + LAST_BEAT_TO_LAUNCH <= t) begin
-        slot_valid[fill_lane[0]][fill_slot[0]][fill_pair[0]] = 1;
-        slot_pending[fill_lane[0]][fill_slot[0]][fill_pair[0]] = 0;
-        void'(fill_lane.pop_front());
-        void'(fill_slot.pop_front());
-        void'(fill_pair.pop_front());
-        void'(fill_last_beat.pop_front());
-        void'(fill_stage.pop_front());
+      check(outstanding == in_flight_reads,
+            $sformatf("outstanding count %0d with %0d reads in flight", outstanding, in_flight_reads));
+      while (read_id.size() > 0 && read_first_beat[0] + 3 + LAST_BEAT_TO_ROUTE <= t) deliver();
+      for (int index = 0; index < LANES; index++) begin
+        while (landing_edge[index].size() > 0 && landing_edge[index][0] <= t) begin
+          slot_valid[index][landing_slot[index][0]][landing_pair[index][0]] = 1;
+          slot_pending[index][landing_slot[index][0]][landing_pair[index][0]] = 0;
+          void'(landing_slot[index].pop_front());
+          void'(landing_pair[index].pop_front());
+          void'(landing_edge[index].pop_front());
+        end
       end
 
-      // fill arbiter, round robin after the last grant, with the frame store answering in order
+      // fill arbiter: joins from the buffer heads beside the grant, then one read in round robin
+      // after the last grant, with the frame store answering in order
       while (recent_issues.size() > 0 && recent_issues[0] < t - ISSUE_TO_ACCEPT) void'(recent_issues.pop_front());
-      if (workload == RASTER && outstanding < FILL_OUTSTANDING && recent_issues.size() < ADDRESS_STAGES) begin
-        found = 0;
-        for (int offset = 1; offset <= LANES; offset++) begin
-          candidate = (last_grant + offset) % LANES;
-          if (!found && buffer_ready[candidate].size() > 0 && buffer_ready[candidate][0] <= t) begin
-            found = 1;
-            chosen = candidate;
+      if (workload == RASTER) begin
+        for (int index = 0; index < LANES; index++) begin
+          joining[index] = 0;
+          if (join_enabled && buffer_ready[index].size() > 0 && buffer_ready[index][0] <= t) begin
+            target = join_target(index, t);
+            if (target >= 0) begin
+              joining[index] = 1;
+              join_read(index, target, t);
+            end
           end
         end
-        if (found) begin
-          accept_edge = t + ISSUE_TO_ACCEPT;
-          first_beat = max_int(accept_edge + fs_latency + 1, bus_free);
-          bus_free = first_beat + 4;
-          beats += 4;
-          outstanding++;
-          recent_issues.push_back(t);
-          fill_credit_due[chosen][ring(t + ISSUE_TO_CREDIT)]++;
-          fill_lane.push_back(chosen);
-          fill_slot.push_back(buffer_slot[chosen].pop_front());
-          fill_pair.push_back(buffer_pair[chosen].pop_front());
-          void'(buffer_ready[chosen].pop_front());
-          fill_last_beat.push_back(first_beat + 3);
-          fill_stage.push_back(0);
-          last_grant = chosen;
+        if (outstanding < FILL_OUTSTANDING && recent_issues.size() < ADDRESS_STAGES) begin
+          found = 0;
+          for (int offset = 1; offset <= LANES; offset++) begin
+            candidate = (last_grant + offset) % LANES;
+            if (!found && !joining[candidate] && buffer_ready[candidate].size() > 0
+                && buffer_ready[candidate][0] <= t) begin
+              found = 1;
+              chosen = candidate;
+            end
+          end
+          if (found) begin
+            issue_read(chosen, t);
+            recent_issues.push_back(t);
+            last_grant = chosen;
+          end
         end
       end
 
@@ -799,12 +935,15 @@ module ornel_cycle_model;
     end
     check(miscounted == 0, $sformatf("%0d pixels not dealt exactly once", miscounted));
     check(!sized_valid && !skid_valid && !hold_valid, "a pixel left in the ingress");
-    check(outstanding == 0 && fill_stage.size() == 0, "fills left outstanding");
+    check(outstanding == 0 && read_id.size() == 0, "fills left outstanding");
+    check(requests == reads_issued + joins,
+          $sformatf("%0d fill requests, %0d reads and %0d joins", requests, reads_issued, joins));
     for (int index = 0; index < LANES; index++) begin
       check(credit[index] == depth, $sformatf("lane %0d holds %0d of %0d credits", index, credit[index], depth));
       check(res_credit[index] == RES_CREDITS, "result credits not returned");
       check(fill_credit[index] == FILL_REQ_CREDITS, "fill request credits not returned");
-      check(route_count[index] == 0 && buffer_slot[index].size() == 0, "fill requests left in a lane or buffer");
+      check(route_tile[index].size() == 0 && landing_edge[index].size() == 0 && buffer_tile[index].size() == 0,
+            "fill requests left in a lane or buffer");
       for (int slot = 0; slot < SLOTS; slot++) begin
         check(slot_users[index][slot] == 0, $sformatf("lane %0d slot %0d still claimed", index, slot));
         check(slot_pending[index][slot] == '0, $sformatf("lane %0d slot %0d still pending", index, slot));
@@ -833,6 +972,14 @@ module ornel_cycle_model;
     beats_per_pixel = real'(beats) / real'(pixel_total);
   endtask
 
+  function automatic string rule_label(input dealer_rule_t rule);
+    case (rule)
+      WAIT_FOR_STOCK: return "wait  ";
+      CREDIT_ENDS_RUN: return "credit";
+      default: return "run   ";
+    endcase
+  endfunction
+
   task automatic report(input workload_t workload, input int depth, input int run_length, input dealer_rule_t rule,
                         input int latency);
     real mpix;
@@ -840,22 +987,75 @@ module ornel_cycle_model;
     real mean_grid;
     real mean_occupancy;
     real beats_per_pixel;
-    string rule_name;
     string latency_text;
     fs_latency = latency;
     simulate(workload, depth, run_length, rule, mpix, occupancy, mean_grid, beats_per_pixel);
     mean_occupancy = 0.0;
     for (int index = 0; index < LANES; index++) mean_occupancy += occupancy[index] / LANES;
-    case (rule)
-      WAIT_FOR_STOCK: rule_name = "wait  ";
-      CREDIT_ENDS_RUN: rule_name = "credit";
-      default: rule_name = "run   ";
-    endcase
     latency_text = workload == CACHED ? "-" : $sformatf("%0d", latency);
     $display("%s %s %5d %3d %7s   %6.2f %6.2f %6.2f %6.2f   %6.2f   %6.2f   %5.3f   %5.3f",
-             workload == CACHED ? "cached" : "raster", rule_name, depth, run_length, latency_text,
+             workload == CACHED ? "cached" : "raster", rule_label(rule), depth, run_length, latency_text,
              occupancy[0], occupancy[1], occupancy[2], occupancy[3], mean_occupancy, mpix, mean_grid,
              beats_per_pixel);
+  endtask
+
+  // output rate of one raster line, from the writes of its pixels 64 to 1,855
+  function automatic real line_rate(input int line);
+    int first;
+    int last;
+    first = line * FRAME_WIDTH + 64;
+    last = (line + 1) * FRAME_WIDTH - 65;
+    if (write_edge[first] < 0 || write_edge[last] <= write_edge[first]) return 0.0;
+    return real'(last - first) / real'(write_edge[last] - write_edge[first]) * CLOCK_MHZ;
+  endfunction
+
+  // line 0 is left out of the line rates, because the lanes start empty
+  task automatic report_join(input workload_t workload, input int depth, input int run_length,
+                             input dealer_rule_t rule, input int latency, input bit with_joins);
+    real mpix;
+    real occupancy [LANES];
+    real mean_grid;
+    real beats_per_pixel;
+    real odd_rate;
+    real even_rate;
+    int odd_lines;
+    int even_lines;
+    real joined;
+    real started;
+    real older;
+    string latency_text;
+    string odd_text;
+    string even_text;
+    fs_latency = latency;
+    join_enabled = with_joins;
+    simulate(workload, depth, run_length, rule, mpix, occupancy, mean_grid, beats_per_pixel);
+    join_enabled = 0;
+    odd_rate = 0.0;
+    even_rate = 0.0;
+    odd_lines = 0;
+    even_lines = 0;
+    if (workload == RASTER) begin
+      for (int line = 1; line < pixel_total / FRAME_WIDTH; line++) begin
+        if (line % 2 == 1) begin
+          odd_rate += line_rate(line);
+          odd_lines++;
+        end else begin
+          even_rate += line_rate(line);
+          even_lines++;
+        end
+      end
+      odd_rate /= odd_lines;
+      even_rate /= even_lines;
+    end
+    joined = requests > 0 ? 100.0 * real'(joins) / real'(requests) : 0.0;
+    started = requests > 0 ? 100.0 * real'(refused_started) / real'(requests) : 0.0;
+    older = requests > 0 ? 100.0 * real'(refused_older) / real'(requests) : 0.0;
+    latency_text = workload == CACHED ? "-" : $sformatf("%0d", latency);
+    odd_text = workload == CACHED ? "-" : $sformatf("%0.2f", odd_rate);
+    even_text = workload == CACHED ? "-" : $sformatf("%0.2f", even_rate);
+    $display("%s %s %s %5d %3d %7s   %6.2f   %5.3f   %6.2f   %6.2f   %6.2f   %6s   %6s",
+             workload == CACHED ? "cached" : "raster", rule_label(rule), with_joins ? "on  " : "off ", depth,
+             run_length, latency_text, mpix, beats_per_pixel, joined, started, older, odd_text, even_text);
   endtask
 
   initial begin
@@ -867,10 +1067,17 @@ module ornel_cycle_model;
     string load_name;
     string rule_name;
     dealer_rule_t rule;
+    int join_setting;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("join=%d", join_setting)) join_setting = 0;
     errors = 0;
-    $display("load   dealer depth run latency    lane0  lane1  lane2  lane3    mean%%   Mpix/s   grid    beats");
+    join_enabled = 0;
+    if (join_setting != 0) begin
+      $display("load   dealer join depth run latency   Mpix/s   beats  joined%% started%%   older%%      odd     even");
+    end else begin
+      $display("load   dealer depth run latency    lane0  lane1  lane2  lane3    mean%%   Mpix/s   grid    beats");
+    end
 
     // one row, for a planted fault or a single setting
     if ($value$plusargs("load=%s", load_name)) begin
@@ -887,14 +1094,39 @@ module ornel_cycle_model;
       case (load_name)
         "cached": begin
           make_cached_workload(seed);
-          report(CACHED, depth, run_length, rule, latency);
+          if (join_setting != 0) report_join(CACHED, depth, run_length, rule, latency, 1);
+          else report(CACHED, depth, run_length, rule, latency);
         end
         "raster": begin
           make_raster_workload();
-          report(RASTER, depth, run_length, rule, latency);
+          if (join_setting != 0) report_join(RASTER, depth, run_length, rule, latency, 1);
+          else report(RASTER, depth, run_length, rule, latency);
         end
         default: $fatal(1, "unknown load %s", load_name);
       endcase
+    end else if (join_setting != 0) begin
+
+      // the raster load with and without joins, and the cached load, which makes no fills
+      if ($value$plusargs("fs_latency=%d", latency)) begin
+        latencies.push_back(latency);
+      end else begin
+        for (int sweep = 8; sweep <= 24; sweep += 4) latencies.push_back(sweep);
+      end
+      make_raster_workload();
+      foreach (latencies[m]) begin
+        report_join(RASTER, 8, 8, WAIT_FOR_STOCK, latencies[m], 0);
+        report_join(RASTER, 8, 8, WAIT_FOR_STOCK, latencies[m], 1);
+      end
+      make_cached_workload(seed);
+      report_join(CACHED, 8, 8, WAIT_FOR_STOCK, 0, 0);
+      report_join(CACHED, 8, 8, WAIT_FOR_STOCK, 0, 1);
+
+      // the dealer that ends a run whenever its lane has no credit, whose joins meet the age rule
+      make_raster_workload();
+      foreach (latencies[m]) begin
+        report_join(RASTER, 8, 8, CREDIT_ENDS_RUN, latencies[m], 0);
+        report_join(RASTER, 8, 8, CREDIT_ENDS_RUN, latencies[m], 1);
+      end
     end else begin
       if ($value$plusargs("fs_latency=%d", latency)) begin
         latencies.push_back(latency);

@@ -1,0 +1,3 @@
+# run: +load=raster +fs_latency=32
+# expect: reads outstanding
+s/^        if (outstanding < FILL_OUTSTANDING && recent_issues/        if (recent_issues/
