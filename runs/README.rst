@@ -43,6 +43,12 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 30   aa557d9    ornel_lane sign-off, whole  +0.985    0       +0.053       0          0        422,518 um2  `r14_release_run`_
 31   aa557d9    ornel_pf   sign-off, whole  +0.387    0       +0.089       0          0        326,427 um2  `r14_release_run`_
 32   aa557d9    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r14_release_run`_
+33   8dec4c1*   ornel_lane routed, own      +0.907    0       +0.047       0          0        460,819 um2  `r15_release_1_1_outline`_
+34   2351516    ornel_lane sign-off, whole  +0.972    0       +0.066       0          0        462,209 um2  `r15_release_1_1_outline`_
+35   2351516    ornel_pf   sign-off, whole  +0.282    0       +0.085       0          0        337,021 um2  `r15_release_1_1_outline`_
+36   d4a95cb    ornel_pf   routed, own      -0.217    n/a     +0.048       0          0        335,390 um2  `r15_release_1_1_outline`_
+37   df5929d    ornel_pf   routed, own      +0.273    0       +0.040       0          0        340,167 um2  `r15_release_1_1_outline`_
+38   0c4edb2    ornel_lane global route     +0.712    0       +0.100       0          not run  461,161 um2  `r15_release_1_1_outline`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -59,6 +65,11 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r12_overflow_antennas: r12_overflow_antennas.rst
 .. _r13_closing_run: r13_closing_run.rst
 .. _r14_release_run: r14_release_run.rst
+.. _r15_release_1_1_outline: r15_release_1_1_outline.rst
+
+Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
+runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
+and run 38 the slack at global route.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
