@@ -336,7 +336,11 @@ joining arbiter would have to meet.
        while the entry's first beat has not left and the entry is younger
        than every outstanding entry of that lane. The fill messages model
        would be extended first, with a planted join behind an older request.
-     - nothing, since joining is not taken
+     - fill messages model with joining (make model). Its planted faults
+       fill_messages_join_older_entry, a join behind an older entry of the
+       same lane, and fill_messages_join_started_read, a join after the
+       read's first beat has left, each give an error trace (make
+       model-faults). The RTL of the option is not built
    * - R25
      - high, joining only
      - A join counted as an issue raises the outstanding count with no read
@@ -346,4 +350,7 @@ joining arbiter would have to meet.
        take, one for each joining lane, apart from an issue, which is a new
        read. The outstanding count would count reads only, and the keys
        would be compared from the registered buffer heads beside the grant.
-     - nothing, since joining is not taken
+     - fill messages model with joining (make model). Its planted fault
+       fill_messages_join_counted_as_read, a join counted as outstanding,
+       ends in a deadlock (make model-faults). The RTL of the option is not
+       built

@@ -1,1 +1,2 @@
-s/  fill\.lane := order\[0\];/  fill.lane := next_lane;/
+# expect: fill beat with no request outstanding
+s/  fill\.mask := order\[0\]\.mask;/  for m: lane_t do fill.mask[m] := m = next_lane; end;/

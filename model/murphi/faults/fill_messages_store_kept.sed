@@ -1,1 +1,2 @@
+# expect: frame store response with no request outstanding
 /^rule "core reset"/,/^end;/{/reset_store();/d}

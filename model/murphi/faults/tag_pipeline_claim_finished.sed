@@ -1,1 +1,2 @@
+# expect: deadlock
 s/ & !(finish & lane\.fetch_entry = 0) then/ then/

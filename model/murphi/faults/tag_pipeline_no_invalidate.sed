@@ -1,1 +1,2 @@
+# expect: quad read sees another tile
 /next\.tags\[t\]\.valid\[q\] := false;/d

@@ -1,0 +1,2 @@
+# expect: fill data of another row pair
+s/    if i >= j \& i < order_count \& order\[i\]\.mask\[l\] then/    if i = j \& order[i].mask[l] then/
