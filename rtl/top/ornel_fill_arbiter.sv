@@ -60,22 +60,30 @@ module ornel_fill_arbiter
   logic                   grant_found;
   logic                   issue;
   logic [LANES-1:0]       take;
+  logic [LANES-1:0]       contending;
+
+  // joins onto reads already issued
+  logic [LANES-1:0]       joining;
+  logic [2:0]             join_entry [LANES];
+  logic [LANES-1:0]       join_head;
+  logic [2:0]             last_entry [LANES];
+  logic [LANES-1:0]       lane_outstanding;
+  logic [3:0]             entry_count;
+  logic [ORDER_DEPTH-1:0] entry_live;
+  logic [2:0]             entry_age [ORDER_DEPTH];
+  logic                   head_started;
 
   // address pipeline
   logic                   index_clk;
   logic                   base_clk;
   logic                   index_valid;
-  logic [LANE_BITS-1:0]   index_lane;
   request_t               index_request;
   logic                   base_valid;
-  logic [LANE_BITS-1:0]   base_lane;
   logic [1:0]             base_pair;
   logic [15:0]            base_index;
 
   // request queue
-  logic [LANE_BITS-1:0]   front_lane;
   logic [25:0]            front_addr;
-  logic [LANE_BITS-1:0]   back_lane;
   logic [25:0]            back_addr;
   logic                   queue_write;
   logic [25:0]            queue_address;
@@ -84,10 +92,10 @@ module ornel_fill_arbiter
   logic                   back_clk;
   logic                   queue_read;
   logic [1:0]             queue_count;
-  logic                   request_done;
 
-  // response order
-  logic [LANE_BITS-1:0]   order [ORDER_DEPTH];
+  // reads in issue order, each with its row pair and the lanes that take its beats
+  request_t               order_key [ORDER_DEPTH];
+  logic [LANES-1:0]       order_lanes [ORDER_DEPTH];
   logic [3:0]             order_write;
   logic [3:0]             order_read;
   logic                   beat;
@@ -152,12 +160,48 @@ module ornel_fill_arbiter
     end
   end
 
-  // round robin over the waiting lanes
+  // Joins. A lane whose request names the row pair of a read already issued takes that read instead of
+  // issuing another, if the read's first beat has not left and the read is younger than every read the
+  // lane still waits for, so that the lane's fills keep its request order (review cases R24 and R25). A
+  // join returns the request credit but is no read, so it does not count as outstanding.
+  assign entry_count = order_write - order_read;
+
+  always_comb begin
+    for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
+      entry_age[entry] = 3'(entry) - order_read[2:0];
+      entry_live[entry] = {1'b0, entry_age[entry]} < entry_count;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_outstanding[lane] = entry_live[last_entry[lane]] & order_lanes[last_entry[lane]][lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      joining[lane] = 1'b0;
+      join_entry[lane] = '0;
+      for (int entry = ORDER_DEPTH - 1; entry >= 0; entry--) begin
+        if (waiting[lane]
+            && entry_live[entry]
+            && order_key[entry] == head[lane]
+            && !(entry_age[entry] == 3'd0 && head_started)
+            && (!lane_outstanding[lane] || entry_age[entry] > entry_age[last_entry[lane]])) begin
+          joining[lane] = 1'b1;
+          join_entry[lane] = 3'(entry);
+        end
+      end
+      join_head[lane] = joining[lane] & (join_entry[lane] == order_read[2:0]);
+    end
+  end
+
+  assign contending = waiting & ~joining;
+
+  // round robin over the lanes that wait for a new read
   always_comb begin
     grant_lane = last_grant;
     grant_found = 1'b0;
     for (int offset = LANES; offset >= 1; offset--) begin
-      if (waiting[LANE_BITS'(last_grant + offset)]) begin
+      if (contending[LANE_BITS'(last_grant + offset)]) begin
         grant_lane = LANE_BITS'(last_grant + offset);
         grant_found = 1'b1;
       end
@@ -171,17 +215,26 @@ module ornel_fill_arbiter
                & (fill_pending < 4'(ORDER_DEPTH));
 
   always_comb begin
-    take = '0;
-    take[grant_lane] = issue;
+    take = joining;
+    take[grant_lane] = take[grant_lane] | issue;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= '0;
       fill_req_credit <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        last_entry[lane] <= '0;
+      end
     end else begin
       if (issue) begin
         last_grant <= grant_lane;
+        last_entry[grant_lane] <= order_write[2:0];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (joining[lane]) begin
+          last_entry[lane] <= join_entry[lane];
+        end
       end
       fill_req_credit <= take;
     end
@@ -206,7 +259,6 @@ module ornel_fill_arbiter
   );
 
   always_ff @(posedge index_clk) begin
-    index_lane <= grant_lane;
     index_request <= head[grant_lane];
   end
 
@@ -218,7 +270,6 @@ module ornel_fill_arbiter
   );
 
   always_ff @(posedge base_clk) begin
-    base_lane <= index_lane;
     base_pair <= index_request.pair;
     base_index <= {8'd0, index_request.tile_y} * {8'd0, width_tiles} + {8'd0, index_request.tile_x};
   end
@@ -255,16 +306,13 @@ module ornel_fill_arbiter
 
   always_ff @(posedge front_clk) begin
     if (queue_write && queue_front) begin
-      front_lane <= base_lane;
       front_addr <= queue_address;
     end else begin
-      front_lane <= back_lane;
       front_addr <= back_addr;
     end
   end
 
   always_ff @(posedge back_clk) begin
-    back_lane <= base_lane;
     back_addr <= queue_address;
   end
 
@@ -272,7 +320,8 @@ module ornel_fill_arbiter
   assign fs_req_addr = {front_addr, 6'd0};
 
   // response order
-  assign request_done = queue_read;
+  // A read enters the order queue when it is issued, so that a lane can join it from the next cycle. The
+  // frame store answers in request order, and the request path keeps issue order.
   assign beat = fs_rsp_valid & fs_rsp_ready & (order_write != order_read);
   assign response_done = beat & fs_rsp_last;
 
@@ -280,29 +329,48 @@ module ornel_fill_arbiter
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
+      head_started <= 1'b0;
     end else begin
-      if (request_done) begin
+      if (issue) begin
         order_write <= order_write + 1'b1;
       end
       if (response_done) begin
         order_read <= order_read + 1'b1;
       end
+      if (response_done) begin
+        head_started <= 1'b0;
+      end else if (beat) begin
+        head_started <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_done) begin
-      order[order_write[2:0]] <= front_lane;
+    if (issue) begin
+      order_key[order_write[2:0]] <= head[grant_lane];
     end
   end
 
-  // fill bus
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
+      if (issue && order_write[2:0] == 3'(entry)) begin
+        order_lanes[entry] <= LANES'(1) << grant_lane;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (joining[lane] && join_entry[lane] == 3'(entry)) begin
+            order_lanes[entry][lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // fill bus; a lane that joins the head read as its first beat arrives takes that beat too
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_valid <= '0;
     end else begin
-      fill_valid <= '0;
-      fill_valid[order[order_read[2:0]]] <= beat;
+      fill_valid <= beat ? order_lanes[order_read[2:0]] | join_head : '0;
     end
   end
 
