@@ -30,3 +30,51 @@ detailed_placement
 # are sinks whose insertion delay comes from their timing views.
 set_cts_config -sink_clustering_size 8 -apply_ndr none
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}[tree_skew_options 0.2]
+
+# top phase at the three top trees
+# In func the divider's delay keeps the AXI4-Lite tree level with the core tree, and the video tree is
+# balanced on its own. In shift the top phase enters all three trees through their test multiplexers, so a
+# shallow tree clocks its registers early, and every shift path from it into the core tree is a hold
+# check. Delay cells ahead of the shallow trees' phase inputs make up the difference of mean register
+# arrival, timed in func from each functional multiplexer's output.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc shift_arrival {domain clock} {
+  set test_input [get_pins u_${domain}_clock_mux_test.u_cell/A1]
+  set tree_root [get_pins u_${domain}_clock_mux_func.u_cell/X]
+  set depth [expr {[mean_arrival [all_registers -clock $clock -clock_pins]] - [get_property $tree_root arrival_max_rise]}]
+  return [expr {[get_property $test_input arrival_max_rise] + $depth}]
+}
+
+set top_trees {core clk_core axil clk_axil vid clk_vid}
+set phase_cells 0
+foreach {domain clock} $top_trees {
+  dict set top_phase_arrival $domain [shift_arrival $domain $clock]
+}
+set latest [tcl::mathfunc::max {*}[dict values $top_phase_arrival]]
+foreach {domain clock} $top_trees {
+  while {[set missing [expr {$latest - [shift_arrival $domain $clock]}]] > 0.15 && $phase_cells < 12} {
+    incr phase_cells
+    set delay_cell [expr {$missing > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_${domain}_clock_mux_test.u_cell/A1] \
+      -buffer_name top_phase_delay_$phase_cells -net_name top_phase_delay_$phase_cells
+    estimate_parasitics -placement
+  }
+  if {$latest - [shift_arrival $domain $clock] > 0.15} {
+    error "the top phase reaches the $domain registers over 0.15 ns early after $phase_cells delay cells"
+  }
+  puts [format "top phase at the %s registers: %.3f ns before, %.3f ns after" $domain \
+    [dict get $top_phase_arrival $domain] [shift_arrival $domain $clock]]
+}
+detailed_placement
