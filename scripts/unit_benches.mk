@@ -21,21 +21,43 @@ unit-tests:
 	echo "unit benches: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# The stall bench must fail on a scheduler whose budget charges a waiting pixel in every cycle, that is
-# with the budget's in_valid on the sized stage's valid instead of the dealer's taken term.
-UNIT_FAULT_DIR = $(UNIT_DIR)/fault_budget_charge
+# Planted faults. Each edits one line of a copy of one RTL file, and its bench must fail on the copy with
+# the message named here.
+UNIT_FAULTS = budget_charge join_order join_count
 
-unit-tests-fault:
-	rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)
-	sed '/u_budget (/,/);/s/\.in_valid(taken)/.in_valid(sized_valid)/' rtl/top/ornel_scheduler.sv \
-	  > $(UNIT_FAULT_DIR)/ornel_scheduler.sv
-	test "$$(diff rtl/top/ornel_scheduler.sv $(UNIT_FAULT_DIR)/ornel_scheduler.sv | grep -c '^>')" -eq 1
-	sed 's|^rtl/top/ornel_scheduler.sv$$|$(UNIT_FAULT_DIR)/ornel_scheduler.sv|' tests/unit/ornel_scheduler_stall_tb.f \
-	  > $(UNIT_FAULT_DIR)/bench.f
-	grep -qx '$(UNIT_FAULT_DIR)/ornel_scheduler.sv' $(UNIT_FAULT_DIR)/bench.f
-	status=0; $(call simulate_bench,$(UNIT_FAULT_DIR)/bench.f,ornel_scheduler_stall_tb) > $(UNIT_FAULT_DIR)/run.log 2>&1 \
+# the budget charges a waiting pixel in every cycle: in_valid on the sized stage's valid, not on the deal
+budget_charge_FILE = rtl/top/ornel_scheduler.sv
+budget_charge_EDIT = /u_budget (/,/);/s/\.in_valid(taken)/.in_valid(sized_valid)/
+budget_charge_BENCH = ornel_scheduler_stall_tb
+budget_charge_MESSAGE = budget balance .* expected
+
+# R24: a lane joins a read that is older than a read it still waits for
+join_order_FILE = rtl/top/ornel_fill_arbiter.sv
+join_order_EDIT = s/ *&& (!lane_outstanding\[lane\] || entry_age\[entry\] > entry_age\[last_entry\[lane\]\])) begin/) begin/
+join_order_BENCH = ornel_fill_arbiter_tb
+join_order_MESSAGE = lane 1 beat 0 carries .* expected
+
+# R25: a join counts as an outstanding read
+join_count_FILE = rtl/top/ornel_fill_arbiter.sv
+join_count_EDIT = s/fill_pending <= fill_pending + issue - response_done;/fill_pending <= fill_pending + issue + (joining != '\''0) - response_done;/
+join_count_BENCH = ornel_fill_arbiter_tb
+join_count_MESSAGE = fill_pending [0-9]* with [0-9]* reads outstanding
+
+UNIT_FAULT_TARGETS = $(addprefix unit-fault-,$(UNIT_FAULTS))
+
+.PHONY: $(UNIT_FAULT_TARGETS)
+
+unit-tests-fault: $(UNIT_FAULT_TARGETS)
+
+$(UNIT_FAULT_TARGETS): unit-fault-%:
+	rm -rf $(UNIT_DIR)/fault_$* && mkdir -p $(UNIT_DIR)/fault_$*
+	sed '$($*_EDIT)' $($*_FILE) > $(UNIT_DIR)/fault_$*/$(notdir $($*_FILE))
+	test "$$(diff $($*_FILE) $(UNIT_DIR)/fault_$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
+	sed 's|^$($*_FILE)$$|$(UNIT_DIR)/fault_$*/$(notdir $($*_FILE))|' tests/unit/$($*_BENCH).f > $(UNIT_DIR)/fault_$*/bench.f
+	grep -qx '$(UNIT_DIR)/fault_$*/$(notdir $($*_FILE))' $(UNIT_DIR)/fault_$*/bench.f
+	status=0; $(call simulate_bench,$(UNIT_DIR)/fault_$*/bench.f,$($*_BENCH)) > $(UNIT_DIR)/fault_$*/run.log 2>&1 \
 	  || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "the stall bench passed a budget that charges a waiting pixel"; exit 1; fi
-	grep -q 'budget balance .* expected' $(UNIT_FAULT_DIR)/run.log
-	grep -m 3 -E 'budget balance|grid' $(UNIT_FAULT_DIR)/run.log
-	echo "per-cycle budget charge: caught by the stall bench"
+	if [ $$status -eq 0 ]; then echo "$($*_BENCH) passed the planted fault $*"; exit 1; fi
+	grep -q '$($*_MESSAGE)' $(UNIT_DIR)/fault_$*/run.log
+	grep -m 3 '$($*_MESSAGE)' $(UNIT_DIR)/fault_$*/run.log
+	echo "planted fault $*: caught by $($*_BENCH)"
