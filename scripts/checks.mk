@@ -91,20 +91,3 @@ bench-mbist-fault:
 	  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; exit 1; }; \
 	  echo "stuck bit in $$fault: caught"; \
 	done
-
-# The raster run with its band at a frame-store latency of 16 cycles checked against the video rate. It
-# fails today and stays out of sign-off and CI as a listed miss (tb/pending, raster_latency_16).
-RASTER_LATENCY_DIR = $(BUILD)/bench/raster_latency
-
-.PHONY: bench-raster-latency
-
-bench-raster-latency:
-	mkdir -p $(RASTER_LATENCY_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(RASTER_LATENCY_DIR) -f tests/cases/raster_latency.f > $(RASTER_LATENCY_DIR)/build.log 2>&1 \
-	  || { tail -20 $(RASTER_LATENCY_DIR)/build.log; exit 1; }
-	status=0; $(RASTER_LATENCY_DIR)/Vornel_tb +test=raster +check_longest_latency > $(RASTER_LATENCY_DIR)/run.log 2>&1 \
-	  || status=$$?; \
-	grep -E '^FIGURE raster_mpix_s|^BENCH' $(RASTER_LATENCY_DIR)/run.log; \
-	[ $$status -eq 0 ] && grep -q '^FIGURE raster_mpix_s_1_to_1_latency_16 ' $(RASTER_LATENCY_DIR)/run.log \
-	  && grep -qx 'BENCH PASS' $(RASTER_LATENCY_DIR)/run.log && ! grep -q 'BENCH FAIL' $(RASTER_LATENCY_DIR)/run.log

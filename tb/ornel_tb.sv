@@ -1226,16 +1226,13 @@ module ornel_tb;
     check(rate >= OUTPUT_RATE, $sformatf("1:1 raster at a frame-store latency of %0d cycles: %0.2f Mpixel/s, below %0.2f",
                                          LATENCY, rate, OUTPUT_RATE));
 
-    // The same band at the longest latency for which the interface gives the video rate runs below it, so
-    // its rate is checked only with +check_longest_latency (tb/pending, raster_latency_16).
+    // the same band at the longest latency for which the interface gives the video rate
     raster_band(LINES, 16, LONGEST_LATENCY, pixels, beats);
     rate = band_rate();
     $display("FIGURE raster_mpix_s_1_to_1_latency_%0d %0.2f", LONGEST_LATENCY, rate);
     $display("FIGURE raster_beats_per_pixel_1_to_1_latency_%0d %0.3f", LONGEST_LATENCY, real'(beats) / real'(pixels));
-    if ($test$plusargs("check_longest_latency")) begin
-      check(rate >= OUTPUT_RATE, $sformatf("1:1 raster at a frame-store latency of %0d cycles: %0.2f Mpixel/s, below %0.2f",
-                                           LONGEST_LATENCY, rate, OUTPUT_RATE));
-    end
+    check(rate >= OUTPUT_RATE, $sformatf("1:1 raster at a frame-store latency of %0d cycles: %0.2f Mpixel/s, below %0.2f",
+                                         LONGEST_LATENCY, rate, OUTPUT_RATE));
 
     // 2.6:1
     raster_band(2, 42, LATENCY, pixels, beats);

@@ -1,12 +1,0 @@
-+define+FUNCTIONAL
-+libext+.sv
--y rtl/common
--y rtl/lane
--y rtl/top
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-rtl/ornel_pkg.sv
-tb/ornel_ref_pkg.sv
-tb/ornel_sram_fault_model.sv
-tb/ornel_tb.sv
