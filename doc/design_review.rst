@@ -252,11 +252,13 @@ runs/README.rst.
        measures 1.500 beats per pixel at 1:1 and 3.699 at 2.6:1, and the
        cycle model gives 77.94 Mpixel/s at a frame store latency of 8
        cycles and 74.61 at 16, with the cached load unchanged at
-       76.19 Mpixel/s.
-     - raster runs (pending): raster_mpix_s_1_to_1 at latencies of 8 and
-       16 cycles, a run at the 13.468 ns video period with no underrun, and
-       2.6:1 at no more than 9.14 beats per pixel. The cycle model's raster
-       load (make cycle-model)
+       76.19 Mpixel/s. The testbench measured 73.98 Mpixel/s at 16 cycles,
+       so the fill arbiter also joins requests for a row pair that another
+       lane has issued (option (b), R24 and R25, commit 79a6689).
+     - raster run: raster_mpix_s_1_to_1 at latencies of 8 and 16 cycles
+       against 74.25 Mpixel/s, 8 lines at the 13.468 ns video period with
+       no underrun, and 2.6:1 at no more than 9.14 beats per pixel. The
+       cycle model's raster load (make cycle-model, make cycle-model-join)
 
 
 Review after release 1.0
@@ -265,10 +267,12 @@ Review after release 1.0
 The review after release 1.0 weighed two ways to fix R20: (a) the dealer
 rule of R20, and (b) joining identical row-pair requests of several lanes in
 the fill arbiter, so that one read serves every lane that asked for it.
-Option (a) is taken, with the changes of R21 to R23. Option (b) is not taken,
-because no run has measured what it would gain and it changes the fill
-routing that the protocol model checks. R24 and R25 stand as the cases that a
-joining arbiter would have to meet.
+Option (a) was taken first, with the changes of R21 to R23. With it the
+testbench's 1:1 raster band ran at 73.98 Mpixel/s at a frame-store latency
+of 16 cycles, below the video rate, because lines whose quads cross a row
+pair need two beats a pixel. Option (b) was then taken as well, after the
+fill messages model had been extended with joins and R24 and R25 planted in
+it as faults. The cycle model gives 80.83 Mpixel/s at 16 cycles with joins.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +316,7 @@ joining arbiter would have to meet.
        model was run again with it. The hit latency stays 19 cycles,
        because a pixel enters an empty sized stage directly.
      - func-mode timing of the top at the slow corner, with the desc_ready
-       path reported (release 1.1 run record, pending). Latency run
+       path reported (runs/r16_release_1_1.rst). Latency run
        (hit_latency_cycles). The cycle model's table (make cycle-model)
    * - R23
      - high
@@ -323,34 +327,36 @@ joining arbiter would have to meet.
        utilization, and the top outline is derived again with channels of
        at most 40 um. Scan chains stay under 600 flops.
      - utilization and channel checks on the final databases, and the
-       chain check (release 1.1 run record, pending)
+       chain check (runs/r15_release_1_1_outline.rst and
+       runs/r16_release_1_1.rst)
    * - R24
-     - high, joining only
+     - high
      - Lane 1 holds requests for B (tile 3) and then A (tile 4). Lane 0's
        request for A is granted as entry E0 and lane 1's B as E1, and lane
        1's A joins E0. The beats of E0 then go into lane 1's B slot and
        those of E1 into its A slot, and both are marked valid with the
        wrong pixels.
-     - None, because joining is not taken. A joining arbiter would need a
-       lane mask in the order FIFO, and a lane would join an entry only
-       while the entry's first beat has not left and the entry is younger
-       than every outstanding entry of that lane. The fill messages model
-       would be extended first, with a planted join behind an older request.
+     - A lane mask in the order queue, which a read enters at issue. A
+       lane joins an entry only while no beat of the entry has left and the
+       entry is younger than every entry whose mask holds the lane (commit
+       79a6689).
      - fill messages model with joining (make model). Its planted faults
        fill_messages_join_older_entry, a join behind an older entry of the
        same lane, and fill_messages_join_started_read, a join after the
        read's first beat has left, each give an error trace (make
-       model-faults). The RTL of the option is not built
+       model-faults). Unit bench ornel_fill_arbiter with joins behind an
+       older read. Raster runs against the reference model
    * - R25
-     - high, joining only
+     - high
      - A join counted as an issue raises the outstanding count with no read
        behind it. After eight joins the arbiter issues nothing more, every
        lane waits for fills, and no frame start is taken again.
-     - None, because joining is not taken. A joining arbiter would keep a
-       take, one for each joining lane, apart from an issue, which is a new
-       read. The outstanding count would count reads only, and the keys
-       would be compared from the registered buffer heads beside the grant.
+     - A take, one for each joining lane, is kept apart from an issue,
+       which is a new read. The outstanding count counts reads only, and
+       the keys are compared from the buffer heads, which the registered
+       read pointers select from registers, beside the grant (commit
+       79a6689).
      - fill messages model with joining (make model). Its planted fault
        fill_messages_join_counted_as_read, a join counted as outstanding,
-       ends in a deadlock (make model-faults). The RTL of the option is not
-       built
+       ends in a deadlock (make model-faults). Unit bench
+       ornel_fill_arbiter with more than eight joins in a row
