@@ -60,12 +60,18 @@ request to the edge from which the first beat of its response is offered on
 fs_rsp_valid. With a latency of L cycles, a request accepted at edge A has
 its first beat transferred at edge A + L + 1. The output rates of the
 specification hold for latencies of up to 16 cycles, when the frame store
-offers a beat in every cycle in which one is due. At 16 cycles a 1:1 raster
-frame runs at 74.6 Mpixel/s in the cycle model (specification, Throughput),
-above the video rate of 74.25 Mpixel/s. A longer latency, or a response with
-gaps between its beats, keeps every pixel correct and only lowers the raster
-rate. At 24 cycles the same frame runs at 69.1 Mpixel/s. The rate of frames
-whose footprints hit in the tile caches does not depend on the latency.
+offers a beat in every cycle in which one is due. At 16 cycles the
+testbench's 1:1 raster band runs at 77.37 Mpixel/s (raster run), above the
+video rate of 74.25 Mpixel/s. A longer latency, or a response with gaps
+between its beats, keeps every pixel correct and only lowers the raster
+rate; the cycle model gives 78.4 Mpixel/s at 24 cycles and 73.6 at 28
+(specification, Throughput). The rate of frames whose footprints hit in the
+tile caches does not depend on the latency.
+
+Requests of several lanes for the same row pair are served by one read while
+the first read's response has not begun, so the port carries fewer requests
+than the lanes make. The order of requests and responses at the port is that
+of the reads.
 
 Descriptor port
 ---------------
