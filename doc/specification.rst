@@ -399,19 +399,34 @@ eight-entry routing FIFO until the request's fourth beat arrives, so it has
 at most eight row pairs outstanding.
 
 The arbiter takes the head of a lane's buffer in round-robin order over the
-lanes. The request then passes two register stages, which form the tile
-index and the byte address, into a two-entry queue that drives the frame
-store request port. The arbiter takes a new request only while fewer than
-two requests are between the buffers and the port, and while fewer than
-eight requests that it has taken are not yet answered in full. With
+lanes and issues it as a read. The read enters an eight-entry order queue
+with its row pair and a mask of the lanes that take its beats, and passes
+two register stages, which form the tile index and the byte address, into a
+two-entry queue that drives the frame store request port. The arbiter issues
+a read only while fewer than two reads are between the buffers and the port,
+and while fewer than eight issued reads are not yet answered in full. With
 fs_req_ready high it therefore sends two requests in every four cycles,
 which is twice the rate at which the port returns beats, and at most eight
-requests of the block are outstanding.
+reads of the block are outstanding.
 
-When the port takes a request, its lane number enters an eight-entry order
-FIFO. Responses return in request order. Each beat is registered and
-broadcast on the 128-bit fill bus with a valid for the lane at the head of
-the order FIFO. The lane routes beats to slots and row pairs in its own
+In raster frames neighbouring lanes ask for the same row pairs, because the
+quads at a tile's edge reach into the next tile. A lane whose buffer head
+names the row pair of an entry in the order queue joins that read instead
+of issuing another: its bit is set in the entry's mask and its request
+credit returns, but no read is issued and the outstanding count is
+unchanged. A lane can join an entry only while
+
+* no beat of the entry has left (a lane that joins the head entry in the
+  cycle of its first beat takes that beat too), and
+* the entry is younger than every entry whose mask holds the lane, so that
+  the lane still receives its fills in its own request order (review case
+  R24).
+
+A lane that joins in a cycle takes no part in that cycle's round robin. A
+join counts as a take of the lane's request and never as a read (review
+case R25). Responses return in request order. Each beat is registered and
+broadcast on the 128-bit fill bus with a valid for every lane in the mask of
+the head entry. Each lane routes beats to slots and row pairs in its own
 request order.
 
 Reorder buffer and video egress
@@ -549,6 +564,7 @@ hit in the tile caches. The frame store port delivers at most one 128-bit beat
 Case                           Beats per pixel      Port limit, Mpixel/s
 ============================== ==================== ========================
 1:1, RUN 8, row-pair fills     1.5                  88.9
+1:1, RUN 8, joined reads       0.75                 177.8
 2.6:1, perfect reuse           1.69 (lower bound)   78.9 (upper bound)
 ============================== ==================== ========================
 
@@ -568,7 +584,12 @@ subsamples in the workload run.
 A 1:1 raster frame does not reach the port limit at DESC_DEPTH 8. A lane's
 queue holds one run, so the lane fetches the row pairs of its next run only
 as the current run drains, and the rate depends on the frame store's read
-latency. The cycle model below gives the rate against that latency.
+latency. Lines whose quads cross a row pair need two beats a pixel and are
+held to 66.7 Mpixel/s by the port, and at a latency of 16 cycles the other
+lines do not make up the difference. The fill arbiter therefore joins a
+lane's request to a read of the same row pair that another lane has issued
+(Fill arbiter), which halves the beats. The cycle model below gives the rate
+against the latency, with and without joined reads.
 
 Cycle model
 -----------
@@ -623,22 +644,36 @@ L, cycles    8      12     16     20     24     28     32
 Mpixel/s     77.94  76.70  74.61  73.11  69.09  64.29  59.26
 ============ ====== ====== ====== ====== ====== ====== ======
 
-At 16 cycles the raster load still runs above the video rate of
-74.25 Mpixel/s, by 0.36 Mpixel/s. At 17 cycles the model gives 74.65 but
-the testbench, with its raster run lengthened to the model's eight lines,
-measures 74.08 (model/cycle/README.rst). The longest read latency at which
-the interface specification promises the video rate for 1:1 raster frames is
-therefore 16 cycles.
+Without joined reads the raster load at 16 cycles runs 0.36 Mpixel/s above
+the video rate of 74.25 Mpixel/s in the model, and the testbench's 16-line
+band measures 73.98 on commit 0c4edb2. With joined reads (``make
+cycle-model-join``) half of the requests join a read, the fills need 0.75
+beats a pixel, and the rate no longer depends on the port:
+
+================= ====== ====== ====== ====== ======
+L, cycles         8      12     16     20     24
+================= ====== ====== ====== ====== ======
+without joins     77.94  76.70  74.61  73.11  69.09
+with joins        88.95  86.04  80.83  83.35  78.44
+================= ====== ====== ====== ====== ======
+
+The testbench measures 88.94 Mpixel/s at 8 cycles and 77.37 at 16
+(raster run, release run 44 on commit cd20bc3). The longest read latency at which the
+interface specification promises the video rate for 1:1 raster frames is
+16 cycles.
 
 The model checks that no queue, output FIFO, result buffer or fill request
 buffer overflows, that every credit, slot claim and pending row pair
 returns, that every pixel is dealt and committed exactly once with the grid
 that the budget gives in pixel order, and that the first cached pixel is
 written at cycle 18 plus its subsample count. All checks passed for seeds 1
-and 7. ``make cycle-model-faults`` plants three faults (the port register
-sending into a full skid entry, a sized stage that loads while its pixel
-waits, and a budget charged in every cycle of a wait), and each stops the
-model with its error. The model leaves out tag stalls of the cached load,
+and 7. With joined reads it also checks that every lane receives each of
+its row pairs exactly once and in its own request order, and that a join
+never counts as a read. ``make cycle-model-faults`` plants seven faults,
+among them the port register sending into a full skid entry, a budget
+charged in every cycle of a wait, a join behind an older read of the same
+lane (review case R24) and a join counted as a read (R25), and each stops
+the model with its error. The model leaves out tag stalls of the cached load,
 frame starts, the video port and the 2.6:1 raster.
 
 Clocks, resets and modes
@@ -743,7 +778,7 @@ ring counter alone opens them. The ring counter runs on clk_test, is loaded
 with the top phase while scan_en is low and steps only while scan_en is high,
 so every shift sequence starts with the top phase.
 
-The top has 4 * LANE_CHAINS (24) chains. Each is one lane chain followed by a
+The top has 4 * LANE_CHAINS (32) chains. Each is one lane chain followed by a
 segment of top flops, so each crosses from a lane phase into the top phase.
 The top phase fires first in each 50 ns step, and a top flop therefore
 captures the lane's last bit 10 to 40 ns before the lane shifts again. These
@@ -755,7 +790,9 @@ clk_lane cross the lane boundary unregistered.
 
 Every flop's shift clock must stay at least 7 ns from the other phases'
 edges. The phases are 10 ns apart, which leaves 3 ns for the spread of the
-five phase trees.
+five phase trees. The top phase's tree spans the whole spine and is the
+deepest, so a delay cell ahead of lane 0's phase input moves lane 0, whose
+edge follows the top's, about 0.7 ns later (Clock tree).
 
 Each SRAM wrapper registers the read data at the macro pins. In test mode the
 capture register takes the XOR of the SRAM's inputs folded to 32 bits, so the
@@ -818,7 +855,7 @@ with its supply pins on TopMetal1.
 Top
 ---
 
-The top is a rectangle of 2,051.84 x 3,390 um. Lanes 0 and 1 are stacked
+The top is a rectangle of 2,157.44 x 3,390 um. Lanes 0 and 1 are stacked
 on the west, lanes 2 and 3 on the east, with a channel of at most 40 um
 between stacked lanes and a spine of about 360 um between the stacks. The
 spine holds the top's logic and carries the lane buses. A band along the
@@ -859,7 +896,7 @@ The ring fills the 40 um between the die edge and the lanes, because the
 lanes' lower halves draw their current along its east and west sides from
 taps 1,100 um above the south band. The TopMetal2 straps cover about 60% of
 the die, below the kit's density limit, and join every lane supply strap they
-cross with six vias. The lanes take 135.5 mA of the 155 mA per rail at the
+cross with six vias. The lanes take 139.4 mA of the 157.6 mA per rail at the
 workload power.
 
 Clock tree
@@ -871,6 +908,19 @@ the spine. The top's tree allows for the lane insertion delay that the lane's
 timing views give. The five phase trees start at the north end and are
 balanced against each other.
 
+In shift the top phase enters the core, AXI4-Lite and video trees of the top
+through their test multiplexers. In func the divider's delay keeps the
+AXI4-Lite tree level with the core tree, but in shift the divider is passed
+by, so the shallower trees would clock their registers early, and every
+shift path from them into the core tree is a hold check. After the tree is
+built, delay cells ahead of the phase inputs of the shallower trees' test
+multiplexers bring the mean register arrival of each tree to 0.3 ns beyond
+that of the core tree, within 0.15 ns at the slow corner, because their
+registers drive the s_axil_* and vid_* outputs, whose shift hold counts from
+the mean arrival of the top's registers. A delay cell ahead of lane 0's
+phase input keeps lane 0's registers 7 ns after the top phase's latest
+(Scan).
+
 
 Sizes and margins
 =================
@@ -879,43 +929,42 @@ Descriptor queue depth
 ----------------------
 
 The requirement plans a queue depth of 8 and accepts 4 to 16, and the depth
-drives the lane's size. Synthesis at DESC_DEPTH 8 gave 22,255 cells per lane,
-about 100,000 for the block with the top's own 11,100. At DESC_DEPTH 4 the
-lane synthesizes to 20,989 cells, about 95,000 for the block. The
-requirement's estimates of 16,000 cells per lane and 76,500 in all are
-exceeded at either depth. DESC_DEPTH is set to 4 (ornel_pkg), the accepted
-depth nearest to the estimates. The cycle model keeps every lane launching a
-subsample in every cycle of the cached load at every depth from 4 to 16 (see
-the cycle model under Throughput), so the smaller queue costs no throughput.
+drives the lane's size. Release 1.0 was built at DESC_DEPTH 4, the accepted
+depth nearest to the cell estimates, because the cached load keeps every lane
+busy at every depth. The raster load needs the deeper queue: with the dealer's
+wait rule a lane's queue holds a whole run of 8 pixels and the fills of the
+next tile are requested while it is worked off, and at DESC_DEPTH 4 a 1:1
+raster frame reaches only 48.5 Mpixel/s (cycle model, Throughput). Release
+1.1 is built at DESC_DEPTH 8. Synthesis then gives 22,155 cells per lane
+against 21,085 at DESC_DEPTH 4 (runs 27 and 43).
 
 Planned size
 ------------
 
 The requirement estimated 16,000 cells per lane, 12,500 for the top's own
 logic and about 76,500 placed cells in all before the RTL was written. The
-planned size of each level is its synthesis count at DESC_DEPTH 4, and its
+planned size of each level is its synthesis count at DESC_DEPTH 8, and its
 placed size is the cell count of its final database. Both are taken from the
-sign-off runs 18 to 20 at commit 29fa085 (runs/r09_make_signoff.rst). The
-synthesis counts are those that sign-off records in runs/signoff.csv.
+release 1.1 run (runs 43 and 44 at commit cd20bc3, runs/r16_release_1_1.rst).
+The synthesis counts are those that sign-off records in runs/signoff.csv.
 
 =========================  ==========  ==========  ===============
 Level                      Estimate    Synthesis   Final database
 =========================  ==========  ==========  ===============
-ornel_lane, each           16,000      20,989      25,269
-ornel_pf, own logic        12,500      11,025      17,957
-block, 4 lanes and top     76,500      94,981      119,033
+ornel_lane, each           16,000      22,155      26,812
+ornel_pf, own logic        12,500      13,583      20,699
+block, 4 lanes and top     76,500      102,203     127,947
 =========================  ==========  ==========  ===============
 
 The final databases add the clock trees, timing repair, hold cells and
-antenna diodes to the synthesized netlists, 20% more cells in the lane and
-63% more at the top. The lane is 31% over its estimate in synthesis and the
-top's own logic 12% under it.
+antenna diodes to the synthesized netlists, 21% more cells in the lane and
+52% more at the top. The lane is 38% over its estimate in synthesis and the
+top's own logic 9% over it.
 
 No estimate was made per unit, so each unit that a level instantiates was
 synthesized alone with the level's libraries, LEFs and synthesis settings
-(scripts/units.mk, run 21, runs/r10_planned_size.rst). That run reads the
-cell library that sign-off reads, which the flow has used since commit
-2040cbd, and the whole lane comes to 21,089 cells there.
+(``make unit-cells`` on commit 34f4089, whose RTL is that of the release).
+The whole lane comes to 22,159 cells there.
 
 =====================  =========  ======  =========  =======================================
 Lane unit              Instances  Cells   Registers  Function that sets its size
@@ -923,18 +972,21 @@ Lane unit              Instances  Cells   Registers  Function that sets its size
 normalizer             1          3,939   69         the product ``acc * R[S]`` (18 x 17
                                                      bits) of each of the three channels,
                                                      with rounding and the clamp to 1023
-tag stage              1          3,340   563        the 16 tile slots (tag, valid and
+tag stage              1          3,391   581        the 16 tile slots (tag, valid and
                                                      pending bits, last-user index, released
                                                      bit) and four lookups against all 16
                                                      tags in every cycle
 bilinear               1          3,302   336        quad rotation, then the horizontal and
                                                      vertical interpolation of each of the
                                                      three channels
-prefetcher             1          2,452   268        the footprint box of up to 3x3 tiles
+prefetcher             1          2,458   272        the footprint box of up to 3x3 tiles
                                                      from the centre and the step vectors,
                                                      slot search and allocation, row-pair
                                                      requests and demand misses
-stepper                1          1,921   256        the first subsample, one clamped
+descriptor queue       1          2,051   821        DESC_DEPTH (8) entries with the step
+                                                     vectors, read by the stepper and the
+                                                     prefetcher at once
+stepper                1          1,928   259        the first subsample, one clamped
                                                      position a cycle and its tiles, row
                                                      pairs and weights
 tile cache             1          1,479   612        four SRAMs with their wrappers (1,504
@@ -942,9 +994,6 @@ tile cache             1          1,479   612        four SRAMs with their wrapp
                                                      read
 step vectors           4          1,136   0          ``term * Q(n)`` for each Jacobian term,
                                                      in one cycle after the input register
-descriptor queue       1          1,117   412        DESC_DEPTH (4) entries with the step
-                                                     vectors, read by the stepper and the
-                                                     prefetcher at once
 accumulator            1          497     75         the tent-weighted 18-bit sums
 fill routing           1          412     213        the eight-entry routing FIFO of
                                                      outstanding row pairs
@@ -952,49 +1001,51 @@ output FIFO            1          390     187        OUTFIFO_DEPTH (4) results
 MBIST                  1          218     36         the lane's March C- engine
 clock gates            2          2       0          the input registers of descriptor and
                                                      fill data
-sum of units                      20,205  3,027
-whole lane                        21,089  3,356
+sum of units                      21,203  3,461
+whole lane                        22,159  3,790
 =====================  =========  ======  =========  =======================================
 
 The lane control (queue, step vectors, stepper, tag stage, prefetcher and
-fill routing) takes 10,338 cells, half of the lane, and the datapath after
-the tag stage (cache, bilinear, accumulator, normalizer) 9,217. The
+fill routing) takes 11,488 cells, over half of the lane, and the datapath
+after the tag stage (cache, bilinear, accumulator, normalizer) 9,217. The
+descriptor queue doubled with DESC_DEPTH and holds 934 cells more than at
+DESC_DEPTH 4, and the tag stage's pixel indices grew by one bit. The
 normalizer, the tag stage and the bilinear stage are the three largest
-units, and the tag stage and the prefetcher together hold 5,792 cells. The
+units, and the tag stage and the prefetcher together hold 5,849 cells. The
 tag stage and the prefetcher are sized by the slot rule (Tile slots): the
 lookups of a quad's four tiles and the stall decision complete in the cycle
 of the lookup, on which the launch of one subsample a cycle rests, and the
 prefetcher must cover a footprint of up to nine tiles ahead of the stepper.
 The three arithmetic stages compute the exact formulas of Arithmetic for
-three channels at one subsample a cycle. The whole lane holds 884 cells
-more than the sum of its units. Of these, 329 are registers: the lane's 314
-port registers and the control's 22 frame-limit registers, less 7 registers
-that carry the low bit of the subsample weight from the tag stage to the
-bilinear output, which the lane's synthesis removes. The other 555 cells are
-the difference between timing each unit alone and timing the lane as one
-under its port budgets.
+three channels at one subsample a cycle. The whole lane holds 956 cells
+more than the sum of its units. Of these, 329 are registers, the lane's port
+and frame-limit registers that no unit holds, and the rest is the difference
+between timing each unit alone and timing the lane as one under its port
+budgets.
 
 =====================  =========  ======  =========
 Top unit               Instances  Cells   Registers
 =====================  =========  ======  =========
 reorder buffer         1          4,235   898
+fill arbiter           1          3,704   749
 result collector       1          1,793   708
-fill arbiter           1          1,600   584
-scheduler              1          1,298   391
+scheduler              1          1,706   495
 registers              1          689     171
 video egress           1          628     199
 MBIST sequencer        1          299     65
 clock and reset cells  26         71      25
-sum of units                      10,613  3,041
-whole top, lanes out              11,070  3,053
+sum of units                      13,125  3,310
+whole top, lanes out              13,613  3,322
 =====================  =========  ======  =========
 
-The reorder buffer holds its two SRAMs with their wrappers (752 cells) and
-a written flag with the lap for each of the 512 entries, so a commit needs no
-clear. The clock and reset cells are the phase generator, the clock divider
-and buffer, 15 clock multiplexers and 8 reset synchronizers. In the same
-run the top, with the lanes as black boxes, comes to 11,074 cells, of which
-4 are the lanes.
+The scheduler grew by 408 cells with the skid entry, the dealer's wait rule
+and the wider credit pool, and the fill arbiter by 2,104 cells with the row
+pairs and lane masks of its order queue and the 32 comparisons of each
+lane's buffer head with every queued read. The reorder buffer holds its two SRAMs with their
+wrappers (752 cells) and a written flag with the lap for each of the 512
+entries, so a commit needs no clear. The clock and reset cells are the phase
+generator, the clock divider and buffer, 15 clock multiplexers and 8 reset
+synchronizers.
 
 Lane outline
 ------------
@@ -1018,10 +1069,18 @@ cells (scan twins, repair, the clock tree, hold cells and antenna diodes
 included), 54.3% of the 776,865 um2 of free core. The lane was widened by
 14.88 um, which over the core height of 1,527.12 um adds 22,700 um2, and the
 final database of the 805.92 um lane reads 52.7% (421,570 um2 over 799,589
-um2). The lane is 805.92 x 1,540 um (1.241 mm2).
+um2). Release 1.0's lane was 805.92 x 1,540 um (1.241 mm2).
+
+Release 1.1 builds the lane at DESC_DEPTH 8, which adds about 13% of
+standard-cell area, so the lane was cut again from its final database
+(runs/r15_release_1_1_outline.rst). A first cut 876 um wide held 460,819
+um2 of cells, 50.6% of its free core. Narrowing it by 21.6 um for 52.5%
+gave 52.9% at 854.4 um, too close to the limit, and the lane is 858.72 um
+wide, where the floorplan check reads 52.4% (461,135 um2 over 880,221 um2).
+The lane is 858.72 x 1,540 um (1.322 mm2).
 
 Across the width, the two strips take 274 um and the cache channel 40 um,
-which leaves about 482 um between the inner strip's keep-out and the spine
+which leaves about 535 um between the inner strip's keep-out and the spine
 edge for the main logic.
 
 Top outline
@@ -1030,11 +1089,11 @@ Top outline
 ================================== ==========
 Width item                         um
 ================================== ==========
-two lanes                          1,611.84
+two lanes                          1,717.44
 spine                              360
 edge margins, 2 x 10               20
 ring margins, 2 x 30               60
-total                              2,051.84
+total                              2,157.44
 ================================== ==========
 
 ================================== ==========
@@ -1048,7 +1107,7 @@ ring margins, 2 x 30               60
 total                              3,390
 ================================== ==========
 
-The die is 2,051.84 x 3,390 um (6.956 mm2). The channels between stacked
+The die is 2,157.44 x 3,390 um (7.314 mm2). The channels between stacked
 lanes carry only the top's power straps, because every lane port faces the
 spine. They are kept at 40 um or less.
 
@@ -1058,16 +1117,16 @@ Budgets
 =============================== ==============================================
 Item                            Budget
 =============================== ==============================================
-cells                           20,989 per lane and 11,025 for the top's own
-                                logic in synthesis at DESC_DEPTH 4, 119,033
-                                placed in all (Planned size)
+cells                           22,155 per lane and 13,583 for the top's own
+                                logic in synthesis at DESC_DEPTH 8,
+                                127,947 placed in all (Planned size)
 lane utilization                53% of the standard-cell area over the core
                                 area less SRAMs and their keep-outs
 hit latency                     19 cycles of the required 21
 lanes busy                      97.7% at 133 MHz and 7.0 subsamples
 static IR drop per rail         2% in all, shared as 0.8% in the lane and 0.8%
                                 at the top, 0.4% unallocated
-hold buffers                    under 10% of the cell area, about 45,800 um2
+hold buffers                    under 10% of the cell area, about 46,100 um2
                                 per lane
 shift clock separation          7 ns of the 10 ns between phases
 =============================== ==============================================
@@ -1153,26 +1212,34 @@ Protocol model results
 
 The protocol models check the tile-slot protocol (prefetch, demand miss,
 row-pair fill, replacement with index wrap, stall) and the fill arbiter's
-response routing at the smallest size at which requests collide: two lanes,
-four slots, a 3-bit pixel index and one-beat fills. ``make model`` runs both,
+response routing with joined reads at the smallest size at which requests
+collide. The fill messages model has two lanes of three slots, three row-pair
+keys, two-beat fills and an order queue of three reads, and the tag model
+one lane with four slots and a 3-bit pixel index. ``make model`` runs both,
 compiled with -O2 and four threads, after the cycle model, and fails a model
 that runs past five minutes.
 
-=================  ===========  ==============  ======  ========
-Model              States       Rules fired     Time    Result
-=================  ===========  ==============  ======  ========
-fill messages      6,054,761    36,979,065      184 s   no error
-tag pipeline       1,591,508    9,397,540       165 s   no error
-=================  ===========  ==============  ======  ========
+=================  ===========  ==============  ============  ========
+Model              States       Rules fired     Time          Result
+=================  ===========  ==============  ============  ========
+fill messages      1,023,941    5,395,590       37 to 73 s    no error
+tag pipeline       1,591,508    9,397,540       149 to 164 s  no error
+=================  ===========  ==============  ============  ========
+
+The times are the shortest and longest of three runs of ``make model`` on
+commit 9f454e9, beside other jobs.
 
 They check ownership (no slot is replaced while a queued pixel needs it or a
 fill is in flight, no tile sits in two slots), data (a quad read returns the
 tile and frame it tagged), order (every beat reaches the lane and slot that
-asked for it) and deadlock (every pixel finishes). ``make model-faults``
-plants six faults (the released bit dropped, a claim for the pixel that
-finishes in that cycle, no invalidate at frame start, a frame store not reset
-with the core, responses routed by the round-robin pointer, a credit returned
-on arrival) and fails unless each gives an error trace. It runs the cycle
+asked for it, joined reads included) and deadlock (every pixel finishes,
+every fill completes once resets stop). ``make model-faults`` plants nine
+faults (the released bit dropped, a claim for the pixel that finishes in that
+cycle, no invalidate at frame start, a frame store not reset with the core,
+responses routed by the round-robin pointer, a credit returned on arrival, a
+join behind an older read of the same lane as in review case R24, a join
+after the read's first beat has left, and a join counted as a read as in
+R25) and fails unless each gives the error named for it. It runs the cycle
 model's planted faults as well.
 
 The rules of the tile slots above were fixed while the models were written:
@@ -1193,9 +1260,14 @@ model/murphi/README.rst lists each trace and the testbench case made from it.
 RTL freeze
 ==========
 
-The RTL of both levels was frozen at commit ef7a711. A later change to rtl/
-needs a reason from a run report, a review case or a failing test, named in
-its commit. Release 1.1 changes it once, at commit 8dec4c1, for review case
-R20: the dealer rule, the sized stage with its skid entry and DESC_DEPTH 8
-(review cases R20 to R23). The lane's size in synthesis, above the early
-estimate of 16,000 cells, is the planned size (Sizes and margins).
+The RTL of both levels was frozen at commit ef7a711 for release 1.0. A later
+change to rtl/ needs a reason from a run report, a review case or a failing
+test, named in its commit. Release 1.1 changes it twice for review case R20:
+the dealer rule, the sized stage with its skid entry and DESC_DEPTH 8 at
+commit 8dec4c1 (review cases R21 to R23), and the fill arbiter's joined reads
+at commit 79a6689 (R24 and R25), after the raster run fell short at a
+frame-store latency of 16 cycles. The RTL is frozen again at commit 79a6689,
+where the placed timing of both levels at the slow corner is within 5% of
+the period (lane +0.910 ns, top +0.568 ns at placement in the release run).
+The lane's size in synthesis, above the early estimate of 16,000 cells, is
+the planned size (Sizes and margins).
