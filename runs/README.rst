@@ -49,6 +49,13 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 36   d4a95cb    ornel_pf   routed, own      -0.217    n/a     +0.048       0          0        335,390 um2  `r15_release_1_1_outline`_
 37   df5929d    ornel_pf   routed, own      +0.273    0       +0.040       0          0        340,167 um2  `r15_release_1_1_outline`_
 38   0c4edb2    ornel_lane global route     +0.712    0       +0.100       0          not run  461,161 um2  `r15_release_1_1_outline`_
+39   34f4089    ornel_lane sign-off, whole  +0.853    0       +0.058       0          0        461,161 um2  `r16_release_1_1`_
+40   34f4089    ornel_pf   sign-off, whole  +0.412    0       +0.066       0          0        373,968 um2  `r16_release_1_1`_
+41   34f4089    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r16_release_1_1`_
+42   cd20bc3    ornel_pf   sign-off, slack  +0.411    0       +0.103       0          not run  370,216 um2  `r16_release_1_1`_
+43   cd20bc3    ornel_lane sign-off, whole  +0.853    0       +0.058       0          0        461,161 um2  `r16_release_1_1`_
+44   cd20bc3    ornel_pf   sign-off, whole  +0.411    0       +0.103       0          0        370,216 um2  `r16_release_1_1`_
+45   cd20bc3    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r16_release_1_1`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -66,10 +73,12 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r13_closing_run: r13_closing_run.rst
 .. _r14_release_run: r14_release_run.rst
 .. _r15_release_1_1_outline: r15_release_1_1_outline.rst
+.. _r16_release_1_1: r16_release_1_1.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
-and run 38 the slack at global route.
+and run 38 the slack at global route. Run 41 stopped at the shift-edge target (6.933 ns at the slow
+corner), and run 42 timed only the slack checks, on a top built from the inputs of runs 43 and 44.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
