@@ -9,14 +9,34 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs on commit 546b24a (runs/README.rst):
-run 27 for the lane, run 28 for the top and run 29 for the project's own
-checks and the hand-off views. A figure from another source names it. Each
-figure is given in one place only. The tables of pins, supply taps, clock
-arrival, reference registers and scan chains are generated from the build of
-these runs by scripts/integration_tables.py and
+Figures come from the signed-off runs of release 1.1 on commit cd20bc3
+(runs/README.rst): run 43 for the lane, run 44 for the top and run 45 for
+the project's own checks and the hand-off views. A figure from another
+source names it. Each figure is given in one place only. The tables of pins,
+supply taps, clock arrival, reference registers and scan chains are
+generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
+
+Changes in release 1.1
+======================
+
+The lane is 52.8 um wider than in release 1.0 and the die 105.6 um wider,
+at the same height, so the lanes, the east reorder SRAM, every signal pin
+and the supply taps have moved (table under "Outline and pins"). The port
+list, the pin order and the edge of each pin are unchanged.
+
+A 1:1 raster frame is now delivered at the video rate for frame-store read
+latencies of up to 16 cycles. Each lane queue holds 8 descriptors
+(DESC_DEPTH 8). A run shorter than RUN pixels ends for lack of credit only
+when another lane holds at least DESC_DEPTH - 2 credits, and the pixel
+otherwise waits for its own lane in a registered stall of two entries, so
+desc_ready still depends only on registers and desc_sof. The fill arbiter
+joins a lane's request for a row pair to a read of the same row pair that
+another lane has already issued. A joined request is invisible at the
+ports, except that the frame store receives fewer reads, about half as many
+in a 1:1 raster frame (figures under "Known limits"). The protocol of every
+port is unchanged.
 
 Outline and pins
 ================
@@ -27,14 +47,14 @@ in um from it.
 =================== ============================================ ===========
 Item                Size and position (um)                       Orientation
 =================== ============================================ ===========
-die                 2,051.84 x 3,390
-core rows           1,991.52 x 3,326.4 from (30.24, 30.24)
-lanes 0 and 1       805.92 x 1,540 at (40, 230.34) and           R0
+die                 2,157.44 x 3,390
+core rows           2,097.12 x 3,326.4 from (30.24, 30.24)
+lanes 0 and 1       858.72 x 1,540 at (40, 230.34) and           R0
                     (40, 1,810.34)
-lanes 2 and 3       805.92 x 1,540 at (1,205.92, 230.34) and     MY
-                    (1,205.92, 1,810.34)
+lanes 2 and 3       858.72 x 1,540 at (1,258.72, 230.34) and     MY
+                    (1,258.72, 1,810.34)
 reorder SRAMs       702.83 x 136.97 at (40, 79.14) and           R0
-                    (1,309.2, 79.14)
+                    (1,414.8, 79.14)
 =================== ============================================ ===========
 
 The frame store, descriptor and video ports are on the south edge, west to
@@ -49,42 +69,42 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 29.
+edge (x), read from the abstract of run 45.
 
-South edge, 299 pins at a pitch of about 6.59 um:
+South edge, 299 pins at a pitch of about 6.95 um:
 
 ================== ========= ==== ====== ====================
 Port               Direction Bits Layer  Position (um)
 ================== ========= ==== ====== ====================
-fs_req_valid       output    1    Metal4 43.20
-fs_req_ready       input     1    Metal4 49.92
-fs_req_addr[0:31]  output    32   Metal4 56.64 to 261.12
-fs_rsp_valid       input     1    Metal4 267.36
-fs_rsp_ready       output    1    Metal4 274.08
-fs_rsp_data[0:127] input     128  Metal4 280.80 to 1,118.40
-fs_rsp_last        input     1    Metal4 1,124.64
-clk_core           input     1    Metal4 1,131.36
-rst_core_n         input     1    Metal4 1,138.08
-desc_valid         input     1    Metal4 1,144.80
-desc_ready         output    1    Metal4 1,151.04
-desc_u[0:15]       input     16   Metal4 1,157.76 to 1,256.64
-desc_v[0:15]       input     16   Metal4 1,263.36 to 1,362.24
-desc_dudx[0:11]    input     12   Metal4 1,368.96 to 1,441.44
-desc_dvdx[0:11]    input     12   Metal4 1,448.16 to 1,520.64
-desc_dudy[0:11]    input     12   Metal4 1,527.36 to 1,599.84
-desc_dvdy[0:11]    input     12   Metal4 1,606.08 to 1,679.04
-desc_seq[0:11]     input     12   Metal4 1,685.28 to 1,757.76
-desc_sof           input     1    Metal4 1,764.48
-desc_eol           input     1    Metal4 1,771.20
-clk_vid            input     1    Metal4 1,777.92
-rst_vid_n          input     1    Metal4 1,784.16
-vid_valid          output    1    Metal4 1,790.88
-vid_ready          input     1    Metal4 1,797.60
-vid_y[0:9]         output    10   Metal4 1,804.32 to 1,863.36
-vid_cb[0:9]        output    10   Metal4 1,870.08 to 1,929.60
-vid_cr[0:9]        output    10   Metal4 1,935.84 to 1,995.36
-vid_sof            output    1    Metal4 2,002.08
-vid_eol            output    1    Metal4 2,008.32
+fs_req_valid       output    1    Metal4 43.68
+fs_req_ready       input     1    Metal4 50.40
+fs_req_addr[0:31]  output    32   Metal4 57.60 to 272.64
+fs_rsp_valid       input     1    Metal4 279.84
+fs_rsp_ready       output    1    Metal4 286.56
+fs_rsp_data[0:127] input     128  Metal4 293.76 to 1,176.00
+fs_rsp_last        input     1    Metal4 1,182.72
+clk_core           input     1    Metal4 1,189.92
+rst_core_n         input     1    Metal4 1,196.64
+desc_valid         input     1    Metal4 1,203.84
+desc_ready         output    1    Metal4 1,210.56
+desc_u[0:15]       input     16   Metal4 1,217.76 to 1,321.92
+desc_v[0:15]       input     16   Metal4 1,328.64 to 1,433.28
+desc_dudx[0:11]    input     12   Metal4 1,440.00 to 1,516.32
+desc_dvdx[0:11]    input     12   Metal4 1,523.52 to 1,599.84
+desc_dudy[0:11]    input     12   Metal4 1,606.56 to 1,683.36
+desc_dvdy[0:11]    input     12   Metal4 1,690.08 to 1,766.40
+desc_seq[0:11]     input     12   Metal4 1,773.60 to 1,849.92
+desc_sof           input     1    Metal4 1,857.12
+desc_eol           input     1    Metal4 1,863.84
+clk_vid            input     1    Metal4 1,870.56
+rst_vid_n          input     1    Metal4 1,877.76
+vid_valid          output    1    Metal4 1,884.48
+vid_ready          input     1    Metal4 1,891.68
+vid_y[0:9]         output    10   Metal4 1,898.40 to 1,961.28
+vid_cb[0:9]        output    10   Metal4 1,968.00 to 2,030.40
+vid_cr[0:9]        output    10   Metal4 2,037.60 to 2,100.00
+vid_sof            output    1    Metal4 2,107.20
+vid_eol            output    1    Metal4 2,113.92
 ================== ========= ==== ====== ====================
 
 North edge, 179 pins at a pitch of about 1.9 um:
@@ -92,34 +112,34 @@ North edge, 179 pins at a pitch of about 1.9 um:
 =================== ========= ==== ====== ====================
 Port                Direction Bits Layer  Position (um)
 =================== ========= ==== ====== ====================
-clk_axil            output    1    Metal4 856.80
-rst_axil_n          input     1    Metal4 858.72
-s_axil_awvalid      input     1    Metal4 860.64
-s_axil_awready      output    1    Metal4 862.56
-s_axil_awaddr[0:11] input     12   Metal4 864.48 to 885.60
-s_axil_wvalid       input     1    Metal4 887.04
-s_axil_wready       output    1    Metal4 888.96
-s_axil_wdata[0:31]  input     32   Metal4 890.88 to 949.92
-s_axil_wstrb[0:3]   input     4    Metal4 951.84 to 957.60
-s_axil_bvalid       output    1    Metal4 959.52
-s_axil_bready       input     1    Metal4 961.44
-s_axil_bresp[0:1]   output    2    Metal4 963.36 to 965.28
-s_axil_arvalid      input     1    Metal4 967.20
-s_axil_arready      output    1    Metal4 969.12
-s_axil_araddr[0:11] input     12   Metal4 971.04 to 991.68
-s_axil_rvalid       output    1    Metal4 993.60
-s_axil_rready       input     1    Metal4 995.52
-s_axil_rdata[0:31]  output    32   Metal4 997.44 to 1,056.48
-s_axil_rresp[0:1]   output    2    Metal4 1,058.40 to 1,060.32
-clk_test            input     1    Metal4 1,062.24
-test_mode           input     1    Metal4 1,063.68
-scan_en             input     1    Metal4 1,065.60
-scan_in[0:31]       input     32   Metal4 1,067.52 to 1,126.56
-scan_out[0:31]      output    32   Metal4 1,128.48 to 1,187.52
-mbist_en            input     1    Metal4 1,189.44
-mbist_start         input     1    Metal4 1,191.36
-mbist_done          output    1    Metal4 1,193.28
-mbist_fail          output    1    Metal4 1,195.20
+clk_axil            output    1    Metal4 909.60
+rst_axil_n          input     1    Metal4 911.52
+s_axil_awvalid      input     1    Metal4 913.44
+s_axil_awready      output    1    Metal4 915.36
+s_axil_awaddr[0:11] input     12   Metal4 917.28 to 938.40
+s_axil_wvalid       input     1    Metal4 939.84
+s_axil_wready       output    1    Metal4 941.76
+s_axil_wdata[0:31]  input     32   Metal4 943.68 to 1,002.72
+s_axil_wstrb[0:3]   input     4    Metal4 1,004.64 to 1,010.40
+s_axil_bvalid       output    1    Metal4 1,012.32
+s_axil_bready       input     1    Metal4 1,014.24
+s_axil_bresp[0:1]   output    2    Metal4 1,016.16 to 1,018.08
+s_axil_arvalid      input     1    Metal4 1,020.00
+s_axil_arready      output    1    Metal4 1,021.92
+s_axil_araddr[0:11] input     12   Metal4 1,023.84 to 1,044.48
+s_axil_rvalid       output    1    Metal4 1,046.40
+s_axil_rready       input     1    Metal4 1,048.32
+s_axil_rdata[0:31]  output    32   Metal4 1,050.24 to 1,109.28
+s_axil_rresp[0:1]   output    2    Metal4 1,111.20 to 1,113.12
+clk_test            input     1    Metal4 1,115.04
+test_mode           input     1    Metal4 1,116.48
+scan_en             input     1    Metal4 1,118.40
+scan_in[0:31]       input     32   Metal4 1,120.32 to 1,179.36
+scan_out[0:31]      output    32   Metal4 1,181.28 to 1,240.32
+mbist_en            input     1    Metal4 1,242.24
+mbist_start         input     1    Metal4 1,244.16
+mbist_done          output    1    Metal4 1,246.08
+mbist_fail          output    1    Metal4 1,248.00
 =================== ========= ==== ====== ====================
 
 Layers and routing over the block
@@ -145,8 +165,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 28
-(184.89 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 44
+(189.16 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -154,25 +174,25 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 683.95   3,379.75 16.50 x 16.50 9.32
-VDD TopMetal2 north 1,367.89 3,379.75 16.50 x 16.50 9.09
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 38.56
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 29.23
-VDD TopMetal1 east  2,041.59 1,130.00 16.50 x 16.50 38.63
-VDD TopMetal1 east  2,041.59 2,260.00 16.50 x 16.50 29.24
-VDD total                                           154.07
-VSS TopMetal2 north 683.95   3,360.75 16.50 x 16.50 8.96
-VSS TopMetal2 north 1,367.89 3,360.75 16.50 x 16.50 8.89
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 37.88
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 30.22
-VSS TopMetal1 east  2,022.59 1,130.00 16.50 x 16.50 37.92
-VSS TopMetal1 east  2,022.59 2,260.00 16.50 x 16.50 30.20
-VSS total                                           154.07
+VDD TopMetal2 north 719.15   3,379.75 16.50 x 16.50 9.32
+VDD TopMetal2 north 1,438.29 3,379.75 16.50 x 16.50 9.26
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 39.34
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 30.19
+VDD TopMetal1 east  2,147.19 1,130.00 16.50 x 16.50 39.35
+VDD TopMetal1 east  2,147.19 2,260.00 16.50 x 16.50 30.17
+VDD total                                           157.63
+VSS TopMetal2 north 719.15   3,360.75 16.50 x 16.50 8.97
+VSS TopMetal2 north 1,438.29 3,360.75 16.50 x 16.50 8.90
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 38.75
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 31.26
+VSS TopMetal1 east  2,128.19 1,130.00 16.50 x 16.50 38.60
+VSS TopMetal1 east  2,128.19 2,260.00 16.50 x 16.50 31.16
+VSS total                                           157.64
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(215 mW, run 29), each net carries 179 mA. With the same split the lower
-west and east pins would carry about 45 mA each. The split at that load was
+(220 mW, run 45), each net carries 183 mA. With the same split the lower
+west and east pins would carry about 46 mA each. The split at that load was
 not solved.
 
 Grid
@@ -210,18 +230,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.041%          0.046%          27
-workload, sign-off          ornel_pf      0.399%          0.401%          28
-1.25 x peak, own check      ornel_lane    0.091%          0.104%          29
-1.25 x peak, own check      ornel_pf      0.566%          0.578%          29
-1.25 x peak, own check      levels summed 0.657%          0.682%          29
-shift load, own check       ornel_lane    0.096%          0.052%          29
-shift load, own check       ornel_pf      0.646%          0.652%          29
-shift load, own check       levels summed 0.742%          0.704%          29
+workload, sign-off          ornel_lane    0.037%          0.050%          43
+workload, sign-off          ornel_pf      0.410%          0.412%          44
+1.25 x peak, own check      ornel_lane    0.083%          0.110%          45
+1.25 x peak, own check      ornel_pf      0.589%          0.600%          45
+1.25 x peak, own check      levels summed 0.671%          0.709%          45
+shift load, own check       ornel_lane    0.060%          0.067%          45
+shift load, own check       ornel_pf      0.694%          0.703%          45
+shift load, own check       levels summed 0.754%          0.771%          45
 =========================== ============= =============== =============== =====
 
-The workload power is 184.89 mW for the block with its lanes and 41.23 mW
-for one lane (runs 28 and 27), at the signed-off clock periods.
+The workload power is 189.16 mW for the block with its lanes and 41.83 mW
+for one lane (runs 44 and 43), at the signed-off clock periods.
 
 Clocks
 ======
@@ -257,14 +277,15 @@ and the top shift phase in shift.
 
 The table gives the delay from the source clock pin to the clk_axil pin,
 counted from the clk_core edge in func and from the clk_test edge in capture
-and shift. It was timed with the clock arrivals under "Insertion delay".
+and shift. In shift the path also passes the phase generator's gate of the
+top phase. It was timed with the clock arrivals under "Insertion delay".
 
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 2.27 to 2.52 1.43 to 1.58 0.95 to 1.05
-capture clk_axil_out 2.31 to 2.56 1.44 to 1.59 0.95 to 1.05
-shift   clk_axil_out 2.31 to 2.57 1.44 to 1.59 0.95 to 1.05
+func    clk_axil_out 2.45 to 2.71 1.55 to 1.71 1.04 to 1.16
+capture clk_axil_out 2.62 to 2.91 1.66 to 1.86 1.13 to 1.26
+shift   clk_axil_out 5.36 to 5.95 3.31 to 3.67 2.16 to 2.39
 ======= ============ ============ ============ ============
 
 The Liberty model of the top has no arc from clk_core to clk_axil, and it
@@ -280,8 +301,8 @@ s_axil_* input and output pins::
 
    create_generated_clock -name clk_axil -source [get_pins u_pf/clk_core] \
        -master_clock clk_core -divide_by 2 [get_pins u_pf/clk_axil]
-   set_clock_latency -source -early 2.27 [get_clocks clk_axil]
-   set_clock_latency -source -late 2.52 [get_clocks clk_axil]
+   set_clock_latency -source -early 2.45 [get_clocks clk_axil]
+   set_clock_latency -source -late 2.71 [get_clocks clk_axil]
    set_multicycle_path -setup 2 -end -from [get_clocks clk_axil] -to $axil_input_pins
    set_multicycle_path -hold 1 -end -from [get_clocks clk_axil] -to $axil_input_pins
    set_multicycle_path -setup 2 -start -from [get_clocks clk_core] \
@@ -291,34 +312,36 @@ s_axil_* input and output pins::
 
 The latencies shown are those of func at the slow corner. These constraints
 were tried on a parent that holds only the block and brings its s_axil_*
-pins out to ports at the 7.5 ns budgets against the forwarded clock. The
-slow and fast models of run 29 were read, each with the latencies of its
+pins out to ports at the 7.5 ns budgets against the forwarded clock, with
+minimum input and output delays of 0 as in the block's own constraints. The
+slow and fast models of run 45 were read, each with the latencies of its
 corner from the table. The timer then checked the inputs against the
-clk_core edge 15 ns after the launch and hold at the launch edge. Without
--master_clock it did not finish within 30 minutes.
+clk_core edge 15 ns after the launch and hold at the launch edge. With the
+models of release 1.0 it did not finish within 30 minutes without
+-master_clock.
 
 In that parent the model's slack on the s_axil_* paths differs from the
-block's own timing by up to 3.2 ns in either direction. The table gives the
-worst slack of each check in the parent and in the flat timing of the final
-netlists of runs 27 and 28 with their parasitics and the committed func
-constraints, which hold the same budgets at the clk_axil pin.
+block's own timing by -1.1 to +3.3 ns. The table gives the worst slack of
+each check in the parent and in the flat timing of the final netlists of
+runs 43 and 44 with their parasitics and the committed func constraints,
+which hold the same budgets at the clk_axil pin.
 
 ======= ===== ========== ========= ========== =========
 Pins    Check Slow model Slow flat Fast model Fast flat
               (ns)       (ns)      (ns)       (ns)
 ======= ===== ========== ========= ========== =========
-inputs  setup 3.49       4.67      5.86       6.23
-inputs  hold  3.09       0.41      1.30       0.15
-outputs setup 8.44       5.26      7.93       6.47
-outputs hold  -0.39      0.90      -0.17      0.34
+inputs  setup 3.40       4.37      5.81       6.12
+inputs  hold  3.20       0.44      1.34       0.12
+outputs setup 8.61       5.35      8.04       6.51
+outputs hold  -0.27      0.81      -0.13      0.32
 ======= ===== ========== ========= ========== =========
 
 The model overstates the hold slack of the inputs and the setup slack of the
 outputs. The negative hold slack of the outputs comes from the model alone,
-because the flat timing meets it at both corners. The parent must therefore keep its side of every s_axil_* path
-within the 7.5 ns budget, as the block does on its side, and time these
-paths with the hand-off netlist and SPEF wherever it needs more than the
-budget.
+because the flat timing meets it at both corners. The parent must therefore
+keep its side of every s_axil_* path within the 7.5 ns budget, as the block
+does on its side, and time these paths with the hand-off netlist and SPEF
+wherever it needs more than the budget.
 
 Insertion delay
 ---------------
@@ -327,42 +350,42 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 28),
-from which the port budgets count. The flat design is that of runs 27 and
-28, timed by scripts/integration_clocks.tcl with the parasitics of each
+brackets is sign-off's mean arrival at the top's own registers (run 44),
+from which the port budgets count. The flat design is that of runs 43 and
+44, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 29.
+ranges equal those of the flat timing of run 45.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
-func    clk_core        15986 1.15 to 3.02 (2.74) 0.72 to 1.89 (1.72) 0.48 to 1.25 (1.15)
-func    clk_axil        173   2.71 to 3.02 (2.86) 1.70 to 1.89 (1.79) 1.12 to 1.26 (1.19)
-func    clk_vid         313   2.27 to 2.62 (2.45) 1.46 to 1.70 (1.57) 0.99 to 1.16 (1.07)
-func    clk_test        5     2.73 to 3.02 (2.88) 1.70 to 1.88 (1.79) 1.12 to 1.25 (1.18)
-capture clk_test        16477 1.18 to 3.10 (2.80) 0.73 to 1.93 (1.74) 0.48 to 1.29 (1.16)
-shift   clk_test        5     2.73 to 3.02 (2.88) 1.70 to 1.88 (1.79) 1.12 to 1.25 (1.18)
-shift   clk_shift_top   3040  1.19 to 3.11 (2.80) 0.73 to 1.94 (1.74) 0.48 to 1.29 (1.16)
-shift   clk_shift_lane0 3358  4.15 to 4.74 (4.45) 2.50 to 2.85 (2.67) 1.58 to 1.81 (1.69)
-shift   clk_shift_lane1 3358  3.07 to 3.51 (3.29) 1.89 to 2.16 (2.01) 1.23 to 1.42 (1.31)
-shift   clk_shift_lane2 3358  2.72 to 3.14 (2.96) 1.70 to 1.96 (1.83) 1.13 to 1.31 (1.21)
-shift   clk_shift_lane3 3358  2.72 to 3.12 (2.97) 1.69 to 1.94 (1.82) 1.11 to 1.29 (1.19)
+func    clk_core        17991 0.94 to 2.97 (2.71) 0.60 to 1.85 (1.71) 0.42 to 1.24 (1.15)
+func    clk_axil        173   2.78 to 3.12 (2.95) 1.76 to 1.98 (1.87) 1.19 to 1.35 (1.27)
+func    clk_vid         313   1.67 to 1.99 (1.84) 1.08 to 1.27 (1.18) 0.74 to 0.88 (0.81)
+func    clk_test        5     2.70 to 2.99 (2.84) 1.70 to 1.88 (1.78) 1.14 to 1.26 (1.20)
+capture clk_test        18482 1.10 to 3.14 (2.88) 0.72 to 1.99 (1.83) 0.50 to 1.34 (1.24)
+shift   clk_test        5     2.70 to 2.99 (2.84) 1.70 to 1.88 (1.78) 1.14 to 1.26 (1.20)
+shift   clk_shift_top   3309  3.85 to 6.17 (5.77) 2.36 to 3.81 (3.56) 1.53 to 2.48 (2.32)
+shift   clk_shift_lane0 3792  3.84 to 4.38 (4.17) 2.38 to 2.72 (2.57) 1.57 to 1.81 (1.69)
+shift   clk_shift_lane1 3792  3.81 to 4.36 (4.09) 2.34 to 2.68 (2.49) 1.51 to 1.75 (1.61)
+shift   clk_shift_lane2 3792  2.69 to 3.15 (2.99) 1.69 to 1.96 (1.86) 1.13 to 1.33 (1.25)
+shift   clk_shift_lane3 3792  2.68 to 3.11 (2.92) 1.68 to 1.95 (1.81) 1.13 to 1.32 (1.21)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 29 each port budget
+mbist has the func trees. In the hand-off SDC of run 45 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 28:
+the final database of run 44:
 
 ======= ============= ===========================================================
 Mode    Clock         Reference pin
 ======= ============= ===========================================================
-func    clk_core      ``u_collector.g_lane[0].g_entry[2].seq_q[5]$_DFF_P_/CLK``
-func    clk_vid       ``u_reorder.g_bank[0].u_sram.b_capture[30]$_DFF_P_/CLK``
-mbist   clk_core      ``u_collector.g_lane[0].g_entry[2].data_q[15]$_DFF_P_/CLK``
-mbist   clk_vid       ``u_vid_reset_sync.sync_meta$_DFF_PP0_/CLK``
-mbist   clk_axil      ``u_registers.budget_q[5]$_DFFE_PP_/CLK``
-capture clk_test      ``u_scheduler.u_ingress.width_tiles[6]$_DFFE_PN1P_/CLK``
-shift   clk_shift_top ``u_scheduler.sized_v[11]$_DFF_P_/CLK``
+func    clk_core      ``u_collector.g_lane[2].g_entry[3].data_q[23]$_DFF_P_/CLK``
+func    clk_vid       ``u_reorder.g_bank[0].u_sram.b_capture[22]$_DFF_P_/CLK``
+mbist   clk_core      ``u_collector.g_lane[0].g_entry[3].data_q[25]$_DFF_P_/CLK``
+mbist   clk_vid       ``u_egress.underruns[9]$_DFFE_PN0P_/CLK``
+mbist   clk_axil      ``u_registers.w_data_q[8]$_DFFE_PP_/CLK``
+capture clk_test      ``u_mbist_seq.u_march.bist_ren$_DFF_PN0_/CLK``
+shift   clk_shift_top ``u_reorder.written[0][96]$_DFFE_PN1P_/CLK``
 ======= ============= ===========================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
@@ -470,17 +493,17 @@ Scan
 Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
-then through a segment of 95 or 96 top flops. The lengths below are those
-of the STIL files of run 29, traced from the final netlists of runs 27 and
-28, and are exact. The floorplan check of run 29 gives the top's chains as
-515 to 516 flops, because it adds the longest lane chain (420) to every top
+then through a segment of 103 to 106 top flops. The lengths below are those
+of the STIL files of run 45, traced from the final netlists of runs 43 and
+44, and are exact. The floorplan check of run 45 gives the top's chains as
+577 to 580 flops, because it adds the longest lane chain (474) to every top
 segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
 Level      Chains Length     Cells Inverted Master clock
 ========== ====== ========== ===== ======== ============
-ornel_lane 8      419 to 420 3356  0        clk_lane
-ornel_pf   32     514 to 515 16468 0        clk_test
+ornel_lane 8      473 to 474 3790  0        clk_lane
+ornel_pf   32     576 to 579 18473 0        clk_test
 ========== ====== ========== ===== ======== ============
 
 In shift mode the block gates clk_test into five phases, one clk_test pulse
@@ -499,8 +522,9 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 =============== =================================== ============ ============
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
-phases. The smallest separation measured is 7.603 ns, between lane 0 and
-lane 1 at the slow corner on the nominal extraction (run 29).
+phases. Each corner is timed on its own parasitics. The smallest separation
+measured is 7.666 ns, between the top phase and lane 0 at the slow corner,
+and 9.090 ns at the fast corner (run 45).
 
 A pattern is applied as follows.
 
@@ -512,7 +536,7 @@ A pattern is applied as follows.
    only at a clk_test edge with scan_en low, so every shift sequence then
    starts with the top phase.
 3. Raise scan_en with clk_test stopped, and give 5 clk_test pulses per shift
-   step, 515 steps (2,575 pulses, 25.75 us) to load and unload the longest
+   step, 579 steps (2,895 pulses, 28.95 us) to load and unload the longest
    chain. The tester changes scan_in within 4 ns of the top phase and
    strobes scan_out in the last 20 ns of each step, before the next top
    phase, both counted from the top phase's mean arrival (table under
@@ -534,7 +558,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 29).
+7.5 ns (run 45).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -613,12 +637,12 @@ reading the SDC, as the read-back does.
 Each SDC file holds the committed constraints of its mode in one file, with
 every sourced file expanded in place. The port budgets of the committed
 files count from a register near the mean clock arrival, which a sign-off
-procedure finds on the routed clock tree. In the hand-off files each such call
-is replaced by the register that it picks on the final database (table
+procedure finds on the routed clock tree. In the hand-off files each such
+call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 29 gives sign-off's worst setup and hold slack of every mode and corner
-within 4.4 ps at both levels, because the hand-off files fix each reference
-register once and sign-off picks it again at each corner.
+run 45 gives sign-off's worst setup and hold slack of every mode and corner
+within 3.5 ps at the lane and 12.8 ps at the top, because the hand-off files
+fix each reference register once and sign-off picks it again at each corner.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
 traced from the final netlist. Each ScanChain gives its ScanIn and ScanOut
@@ -632,37 +656,36 @@ five shift phases are generated inside the block, and clk_lane at the lane.
 Known limits
 ============
 
-================================ ============================================= ==========
+================================ ============================================= =================
 Limit                            Figure                                        Source
-================================ ============================================= ==========
-raster fill rate (review case    2.373 fill beats a pixel at 1:1 (port limit   run 28
-R20, open)                       56.2 Mpixel/s), 9.138 at 2.6:1 (14.6
-                                 Mpixel/s), against 1.5 and 1.69 planned
-cell count                       120,144 placed (4 x 25,530 + 18,024) against  runs 27, 28
+================================ ============================================= =================
+1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
+                                 read latency of 16 cycles only
+cell count                       127,947 placed (4 x 26,812 + 20,699) against  runs 43, 44
                                  the requirement's estimate of about 76,500.
-                                 In synthesis 21,085 a lane against 16,000,
-                                 and 11,132 for the top's own logic against
+                                 In synthesis 22,155 a lane against 16,000,
+                                 and 13,583 for the top's own logic against
                                  12,500
 sustained 1x1 and 2x1 traffic    about 4 pixels per 11 cycles a lane           specification
                                  (48 Mpixel/s), limited by the 4-entry output
                                  FIFO
-timing model at the s_axil_*     overstates the hold slack of the inputs and   run 29
+timing model at the s_axil_*     overstates the hold slack of the inputs and   run 45
 pins                             the setup slack of the outputs (table under
                                  "Forwarded clk_axil")
-================================ ============================================= ==========
+================================ ============================================= =================
 
-A raster frame at 1:1 is limited by the frame store port to 56.2 Mpixel/s,
-below the 74.25 Mpixel/s output rate. The dealer change that the review
-proposes is not made (doc/design_review.rst, R20). The budgeted workload of
-about 7 subsamples a pixel hits in the caches and reaches 76.18 Mpixel/s
-(run 28).
+The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
+3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.94 Mpixel/s
+at 1:1 with a frame-store read latency of 8 cycles (run 44). Beyond 16
+cycles a 1:1 raster frame may fall below the video rate, and every pixel
+stays correct. The budgeted workload of about 7 subsamples a pixel hits in
+the caches and reaches 76.19 Mpixel/s (run 44).
 
-The specification plans each level at its synthesized size, with the cells
-of each unit from run 21 (doc/specification.rst, "Planned size"). The
-block's size is fixed by its frozen outline, which a die-area goal of
-sign-off holds at both levels, and its power figures include every placed
-cell. The cell bars locked for sign-off are twice the requirement's
-estimates.
+The specification plans each level at its synthesized size
+(doc/specification.rst, "Planned size"). The block's size is set by its
+outline, which release 1.1 cut again from the lane's synthesis at DESC_DEPTH
+8 (doc/design_review.rst, R23), and its power figures include every placed
+cell.
 
 Pixels of one, two or four subsamples are started more slowly than the
 stepper could launch them, because a first subsample waits until the free
@@ -678,7 +701,7 @@ Regenerating the tables
 The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
 parasitics of both levels. The tables above were rebuilt from the build of
-runs 27 to 29. Each command prints reStructuredText tables.
+runs 43 to 45. Each command prints reStructuredText tables.
 
 ::
 
