@@ -23,7 +23,7 @@ unit-tests:
 
 # Planted faults. Each edits one line of a copy of one RTL file, and its bench must fail on the copy with
 # the message named here.
-UNIT_FAULTS = budget_charge join_order join_count
+UNIT_FAULTS = budget_charge join_order join_count step_sum_bit
 
 # the budget charges a waiting pixel in every cycle: in_valid on the sized stage's valid, not on the deal
 budget_charge_FILE = rtl/top/ornel_scheduler.sv
@@ -42,6 +42,12 @@ join_count_FILE = rtl/top/ornel_fill_arbiter.sv
 join_count_EDIT = s/fill_pending <= fill_pending + issue - response_done;/fill_pending <= fill_pending + issue + (joining != '\''0) - response_done;/
 join_count_BENCH = ornel_fill_arbiter_tb
 join_count_MESSAGE = fill_pending [0-9]* with [0-9]* reads outstanding
+
+# bit 9 of the middle carry-save sum of the one-third product cleared
+step_sum_bit_FILE = rtl/lane/ornel_lane_step_vector.sv
+step_sum_bit_EDIT = s/= compress(sum_low, carry_low, sum_high);/= compress(sum_low, carry_low, sum_high) \& ~44'\''h200;/
+step_sum_bit_BENCH = ornel_step_vector_tb
+step_sum_bit_MESSAGE = step of term .* expected
 
 UNIT_FAULT_TARGETS = $(addprefix unit-fault-,$(UNIT_FAULTS))
 
