@@ -95,6 +95,10 @@ cell count                             127,947 placed cells against the requirem
 mutant survivors                       the lane's eight of release 1.0, and at the top the
                                        fill arbiter's index_valid reset, which no bench
                                        reaches in the cycle after an issue; the bars are met
+lane mutant margin                     the lane's bar over all modules is met with no margin;
+                                       its mutant 10 changes no output, and the sign-off
+                                       command's proof of it did not finish in two runs of
+                                       the function checks alone (``runs/r17_release_rerun.rst``)
 top timing model at s_axil_*           the top's Liberty view has no arc from clk_core to the
                                        forwarded clk_axil (``tb/pending``, integration notes)
 shift phase offsets                    lane 0's phase delay and the 0.3 ns lead of the top's

@@ -56,6 +56,10 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 43   cd20bc3    ornel_lane sign-off, whole  +0.853    0       +0.058       0          0        461,161 um2  `r16_release_1_1`_
 44   cd20bc3    ornel_pf   sign-off, whole  +0.411    0       +0.103       0          0        370,216 um2  `r16_release_1_1`_
 45   cd20bc3    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r16_release_1_1`_
+46   813e7ea    both       bench, mutants   n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+47   cd20bc3    ornel_lane sign-off, whole  +0.853    0       +0.058       0          0        461,161 um2  `r17_release_rerun`_
+48   cd20bc3    ornel_pf   sign-off, whole  +0.411    0       +0.103       0          0        370,216 um2  `r17_release_rerun`_
+49   cd20bc3    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -74,11 +78,14 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r14_release_run: r14_release_run.rst
 .. _r15_release_1_1_outline: r15_release_1_1_outline.rst
 .. _r16_release_1_1: r16_release_1_1.rst
+.. _r17_release_rerun: r17_release_rerun.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
 and run 38 the slack at global route. Run 41 stopped at the shift-edge target (6.933 ns at the slow
-corner), and run 42 timed only the slack checks, on a top built from the inputs of runs 43 and 44.
+corner), and run 42 timed only the slack checks, on a top built from the inputs of runs 43 and 44. Run 46
+ran the landing checks' function checks of both levels (bench, coverage, mutants), and stopped at the
+lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
