@@ -60,6 +60,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 47   cd20bc3    ornel_lane sign-off, whole  +0.853    0       +0.058       0          0        461,161 um2  `r17_release_rerun`_
 48   cd20bc3    ornel_pf   sign-off, whole  +0.411    0       +0.103       0          0        370,216 um2  `r17_release_rerun`_
 49   cd20bc3    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+50   17aa62d    both       landing checks   n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -85,7 +86,8 @@ runs 36 and 37 give the final report's slack over every mode and corner (run 36'
 and run 38 the slack at global route. Run 41 stopped at the shift-edge target (6.933 ns at the slow
 corner), and run 42 timed only the slack checks, on a top built from the inputs of runs 43 and 44. Run 46
 ran the landing checks' function checks of both levels (bench, coverage, mutants), and stopped at the
-lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45.
+lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45, and run 50 is the whole landing
+script on commit 17aa62d.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

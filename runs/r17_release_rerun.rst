@@ -96,7 +96,11 @@ The command's proof of it gave two verdicts on the same RTL. In run 47 it ended:
 
 In run 46, and in a run of the lane's mutants alone on the working tree (``--only design,mutants -j 4``,
 beside the top's sign-off of run 48), the log ends after its second line, and the mutant stays a
-survivor. The lane's bar over all modules (26 of 30) is met only while that proof finishes.
+survivor. Run 46 and that run shared the machine with a sign-off on 8 threads. In run 50, the landing
+checks of commit 17aa62d on a clean checkout with nothing else running, the proof ended with
+``Networks are equivalent.  Time =     3.51 sec``, and the lane caught 26 of 30 (survivors 6, 22, 26, 27)
+and 16 of 20; the landing script passed in 23 minutes. The lane's bar over all modules (26 of 30) is met
+only while that proof finishes, which it did in every run that had the machine to itself and in run 47.
 
 The other survivors
 -------------------
