@@ -59,7 +59,8 @@ antenna-strict`` runs a stricter copy of the kit's antenna deck on the top's mer
 (``scripts/antenna_strict.py``): a layer's metal counts until a diode is joined at that layer or below,
 every gate is judged by the limit without a diode (200), and the gates at 150 or more are listed with
 their ratio. ``make antenna-strict-fault`` plants one inverter with 500 um of Metal2 on its input, which
-the check rejects at a ratio of 620.
+the check rejects at a ratio of 620. Release 1.1 removed that script and its goals, because the deck is a
+check that the sign-off command makes; antennas are judged by the command on the merged GDS.
 
 On the top's GDS of run 19, on four threads in 20.5 minutes, no gate reached 200. The worst ratios:
 
