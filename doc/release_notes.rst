@@ -97,8 +97,8 @@ mutant survivors                       the lane's eight of release 1.0, and at t
                                        reaches in the cycle after an issue; the bars are met
 lane mutant margin                     the lane's bar over all modules is met with no margin;
                                        its mutant 10 changes no output, and the sign-off
-                                       command's proof of it did not finish in two runs of
-                                       the function checks beside a sign-off on 8 threads
+                                       command's proof of it, under a CPU-time limit, ended
+                                       undecided in four runs of the function checks alone
                                        (``runs/r17_release_rerun.rst``)
 top timing model at s_axil_*           the top's Liberty view has no arc from clk_core to the
                                        forwarded clk_axil (``tb/pending``, integration notes)

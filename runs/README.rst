@@ -61,6 +61,10 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 48   cd20bc3    ornel_pf   sign-off, whole  +0.411    0       +0.103       0          0        370,216 um2  `r17_release_rerun`_
 49   cd20bc3    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 50   17aa62d    both       landing checks   n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+51   ebf22bf    both       landing checks   n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+52   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+53   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+54   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -86,8 +90,9 @@ runs 36 and 37 give the final report's slack over every mode and corner (run 36'
 and run 38 the slack at global route. Run 41 stopped at the shift-edge target (6.933 ns at the slow
 corner), and run 42 timed only the slack checks, on a top built from the inputs of runs 43 and 44. Run 46
 ran the landing checks' function checks of both levels (bench, coverage, mutants), and stopped at the
-lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45, and run 50 is the whole landing
-script on commit 17aa62d.
+lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45, run 50 is the whole landing
+script on commit 17aa62d, which passed, and run 51 the same on commit ebf22bf, which stopped at the lane's
+mutant bar. Runs 52 to 54 ran the lane's mutants alone.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

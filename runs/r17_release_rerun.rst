@@ -99,8 +99,28 @@ beside the top's sign-off of run 48), the log ends after its second line, and th
 survivor. Run 46 and that run shared the machine with a sign-off on 8 threads. In run 50, the landing
 checks of commit 17aa62d on a clean checkout with nothing else running, the proof ended with
 ``Networks are equivalent.  Time =     3.51 sec``, and the lane caught 26 of 30 (survivors 6, 22, 26, 27)
-and 16 of 20; the landing script passed in 23 minutes. The lane's bar over all modules (26 of 30) is met
-only while that proof finishes, which it did in every run that had the machine to itself and in run 47.
+and 16 of 20; the landing script passed in 23 minutes.
+
+Runs 51 to 54 ran the lane's function checks again on commit ebf22bf (the landing script in run 51,
+``--only design,mutants`` in the others), each on a machine with nothing else running:
+
+==== ====== ========================== ====================================================
+Run  Jobs   Mutants, all modules       Proof of mutant 10
+==== ====== ========================== ====================================================
+51   8      25 of 30, FAIL             its log empty
+52   8      25 of 30, FAIL             undecided; ``patience = 4`` in a copy of the
+                                       configuration, which left every proof's limits as they
+                                       were (``prlimit --cpu=20`` and ``--cpu=13``)
+53   4      26 of 30, PASS             ``Networks are equivalent.  Time =     3.03 sec``
+54   4      26 of 30, PASS             ``Networks are equivalent.  Time =     3.27 sec``
+==== ====== ========================== ====================================================
+
+The command runs each proof under a limit of CPU time, and its verdict on mutant 10 is not the same
+from run to run on the same inputs: of the runs of the function checks alone at 8 jobs, one in four
+proved it (runs 46, 50, 51, 52), and at 4 jobs two in three (the run beside the top's sign-off, 53 and
+54). The whole sign-off at 8 jobs proved it in runs 43 and 47. The landing script now runs the function
+checks at 4 jobs. The lane's bar over all modules (26 of 30) is still met only while that proof
+finishes, and no test can catch a mutant that changes no output; the other survivors are below.
 
 The other survivors
 -------------------
