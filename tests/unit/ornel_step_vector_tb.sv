@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // Every Jacobian term at every grid size against the step vector formula of the specification
-// (Subsample positions): step = (term * Q(n) + 256) >>> 9 with Q(1..4) = 1024, 512, 341, 256.
+// (Subsample positions), step = (term * Q(n) + 256) >>> 9, as the reference model computes it.
 // For grids of three and four the magnitude stays below 2,048, which the prefetcher's footprint
 // terms rely on.
 module ornel_step_vector_tb;
@@ -18,17 +18,6 @@ module ornel_step_vector_tb;
     .step(step)
   );
 
-  function automatic int reference_step(input int value, input int grid_size);
-    int q;
-    case (grid_size)
-      1: q = 1024;
-      2: q = 512;
-      3: q = 341;
-      default: q = 256;
-    endcase
-    return (value * q + 256) >>> 9;
-  endfunction
-
   initial begin
     for (int grid = 1; grid <= 4; grid++) begin
       for (int value = -2048; value < 2048; value++) begin
@@ -36,7 +25,7 @@ module ornel_step_vector_tb;
         term = 12'(value);
         size = 2'(grid - 1);
         #1;
-        expected = reference_step(value, grid);
+        expected = ornel_ref_pkg::step(12'(value), grid);
         if (int'(step) != expected) begin
           errors++;
           if (errors <= 10) begin
