@@ -26,3 +26,7 @@ name = "clk_lane"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1322500

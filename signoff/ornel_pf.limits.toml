@@ -83,3 +83,7 @@ min = 7.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 21
+
+[[goal]]
+figure = "die_area_um2"
+max = 7313800
