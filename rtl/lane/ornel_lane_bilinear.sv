@@ -20,35 +20,24 @@ module ornel_lane_bilinear #(
   output logic [TAG_WIDTH-1:0]  out_tag
 );
 
-  logic rotate_valid;
   logic interp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotate_valid <= 1'b0;
       interp_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      rotate_valid <= in_valid;
-      interp_valid <= rotate_valid;
+      interp_valid <= in_valid;
       out_valid <= interp_valid;
     end
   end
 
-  logic rotate_clk;
   logic interp_clk;
   logic vertical_clk;
 
-  ornel_clock_gate u_rotate_gate (
-    .clk(clk),
-    .enable(in_valid),
-    .test_enable(scan_en),
-    .gated_clk(rotate_clk)
-  );
-
   ornel_clock_gate u_interp_gate (
     .clk(clk),
-    .enable(rotate_valid),
+    .enable(in_valid),
     .test_enable(scan_en),
     .gated_clk(interp_clk)
   );
@@ -80,26 +69,6 @@ module ornel_lane_bilinear #(
   assign word01 = in_word[far_row | near_column][29:0];
   assign word11 = in_word[far_row | far_column][29:0];
 
-  logic [2:0][9:0]         top_left;
-  logic [2:0][9:0]         bottom_left;
-  logic [2:0][10:0]        top_delta;
-  logic [2:0][10:0]        bottom_delta;
-  logic [3:0]              rotate_fx;
-  logic [3:0]              rotate_fy;
-  logic [TAG_WIDTH-1:0]    rotate_tag;
-
-  always_ff @(posedge rotate_clk) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      top_left[channel] <= word00[10*channel +: 10];
-      bottom_left[channel] <= word01[10*channel +: 10];
-      top_delta[channel] <= {1'b0, word10[10*channel +: 10]} - {1'b0, word00[10*channel +: 10]};
-      bottom_delta[channel] <= {1'b0, word11[10*channel +: 10]} - {1'b0, word01[10*channel +: 10]};
-    end
-    rotate_fx <= in_fx;
-    rotate_fy <= in_fy;
-    rotate_tag <= in_tag;
-  end
-
   // horizontal interpolation
   // p0*(16-fx) + p1*fx is formed as p0*16 + (p1-p0)*fx, which needs one product instead of two
   logic [2:0][13:0]        top_row;
@@ -107,15 +76,19 @@ module ornel_lane_bilinear #(
   logic [3:0]              interp_fy;
   logic [TAG_WIDTH-1:0]    interp_tag;
 
+  logic [2:0][10:0]        top_delta;
+  logic [2:0][10:0]        bottom_delta;
   logic signed [2:0][15:0] top_sum;
   logic signed [2:0][15:0] bottom_sum;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      top_sum[channel] = $signed({2'b00, top_left[channel], 4'd0})
-                       + $signed(top_delta[channel]) * $signed({1'b0, rotate_fx});
-      bottom_sum[channel] = $signed({2'b00, bottom_left[channel], 4'd0})
-                          + $signed(bottom_delta[channel]) * $signed({1'b0, rotate_fx});
+      top_delta[channel] = $signed({1'b0, word10[10*channel +: 10]}) - $signed({1'b0, word00[10*channel +: 10]});
+      bottom_delta[channel] = $signed({1'b0, word11[10*channel +: 10]}) - $signed({1'b0, word01[10*channel +: 10]});
+      top_sum[channel] = $signed({2'b00, word00[10*channel +: 10], 4'd0})
+                       + $signed(top_delta[channel]) * $signed({1'b0, in_fx});
+      bottom_sum[channel] = $signed({2'b00, word01[10*channel +: 10], 4'd0})
+                          + $signed(bottom_delta[channel]) * $signed({1'b0, in_fx});
     end
   end
 
@@ -124,8 +97,8 @@ module ornel_lane_bilinear #(
       top_row[channel] <= top_sum[channel][13:0];
       bottom_row[channel] <= bottom_sum[channel][13:0];
     end
-    interp_fy <= rotate_fy;
-    interp_tag <= rotate_tag;
+    interp_fy <= in_fy;
+    interp_tag <= in_tag;
   end
 
   // vertical interpolation and rounding to 10.2
