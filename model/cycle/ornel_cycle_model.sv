@@ -10,7 +10,7 @@ module ornel_cycle_model;
 
   // pipeline offsets in clk_core edges
   localparam int DEAL_TO_FIRST_SUBSAMPLE = 5;
-  localparam int SUBSAMPLE_TO_FIFO = 7;
+  localparam int SUBSAMPLE_TO_FIFO = 9;
   localparam int RELEASE_TO_DEAL = 5;
   localparam int RELEASE_TO_POOL = 4;
   localparam int RELEASE_TO_FREE_SLOT = 2;
@@ -952,7 +952,7 @@ module ornel_cycle_model;
 
     // pixel 0 is accepted at edge 1, which ends latency cycle 1
     if (workload == CACHED) begin
-      check(write_edge[0] == 17 + grid[0],
+      check(write_edge[0] == 19 + grid[0],
             $sformatf("first pixel written at edge %0d with %0d subsamples", write_edge[0], grid[0]));
     end
 
