@@ -256,6 +256,7 @@ module ornel_lane_control
   ) u_tags (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_invalidate(cfg_invalidate),
     .quad_valid(quad_valid),
     .quad_tile_x(quad_tile_x),

@@ -5,6 +5,7 @@ module ornel_lane_tags
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         cfg_invalidate,
 
   // quad register of the stepper
@@ -236,23 +237,68 @@ module ornel_lane_tags
     end
   end
 
+  // a demand claim never takes the slot from a later pixel
+  logic [SLOTS-1:0]             claiming;
+  logic [SLOTS-1:0]             allocating;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      claiming[s] = command_valid && command_slot[s]
+                  && (!command_demand || slot_released[s] || releasing[s]);
+      allocating[s] = command_valid && command_slot[s] && command_allocate;
+    end
+  end
+
+  // tile and last user of each slot, behind one clock gate each
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic tile_clk;
+    logic user_clk;
+
+    ornel_clock_gate u_tile_gate (
+      .clk(clk),
+      .enable(allocating[slot]),
+      .test_enable(scan_en),
+      .gated_clk(tile_clk)
+    );
+
+    ornel_clock_gate u_user_gate (
+      .clk(clk),
+      .enable(claiming[slot]),
+      .test_enable(scan_en),
+      .gated_clk(user_clk)
+    );
+
+    always_ff @(posedge tile_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_tile_x[slot] <= '0;
+        slot_tile_y[slot] <= '0;
+      end else begin
+        slot_tile_x[slot] <= command_tile_x;
+        slot_tile_y[slot] <= command_tile_y;
+      end
+    end
+
+    always_ff @(posedge user_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_last_user[slot] <= '0;
+      end else begin
+        slot_last_user[slot] <= command_owner;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_allocated <= '0;
       slot_released <= '1;
-      slot_tile_x <= '0;
-      slot_tile_y <= '0;
       slot_valid <= '0;
       slot_pending <= '0;
-      slot_last_user <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic commanded;
-        logic free_after_release;
         logic [3:0] valid_next;
         logic [3:0] pending_next;
         commanded = command_valid && command_slot[s];
-        free_after_release = slot_released[s] || releasing[s];
         valid_next = slot_valid[s];
         pending_next = slot_pending[s];
 
@@ -260,16 +306,12 @@ module ornel_lane_tags
           slot_released[s] <= 1'b1;
         end
 
-        // a demand claim never takes the slot from a later pixel
-        if (commanded && (!command_demand || free_after_release)) begin
-          slot_last_user[s] <= command_owner;
+        if (claiming[s]) begin
           slot_released[s] <= 1'b0;
         end
 
-        if (commanded && command_allocate) begin
+        if (allocating[s]) begin
           slot_allocated[s] <= 1'b1;
-          slot_tile_x[s] <= command_tile_x;
-          slot_tile_y[s] <= command_tile_y;
           valid_next = 4'd0;
         end
 
