@@ -139,35 +139,99 @@ module ornel_lane_stepper
   assign start_u = first_position(setup_u, setup_step_xu, setup_step_yu, setup_nx, setup_ny);
   assign start_v = first_position(setup_v, setup_step_xv, setup_step_yv, setup_nx, setup_ny);
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  // The pixel's set-up fields, the row start and the position change only at a step or a set-up, so
+  // each group has its own clock gate in place of a hold multiplexer on every bit. The gates share the
+  // stall term of the step gate.
+  logic                         stepping;
+  logic                         loading;
+  logic                         row_load;
+  logic                         setup_clk;
+  logic                         row_clk;
+  logic                         position_clk;
+
+  assign stepping = position_valid && !pixel_end;
+  assign loading = !stepping && setup_ready;
+  assign row_load = (stepping && row_end) || loading;
+
+  ornel_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(advance && loading),
+    .test_enable(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  ornel_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(advance && row_load),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  ornel_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(advance && (stepping || loading)),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_index <= '0;
-      position_valid <= 1'b0;
-      position_u <= '0;
-      position_v <= '0;
-      row_u <= '0;
-      row_v <= '0;
       step_xu <= '0;
       step_xv <= '0;
       step_yu <= '0;
       step_yv <= '0;
-      column <= '0;
-      row <= '0;
       size_x <= '0;
       size_y <= '0;
-      row_end <= 1'b0;
-      pixel_end <= 1'b0;
       position_seq <= '0;
       position_sof <= 1'b0;
       position_eol <= 1'b0;
       position_index <= '0;
     end else begin
-      if (position_valid && !pixel_end) begin
-        position_u <= next_u;
-        position_v <= next_v;
+      setup_index <= next_index(setup_index);
+      step_xu <= setup_step_xu;
+      step_xv <= setup_step_xv;
+      step_yu <= setup_step_yu;
+      step_yv <= setup_step_yv;
+      size_x <= setup_nx;
+      size_y <= setup_ny;
+      position_seq <= setup_seq;
+      position_sof <= setup_sof;
+      position_eol <= setup_eol;
+      position_index <= setup_index;
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_u <= '0;
+      row_v <= '0;
+    end else begin
+      row_u <= stepping ? next_u : start_u;
+      row_v <= stepping ? next_v : start_v;
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_u <= '0;
+      position_v <= '0;
+    end else begin
+      position_u <= stepping ? next_u : start_u;
+      position_v <= stepping ? next_v : start_v;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+      column <= '0;
+      row <= '0;
+      row_end <= 1'b0;
+      pixel_end <= 1'b0;
+    end else begin
+      if (stepping) begin
         if (row_end) begin
-          row_u <= next_u;
-          row_v <= next_v;
           column <= 2'd0;
           row <= row + 2'd1;
           row_end <= (size_x == 2'd0);
@@ -178,26 +242,11 @@ module ornel_lane_stepper
           pixel_end <= (column + 2'd1 == size_x) && (row == size_y);
         end
       end else if (setup_ready) begin
-        setup_index <= next_index(setup_index);
         position_valid <= 1'b1;
-        position_u <= start_u;
-        position_v <= start_v;
-        row_u <= start_u;
-        row_v <= start_v;
-        step_xu <= setup_step_xu;
-        step_xv <= setup_step_xv;
-        step_yu <= setup_step_yu;
-        step_yv <= setup_step_yv;
         column <= 2'd0;
         row <= 2'd0;
-        size_x <= setup_nx;
-        size_y <= setup_ny;
         row_end <= (setup_nx == 2'd0);
         pixel_end <= (setup_nx == 2'd0) && (setup_ny == 2'd0);
-        position_seq <= setup_seq;
-        position_sof <= setup_sof;
-        position_eol <= setup_eol;
-        position_index <= setup_index;
       end else begin
         position_valid <= 1'b0;
       end
