@@ -46,12 +46,32 @@ module ornel_lane_fill_route #(
   assign take = fill_valid && !empty;
   assign pop = take && (beat == 2'd3);
 
+  // slot and row pair of each entry, behind one clock gate each
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ornel_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push_valid && (write_pointer == POINTER_BITS'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_slot[entry] <= '0;
+        entry_pair[entry] <= '0;
+      end else begin
+        entry_slot[entry] <= push_slot;
+        entry_pair[entry] <= push_pair;
+      end
+    end
+  end
+
   // a fill that is in flight at an invalidate still writes its beats, so the
   // later responses stay in order, but it leaves its row pair invalid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_slot <= '0;
-      entry_pair <= '0;
       entry_stale <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -62,8 +82,6 @@ module ornel_lane_fill_route #(
         entry_stale <= '1;
       end
       if (push_valid) begin
-        entry_slot[write_pointer] <= push_slot;
-        entry_pair[write_pointer] <= push_pair;
         entry_stale[write_pointer] <= 1'b0;
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
