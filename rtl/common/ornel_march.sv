@@ -12,7 +12,7 @@ module ornel_march (
   output logic [7:0]  bist_addr,
   output logic [31:0] bist_wdata,
   output logic        bist_compare,
-  output logic [31:0] bist_expect,
+  output logic        bist_expect,
   output logic        bist_clear
 );
 
@@ -124,11 +124,12 @@ module ornel_march (
   assign busy = (state != IDLE);
 
   // registered commands
-  // every data bit of a March C- element is equal, so one register drives all 32 data and expect bits
+  // every data bit of a March C- element is equal, so one register drives all 32 data bits and the
+  // expected value, which the memory wrappers compare with every bit they read
   logic data_value;
 
   assign bist_wdata = {32{data_value}};
-  assign bist_expect = {32{data_value}};
+  assign bist_expect = data_value;
   assign bist_compare = bist_ren;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,7 +16,7 @@ module ornel_sram_2p (
   input  logic [7:0]  bist_addr,
   input  logic [31:0] bist_wdata,
   input  logic        bist_compare,
-  input  logic [31:0] bist_expect,
+  input  logic        bist_expect,
   input  logic        bist_clear,
   output logic        bist_fail
 );
@@ -84,8 +84,8 @@ module ornel_sram_2p (
 
   // expected data follows the read to the capture register
   // one delay line on port A's clock serves both ports, because the memory test runs both ports on one clock
-  logic [31:0] expect_issue;
-  logic [31:0] expect_check;
+  logic        expect_issue;
+  logic        expect_check;
 
   always_ff @(posedge clk_a) begin
     expect_issue <= bist_expect;
@@ -102,7 +102,7 @@ module ornel_sram_2p (
     a_compare_check <= a_compare_issue;
     if (bist_clear) begin
       a_fail <= 1'b0;
-    end else if (a_compare_check && a_capture != expect_check) begin
+    end else if (a_compare_check && a_capture != {32{expect_check}}) begin
       a_fail <= 1'b1;
     end
   end
@@ -117,7 +117,7 @@ module ornel_sram_2p (
     b_compare_check <= b_compare_issue;
     if (bist_clear) begin
       b_fail <= 1'b0;
-    end else if (b_compare_check && b_capture != expect_check) begin
+    end else if (b_compare_check && b_capture != {32{expect_check}}) begin
       b_fail <= 1'b1;
     end
   end

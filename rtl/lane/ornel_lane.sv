@@ -219,7 +219,7 @@ module ornel_lane
   logic [7:0]                  bist_addr;
   logic [31:0]                 bist_wdata;
   logic                        bist_compare;
-  logic [31:0]                 bist_expect;
+  logic                        bist_expect;
   logic                        bist_clear;
   logic                        quad_valid;
   logic [3:0][31:0]            quad_word;

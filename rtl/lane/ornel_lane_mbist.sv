@@ -14,7 +14,7 @@ module ornel_lane_mbist (
   output logic [7:0]  bist_addr,
   output logic [31:0] bist_wdata,
   output logic        bist_compare,
-  output logic [31:0] bist_expect,
+  output logic        bist_expect,
   output logic        bist_clear,
   input  logic [3:0]  bank_fail
 );

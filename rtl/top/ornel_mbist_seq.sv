@@ -18,7 +18,7 @@ module ornel_mbist_seq (
   output logic [7:0]  bist_addr,
   output logic [31:0] bist_wdata,
   output logic        bist_compare,
-  output logic [31:0] bist_expect,
+  output logic        bist_expect,
   output logic        bist_clear,
   input  logic        rob_bist_fail,
 

@@ -161,7 +161,7 @@ module ornel_pf
   logic [7:0]                        bist_addr;
   logic [31:0]                       bist_wdata;
   logic                              bist_compare;
-  logic [31:0]                       bist_expect;
+  logic                              bist_expect;
   logic                              bist_clear;
   logic                              rob_bist_fail;
   logic                              lane_mbist_start;

@@ -32,7 +32,7 @@ module ornel_reorder (
   input  logic [7:0]      bist_addr,
   input  logic [31:0]     bist_wdata,
   input  logic            bist_compare,
-  input  logic [31:0]     bist_expect,
+  input  logic            bist_expect,
   input  logic            bist_clear,
   output logic            bist_fail
 );
