@@ -56,7 +56,7 @@ module ornel_lane_control
   output logic                         smp_sof,
   output logic                         smp_eol,
 
-  // bank write register
+  // bank write
   output logic                         fill_wr_valid,
   output logic [7:0]                   fill_wr_addr,
   output logic [127:0]                 fill_wr_data

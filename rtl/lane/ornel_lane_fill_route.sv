@@ -16,7 +16,7 @@ module ornel_lane_fill_route #(
   input  logic                         fill_valid,
   input  logic [127:0]                 fill_data,
 
-  // bank write register
+  // bank write, straight from the lane's fill input register
   output logic                         fill_wr_valid,
   output logic [7:0]                   fill_wr_addr,
   output logic [127:0]                 fill_wr_data,
@@ -95,35 +95,19 @@ module ornel_lane_fill_route #(
     end
   end
 
-  // bank write register
-  logic                         write_clk;
-
-  ornel_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(take),
-    .test_enable(scan_en),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_wr_addr <= '0;
-      fill_wr_data <= '0;
-    end else begin
-      fill_wr_addr <= {entry_slot[read_pointer], entry_pair[read_pointer], beat};
-      fill_wr_data <= fill_data;
-    end
-  end
+  // The bank writes each beat at the edge that takes it from the input register, and the done pulse of
+  // the last beat is registered at that edge, so a row pair turns valid one cycle after its last write.
+  assign fill_wr_valid = take;
+  assign fill_wr_addr = {entry_slot[read_pointer], entry_pair[read_pointer], beat};
+  assign fill_wr_data = fill_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_wr_valid <= 1'b0;
       done_valid <= 1'b0;
       done_slot <= '0;
       done_pair <= '0;
       done_stale <= 1'b0;
     end else begin
-      fill_wr_valid <= take;
       done_valid <= pop;
       done_slot <= entry_slot[read_pointer];
       done_pair <= entry_pair[read_pointer];

@@ -319,8 +319,8 @@ module ornel_lane_tags
           pending_next[command_pair] = 1'b1;
         end
 
-        // done comes with the last beat in the bank write register, so the
-        // row pair turns valid only after the bank has written that beat
+        // done is registered at the edge that writes the last beat into the
+        // bank, so the row pair turns valid one cycle after that write
         if (fill_done_valid && (fill_done_slot == 4'(s))) begin
           pending_next[fill_done_pair] = 1'b0;
           valid_next[fill_done_pair] = !fill_done_stale;
