@@ -85,7 +85,7 @@ module ornel_common_tb;
   logic [7:0]  bist_addr;
   logic [31:0] bist_wdata;
   logic        bist_compare;
-  logic [31:0] bist_expect;
+  logic        bist_expect;
   logic        bist_clear;
   logic        bist_fail;
 
@@ -154,7 +154,7 @@ module ornel_common_tb;
     .bist_addr(8'd0),
     .bist_wdata(32'd0),
     .bist_compare(1'b0),
-    .bist_expect(32'd0),
+    .bist_expect(1'b0),
     .bist_clear(1'b0),
     .bist_fail(cross_fail)
   );

@@ -96,7 +96,7 @@ module ornel_lane_datapath_tb;
   logic [7:0]       bist_addr;
   logic [31:0]      bist_wdata;
   logic             bist_compare;
-  logic [31:0]      bist_expect;
+  logic             bist_expect;
   logic             bist_clear;
   logic             quad_valid;
   logic [3:0][31:0] quad_word;
@@ -451,7 +451,7 @@ module ornel_lane_datapath_tb;
       fill_word(8'(address));
     end
 
-    // one pixel alone: the SRAM samples at c9 and the lane output register loads at c17
+    // one pixel alone: the SRAM samples at c9 and the lane output register loads at c18
     fork
       start_pixel(1, 1, 1'b0);
       begin
@@ -463,7 +463,7 @@ module ornel_lane_datapath_tb;
         end
       end
     join
-    check(latency == 8, $sformatf("SRAM address edge to output register edge takes %0d cycles", latency));
+    check(latency == 9, $sformatf("SRAM address edge to output register edge takes %0d cycles", latency));
     @(negedge clk);
     // random pixels, with fills of the other half running beside them
     for (int round = 0; round < 4; round++) begin

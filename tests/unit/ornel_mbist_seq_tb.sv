@@ -32,7 +32,7 @@ module ornel_mbist_seq_tb;
   logic [7:0]  bist_addr;
   logic [31:0] bist_wdata;
   logic        bist_compare;
-  logic [31:0] bist_expect;
+  logic        bist_expect;
   logic        bist_clear;
   logic [1:0]  bank_fail;
   logic        lane_start;

@@ -98,7 +98,7 @@ module ornel_reorder_tb;
     .bist_addr(8'd0),
     .bist_wdata(32'd0),
     .bist_compare(1'b0),
-    .bist_expect(32'd0),
+    .bist_expect(1'b0),
     .bist_clear(1'b0),
     .bist_fail(bist_fail)
   );
