@@ -289,7 +289,16 @@ module ornel_lane_control_tb;
     int due;
   } fill_t;
 
+  typedef struct {
+    int tile_x;
+    int tile_y;
+    int pair;
+    int beat;
+  } beat_t;
+
   fill_t fills[$];
+  beat_t beats_sent[$];
+  int bank_writes = 0;
   int credit_due[$];
   int fill_latency_min = 4;
   int fill_latency_max = 12;
@@ -309,6 +318,7 @@ module ornel_lane_control_tb;
       fill_valid <= 1'b0;
       fill_req_credit <= 1'b0;
       fills.delete();
+      beats_sent.delete();
       credit_due.delete();
       buffer_used = 0;
       beat = 0;
@@ -356,11 +366,32 @@ module ornel_lane_control_tb;
         end
         fill_valid <= 1'b1;
         fill_data <= data;
+        beats_sent.push_back('{fills[0].tile_x, fills[0].tile_y, fills[0].pair, beat});
         beat++;
         if (beat == 4) begin
           beat = 0;
           void'(fills.pop_front());
         end
+      end
+    end
+  end
+
+  // each beat goes to its read's row pair, in the slot that holds the read's tile
+  always @(posedge clk) begin
+    if (rst_n && fill_wr_valid) begin
+      if (beats_sent.size() == 0) begin
+        check(0, "bank write with no fill beat");
+      end else begin
+        beat_t sent;
+        int slot;
+        sent = beats_sent.pop_front();
+        slot = fill_wr_addr[7:4];
+        bank_writes++;
+        check(fill_wr_addr[3:0] == 4'(4 * sent.pair + sent.beat)
+              && u_dut.u_tags.slot_tile_x[slot] == sent.tile_x && u_dut.u_tags.slot_tile_y[slot] == sent.tile_y,
+              $sformatf("beat %0d of tile %0d,%0d pair %0d written to slot %0d of tile %0d,%0d, pair %0d beat %0d",
+                        sent.beat, sent.tile_x, sent.tile_y, sent.pair, slot, u_dut.u_tags.slot_tile_x[slot],
+                        u_dut.u_tags.slot_tile_y[slot], fill_wr_addr[3:2], fill_wr_addr[1:0]));
       end
     end
   end
@@ -429,7 +460,7 @@ module ornel_lane_control_tb;
   end
 
   // datapath and output FIFO of depth 4
-  int result_latency = 9;
+  int result_latency = 10;
   int drain_rate = 100;
   int outfifo_used = 0;
   int result_due[$];
@@ -573,6 +604,7 @@ module ornel_lane_control_tb;
     end
     check(u_dut.u_tags.slot_released == '1, $sformatf("%s: slots still claimed when idle: %b", phase, u_dut.u_tags.slot_released));
     check(u_dut.u_tags.slot_pending == '0, $sformatf("%s: row pairs still pending when idle", phase));
+    check(beats_sent.size() == 0, $sformatf("%s: %0d fill beats never written to the banks", phase, beats_sent.size()));
     $display("%-28s done at cycle %0d, %0d pixels, %0d requests", phase, cycle, pixels_launched, requests);
   endtask
 
@@ -679,7 +711,7 @@ module ornel_lane_control_tb;
     wait_idle("back-to-back 1x1", 4000);
     $display("longest run of consecutive launches: %0d", longest_run);
     check(longest_run >= DESC_DEPTH, $sformatf("1x1 pixels on resident rows did not launch one per cycle (run %0d)", longest_run));
-    result_latency = 9;
+    result_latency = 10;
 
     // every grid size, centre and frame edges
     for (int nx = 0; nx < 4; nx++) begin
@@ -731,7 +763,7 @@ module ornel_lane_control_tb;
     end
     wait_idle("1x1 on tile corners", 60000);
     check(walks_cut > 0, "the stepper never finished a pixel during its tile walk");
-    result_latency = 9;
+    result_latency = 10;
 
     // with a backlog the prefetcher runs ahead, so only the first pixels miss on demand
     pulse_invalidate();
@@ -837,7 +869,8 @@ module ornel_lane_control_tb;
     end
     wait_idle("after the reset", 60000);
 
-    $display("%0d pixels, %0d subsamples, %0d row pair requests", pixels_launched, launched, requests);
+    $display("%0d pixels, %0d subsamples, %0d row pair requests, %0d bank writes", pixels_launched, launched, requests,
+             bank_writes);
     $display("%0d pixels passed by the prefetcher (%0d during their walk), %0d demand requests, %0d stale fills, %0d cycles without a free slot, %0d output FIFO stalls",
              skipped, walks_cut, demands, stale_fills, slot_waits, room_stalls);
     check(skipped > 0 && demands > 0 && room_stalls > 0, "a hazard case was never reached");
