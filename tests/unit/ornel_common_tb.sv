@@ -187,13 +187,16 @@ module ornel_common_tb;
   end
 
   // stuck-at fault: restored after every clock edge so that every read sees it
+  // A fault that one port's pass alone sees is overwritten by the other pass's first element, so each
+  // port's compare has to find it by itself.
   bit          fault_on = 1'b0;
+  logic [1:0]  fault_ports = 2'b11;
   int          fault_address = 0;
   int          fault_bit = 0;
   bit          fault_value = 1'b0;
 
   always @(negedge clk) begin
-    if (fault_on) begin
+    if (fault_on && (fault_ports == 2'b11 || (fault_ports[0] && bist_en_a) || (fault_ports[1] && bist_en_b))) begin
       u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[fault_address][fault_bit] = fault_value;
     end
   end
@@ -347,6 +350,22 @@ module ornel_common_tb;
       check(failed, $sformatf("march missed stuck-at-%0d at word %0d bit %0d", fault_value, fault_address, fault_bit));
     end
 
+    // every bit on each port alone
+    for (int port = 0; port < 2; port++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        fault_address = $urandom_range(255);
+        fault_bit = bit_index;
+        fault_value = $urandom;
+        fault_ports = 2'b01 << port;
+        fault_on = 1'b1;
+        run_march(failed, cycles);
+        fault_on = 1'b0;
+        check(failed, $sformatf("march missed stuck-at-%0d at word %0d bit %0d on port %s alone", fault_value,
+                                fault_address, fault_bit, port == 0 ? "A" : "B"));
+      end
+    end
+    fault_ports = 2'b11;
+
     // fail clears on the next start
     run_march(failed, cycles);
     check(!failed, "fail flag not cleared by the next march");
@@ -360,7 +379,7 @@ module ornel_common_tb;
   end
 
   initial begin
-    #2ms;
+    #5ms;
     $error("watchdog");
     $finish;
   end
