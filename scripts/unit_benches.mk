@@ -23,7 +23,8 @@ unit-tests:
 
 # Planted faults. Each edits one line of a copy of one RTL file, and its bench must fail on the copy with
 # the message named here.
-UNIT_FAULTS = budget_charge join_order join_count step_sum_bit
+UNIT_FAULTS = budget_charge join_order join_count step_sum_bit norm_sixth bilinear_delta_sign tag_user_gate \
+  stepper_row_load fill_entry_gate sram_expect_delay
 
 # the budget charges a waiting pixel in every cycle: in_valid on the sized stage's valid, not on the deal
 budget_charge_FILE = rtl/top/ornel_scheduler.sv
@@ -48,6 +49,42 @@ step_sum_bit_FILE = rtl/lane/ornel_lane_step_vector.sv
 step_sum_bit_EDIT = s/= compress(sum_low, carry_low, sum_high);/= compress(sum_low, carry_low, sum_high) \& ~44'\''h200;/
 step_sum_bit_BENCH = ornel_step_vector_tb
 step_sum_bit_MESSAGE = step of term .* expected
+
+# the product for a weight sum of 6 by 10,922 instead of 10,923
+norm_sixth_FILE = rtl/lane/ornel_lane_norm.sv
+norm_sixth_EDIT = /RECIP_10923: rounded =/s/ + wide + / + /
+norm_sixth_BENCH = ornel_norm_tb
+norm_sixth_MESSAGE = weight sum 6 channel [0-2] acc [0-9]* gives [0-9]*, expected
+
+# a negative difference of the top row multiplied as an unsigned number
+bilinear_delta_sign_FILE = rtl/lane/ornel_lane_bilinear.sv
+bilinear_delta_sign_EDIT = s/+ $$signed(top_delta\[channel\]) \* /+ top_delta[channel] * /
+bilinear_delta_sign_BENCH = ornel_lane_datapath_tb
+bilinear_delta_sign_MESSAGE = result seq [0-9]* data [0-9a-f]*, expected seq
+
+# a slot's last user is loaded only when the slot is allocated, not when a later pixel claims it
+tag_user_gate_FILE = rtl/lane/ornel_lane_tags.sv
+tag_user_gate_EDIT = s/\.enable(claiming\[slot\]),/.enable(allocating[slot]),/
+tag_user_gate_BENCH = ornel_lane_control_tb
+tag_user_gate_MESSAGE = slot [0-9]* released while pixel [0-9]* still needs it
+
+# the row start is not loaded at a set-up, so a pixel's second row starts from the last pixel's
+stepper_row_load_FILE = rtl/lane/ornel_lane_stepper.sv
+stepper_row_load_EDIT = /assign row_load =/s/ || loading//
+stepper_row_load_BENCH = ornel_lane_control_tb
+stepper_row_load_MESSAGE = seq [0-9]* fractions [0-9]*,[0-9]* want
+
+# a push loads the entry pair that the write pointer names without its low bit
+fill_entry_gate_FILE = rtl/lane/ornel_lane_fill_route.sv
+fill_entry_gate_EDIT = s/(write_pointer == POINTER_BITS'\''(entry))/((write_pointer | 1'\''b1) == (POINTER_BITS'\''(entry) | 1'\''b1))/
+fill_entry_gate_BENCH = ornel_lane_control_tb
+fill_entry_gate_MESSAGE = beat [0-9] of tile [0-9]*,[0-9]* pair [0-3] written to slot
+
+# port B compares its read with the expected value of the next command
+sram_expect_delay_FILE = rtl/common/ornel_sram_2p.sv
+sram_expect_delay_EDIT = s/b_capture != {32{expect_check}}/b_capture != {32{expect_issue}}/
+sram_expect_delay_BENCH = ornel_common_tb
+sram_expect_delay_MESSAGE = march fails on a good array
 
 UNIT_FAULT_TARGETS = $(addprefix unit-fault-,$(UNIT_FAULTS))
 
