@@ -110,7 +110,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.sha
 
 # global placement and scan chains in placement order
 $(BUILD)/%/global_place.sha: FORCE $(BUILD)/%/2_floorplan.odb
-	$(call stamp,$(BUILD)/$*/2_floorplan.odb $(FLOW_LIB) flow/steps/global_place.tcl flow/$*/setup.tcl flow/$*/scan.tcl rtl/ornel_pkg.sv $(call constraint_files,$*) $(BLOCK_VIEWS_$*))
+	$(call stamp,$(BUILD)/$*/2_floorplan.odb $(FLOW_LIB) flow/steps/global_place.tcl flow/$*/setup.tcl $(wildcard flow/$*/place.tcl) flow/$*/scan.tcl rtl/ornel_pkg.sv $(call constraint_files,$*) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/global_place.sha
 	$(call run_layout,flow/steps/global_place.tcl,$(BUILD)/$*/logs/3_global_place.log,$(call flow_env,$*))
