@@ -8,8 +8,9 @@ set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-# Hold into the memories needs 100 ps more than the timer's own estimate at the fast corner.
-set hold_margin 0.1
+# Hold into the memories needs 120 ps more than the timer's own estimate at the fast corner, because the
+# routed wires from the fill input register to the banks come out faster than their estimate.
+set hold_margin 0.12
 
 # modes whose hold is repaired beside the functional one
 set test_modes {mbist capture shift}

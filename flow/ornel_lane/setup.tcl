@@ -1,10 +1,7 @@
 # outline
-# At DESC_DEPTH 8 the lane's logic grows by about 13%. A first cut 876 um wide held 460,819 um2 of standard
-# cells at its final database (scan twins, repair, the clock tree, hold cells and diodes included), 50.6% of
-# its free core, and a second cut 854.4 um wide read 52.9% in the floorplan check, too close to the 53%
-# limit. For 52.5% the free core must grow by about 6,700 um2, which over the core height of 1530.4 um is
-# 4.3 um of width. The height stays at 1540 um.
-set die_width 858.72
+# Release 1.2 cut the lane's standard-cell area by about 13%. At 779.04 um, the widest cut within 1.2 mm2 at
+# a height of 1540 um, the final database holds 400,251 um2 of cells, 52.5% of its free core.
+set die_width 779.04
 set die_height 1540.0
 set core_margin 4.8
 
