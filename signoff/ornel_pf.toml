@@ -205,9 +205,9 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "registers are word aligned, so the two low address bits are not decoded"
 
 # supply taps, two on each of the north, east and west edges of the ring at the third points. They follow
-# the outline in flow/ornel_pf/setup.tcl (2157.44 x 3390 um) and move with it
+# the outline in flow/ornel_pf/setup.tcl (1998.08 x 3390 um) and move with it
 [power]
 # the workload run drives clk_vid at 5 ns unless told the signed-off period
 workload = "test=workload +vid_period_ns=13.468"
-sources.VDD = [["TopMetal2", 719.15, 3375.64], ["TopMetal2", 1438.29, 3375.64], ["TopMetal1", 11.24, 1130.0], ["TopMetal1", 11.24, 2260.0], ["TopMetal1", 2146.36, 1130.0], ["TopMetal1", 2146.36, 2260.0]]
-sources.VSS = [["TopMetal2", 719.15, 3364.64], ["TopMetal2", 1438.29, 3364.64], ["TopMetal1", 22.24, 1130.0], ["TopMetal1", 22.24, 2260.0], ["TopMetal1", 2135.36, 1130.0], ["TopMetal1", 2135.36, 2260.0]]
+sources.VDD = [["TopMetal2", 666.03, 3375.64], ["TopMetal2", 1332.05, 3375.64], ["TopMetal1", 11.24, 1130.0], ["TopMetal1", 11.24, 2260.0], ["TopMetal1", 1987.0, 1130.0], ["TopMetal1", 1987.0, 2260.0]]
+sources.VSS = [["TopMetal2", 666.03, 3364.64], ["TopMetal2", 1332.05, 3364.64], ["TopMetal1", 22.24, 1130.0], ["TopMetal1", 22.24, 2260.0], ["TopMetal1", 1976.0, 1130.0], ["TopMetal1", 1976.0, 2260.0]]

@@ -1,10 +1,10 @@
 # outline
-# Two lanes of 858.72 x 1540 um stand side by side with a 360 um spine between them, and 10 um edge
-# margins inside a 30 um ring margin on each side: 2 x (30 + 10 + 858.72) + 360 = 2157.44 um wide.
+# Two lanes of 779.04 x 1540 um stand side by side with a 360 um spine between them, and 10 um edge
+# margins inside a 30 um ring margin on each side: 2 x (30 + 10 + 779.04) + 360 = 1998.08 um wide.
 # Upwards come the 30 um ring margin, a 200 um south band, two lanes with a 40 um channel, a 10 um edge
 # margin and the ring margin: 30 + 200 + 1540 + 40 + 1540 + 10 + 30 = 3390 um tall.
 set lane_master ornel_lane
-set lane_width 858.72
+set lane_width 779.04
 set lane_height 1540.0
 set core_margin 30.0
 set edge_margin 10.0
