@@ -80,7 +80,6 @@ foreach {domain clock} $top_trees {
   puts [format "top phase at the %s registers: %.3f ns before, %.3f ns after" $domain \
     [dict get $top_phase_arrival $domain] [shift_arrival $domain $clock]]
 }
-detailed_placement
 
 # lane 0 phase after the top phase
 # Lane 0 shifts 10 ns after the top phase, and the top phase's tree is the deepest: its latest registers
