@@ -52,6 +52,7 @@ include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/units.mk
 include scripts/signoff.mk
+include scripts/growth.mk
 include model/Makefile.model
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane equivalence-lane \
