@@ -1047,6 +1047,131 @@ entries, so a commit needs no clear. The clock and reset cells are the phase
 generator, the clock divider and buffer, 15 clock multiplexers and 8 reset
 synchronizers.
 
+Growth to the final database
+----------------------------
+
+``make cell-growth`` counts each level's cells from its synthesized netlist
+to its final database by cause (scripts/cell_growth.tcl). Fill cells, SRAMs
+and lane boxes are left out, as in the sign-off record. On a rebuild of
+release 1.1 (commit cd20bc3) it gives:
+
+==============================  ===========  ==========  ==========
+Added cells                     Lane cells   Lane um2    Top cells
+==============================  ===========  ==========  ==========
+timing repair buffers           3,384        24,075      4,132
+clock tree                      665          13,289      834
+tie cells                       656          4,761       328
+hold buffers                    406          4,529       482
+port buffers                    334          2,691       375
+logic rebuilt by repair         333          3,353       86
+memory pin buffers              233          1,691       116
+antenna diodes                  0            0           1,413
+shift phase delay cells         0            0           5
+synthesized cells removed       -1,354       -11,229     -655
+growth                          +4,657                   +7,116
+==============================  ===========  ==========  ==========
+
+Most repair buffers come in at timing-driven global placement (3,215 of the
+lane's 3,384), and they follow fanout more than wire length. Across the
+block 40% of them sit on scan_en (693 a lane, 656 at the top), the resets and
+the tie-high nets of the RESET_B pins of registers without a reset, whose
+loads number in the thousands. The lane's tie cells are one for each
+constant SRAM pin (byte masks, port B's write data, delay and enable pins).
+At the top, 1,394 of the diodes stand at lane pins, one beside every lane
+input and every gate that a lane drives, because the lane's abstract has no
+antenna values. The top's nets at the lane pins drew 1,215 buffers: the fill
+data 558 (median half-perimeter 2,481 um), the descriptors 341, the results
+154 and the scan links 98. The scheduler, the fill arbiter and the result
+collector each sit beside the south lanes, 1.5 to 2.5 mm from the north
+lanes' pins, so about half of these nets cross the spine's length whatever
+their place.
+
+Area recovery
+-------------
+
+Release 1.2 takes area out of the lane, which is placed four times, with
+the function, DESC_DEPTH 8, the 16 tile slots, one bilinear fetch a lane a
+cycle, MBIST, scan and clock gating unchanged. The target is at most 19,000
+cells a lane in synthesis and no more than 13,583 for the top's own logic,
+then a lane of at most 1.20 mm2 at 52.0 to 53.0% utilization and a top of at
+most 6.80 mm2. Each measure was tried on the unit synthesized alone (``make
+unit-cells``) and on the whole lane before it was kept.
+
+========================  ==============  ===========================  ===============================
+Measure                   Cells alone     Figure at risk               Shown to hold by
+========================  ==============  ===========================  ===============================
+normalizer: one product   3,939 to 1,587  hit latency (2 cycles more), cycle model, the bench's hit
+shared by the three                       the rate of 1x1 pixels, the  latency and raster runs,
+channels, one channel a                   product's path               ornel_norm_tb, unit-equivalence,
+stage, shifts for powers                                               lane setup slack
+of two
+bilinear: rotation        3,302 to 3,229  path from the capture        ornel_lane_datapath_tb,
+register removed          (160 registers  register to the horizontal   unit-equivalence, lane setup
+                          less)           sums                         slack
+tag stage: a clock gate   3,391 to 2,705  gate enables, scan test      ornel_lane_control_tb, lane
+for each slot's tile and                  enable, clock tree           slack, scan and clock checks
+last user
+stepper: clock gates for  1,928 to 1,553  the stall path, which the    ornel_lane_control_tb, lane
+set-up fields, row start                  gates share                  setup slack
+and position
+fill routing: entry gates 412 to 323      bank write timing and hold,  ornel_lane_control_tb (every
+and no bank write                         valid only after the write   bank write), hold into the
+register                                                               memories
+memory wrappers: one-bit  376 to 302      the memory test's compare    ornel_common_tb (a stuck bit at
+expected value            each            of each port                 each position for each port),
+                                                                       the MBIST stuck-bit runs
+========================  ==============  ===========================  ===============================
+
+The normalizer takes the larger share. Five of the nine reciprocals are
+powers of two, for which the result is a rounded shift, and the others
+follow from 455 times the sum (1820 = 4 x 455, 5461 = 12 x 455 + 1,
+10923 = 24 x 455 + 3, and 2731 is half of 12 x 455 + 2). A pixel whose
+weight sum is not a power of two has 4 or more subsamples, so such pixels
+reach the normalizer at least four cycles apart, and one product serves the
+three channels in three stages while shifts serve 1x1 pixels in every
+cycle. The two cycles that this adds are partly won back in the bilinear
+stage, and the pipeline from a subsample to the output FIFO grows from 8 to
+9 cycles. The hit latency grows from 19 to 20 cycles.
+
+The cycle model was run with that offset at 8, 9 and 10 before the RTL was
+written. The cached load gives 76.19 Mpixel/s at each, and the 1:1 raster
+load (DESC_DEPTH 8, RUN 8) 77.94, 78.86 and 79.08 Mpixel/s at a latency of
+8 cycles and 74.61, 74.60 and 74.60 at 16, because a raster pixel waits for
+fills far longer than it takes to pass the datapath.
+
+The clock gates replace the hold multiplexers of registers that load
+together: a register with an enable costs a multiplexer of about two cells a
+bit in this library, and a gate serves the whole group. The memory test
+writes and expects the same value in every bit, so one bit follows the read
+to the compare. The bank write register held a copy of the fill input
+register. The banks now write each beat at the edge that takes it from the
+input register, and the done pulse is still registered at that edge, so a
+row pair turns valid one cycle after its last write as before.
+
+Measures examined and not taken:
+
+* Per-channel sums of multiples of the sum in the normalizer's old timing:
+  2,660 cells alone, 21,142 for the lane, 1,017 less than 1.1 only.
+* One carry-save sum of selected multiples for all nine weight sums: 2,689
+  cells alone, and slower.
+* Synthesis for area: 22,204 cells for the 1.1 lane, 45 more.
+* One reach for both corners of an axis in the prefetcher: 4 cells less,
+  because synthesis already shares the terms.
+* The descriptor queue: each entry's 102 bits (position 32, step vectors 52,
+  grid size 4, sequence number 12, frame flags 2) are all read. Storing the
+  Jacobian in place of the step vectors takes the same width and moves the
+  four step vector units behind two read ports.
+* The lane's fill input register: writing the banks from the port would
+  move the fill beats one cycle against cfg_invalidate, which stays
+  registered, and change which in-flight fills an invalidate marks stale.
+
+The layout takes its share as follows. The lane's global placement no
+longer keeps its own repair passes, which the repair after placement
+repeats, for 0.4% less cell area. At the top, the placer had put the two
+gates between desc_sof and desc_ready 1.2 mm north of the pins beside the
+scheduler's registers, and they are moved to the south edge between the
+pins (flow/ornel_pf/place.tcl).
+
 Lane outline
 ------------
 
