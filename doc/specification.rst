@@ -54,7 +54,8 @@ tag stage      lane    Four tag lookups per cycle, stalls the stepper on a
 tile cache     lane    Four SRAM banks by row and column parity.
 bilinear       lane    Quad rotation and interpolation per channel.
 accumulator    lane    Tent-weighted sum of the subsamples.
-normalizer     lane    Division by the weight sum and rounding to 10 bits.
+normalizer     lane    Division by the weight sum and rounding to 10 bits, one
+                       channel a stage through one shared product.
 output FIFO    lane    OUTFIFO_DEPTH (4) results awaiting a result credit.
 ============== ======= ==========================================================
 
@@ -303,8 +304,8 @@ port. While the dealer holds a pixel back, the block therefore takes at most
 two more descriptors, one into the skid entry and one into the port register,
 and desc_ready stays low from then until the cycle after the held pixel is
 dealt.
-When the sized stage is empty, a pixel goes straight into it, so the hit
-latency stays at 19 cycles.
+When the sized stage is empty, a pixel goes straight into it, so the skid
+entry adds nothing to the hit latency.
 
 Lane queue and stepper
 ----------------------
@@ -496,8 +497,8 @@ that writes its result into the reorder buffer, counting the cycle that ends
 with the edge accepting its descriptor as cycle 1, on an idle block with the
 pixel's row pairs resident. The write edge therefore follows the accepting
 edge by the latency less one. The requirement is at most 21 cycles for one
-subsample plus one cycle for each further subsample. The design takes 19
-cycles for one subsample, which leaves 2 spare cycles.
+subsample plus one cycle for each further subsample. The design takes 20
+cycles for one subsample, which leaves 1 spare cycle.
 
 ===== ===================================================== ==========
 Cycle Stage                                                 Level
@@ -511,16 +512,22 @@ Cycle Stage                                                 Level
 8     tag stage, SRAM address register in the cache channel lane
 9     SRAM samples the address                              lane
 10    read data into the capture register at the pins       lane
-11    quad rotation and horizontal differences              lane
-12    horizontal interpolation                              lane
-13    vertical interpolation, rounding to 10.2              lane
-14    weight and accumulate                                 lane
-15    product with the reciprocal of the weight sum         lane
-16    rounding and clamp, result into the output FIFO       lane
-17    lane output register                                  lane
-18    top receiver register                                 top
-19    reorder write                                         top
+11    quad rotation, horizontal differences and             lane
+      interpolation
+12    vertical interpolation, rounding to 10.2              lane
+13    weight and accumulate                                 lane
+14    normalizer, channel 0                                 lane
+15    normalizer, channel 1                                 lane
+16    normalizer, channel 2                                 lane
+17    result into the output FIFO                           lane
+18    lane output register                                  lane
+19    top receiver register                                 top
+20    reorder write                                         top
 ===== ===================================================== ==========
+
+Each normalizer stage forms one channel's result, rounded and clamped, with
+the shared product when the weight sum is not a power of two and with a
+shift when it is (Area recovery).
 
 The SRAM's clock to output is 5.4 ns at the slow corner, so the read data is
 registered at the macro pins in its own cycle.
@@ -1247,7 +1254,7 @@ cells                           22,155 per lane and 13,583 for the top's own
                                 127,947 placed in all (Planned size)
 lane utilization                53% of the standard-cell area over the core
                                 area less SRAMs and their keep-outs
-hit latency                     19 cycles of the required 21
+hit latency                     20 cycles of the required 21
 lanes busy                      97.7% at 133 MHz and 7.0 subsamples
 static IR drop per rail         2% in all, shared as 0.8% in the lane and 0.8%
                                 at the top, 0.4% unallocated
@@ -1298,7 +1305,7 @@ transferred at the video port. By the egress table above, t_v lies a fixed
    latency = (t_v - t_a) / 7.5 ns - 8.5
 
 The figure is the largest value of ``latency - (nx * ny - 1)`` over the
-measured pixels. The latency table gives 19, and the run reports 19. The run
+measured pixels. The latency table gives 20, and the run reports 20. The run
 fails when the figure exceeds 21, when a fill request is made during a
 measured pixel, which would show a miss, or when ``t_v - t_a`` is not an odd
 number of half clk_core periods, which would show an egress delay other
