@@ -59,6 +59,7 @@ check-floorplan-final-fault: $(LANE)/6_final.odb
 	  echo "the floorplan check passed a final lane with a wider outline"; exit 1; fi
 	grep -E '^FAIL' $(LANE)/logs/check_floorplan_final_fault.log
 	grep -q '^FAIL utilization' $(LANE)/logs/check_floorplan_final_fault.log
+	grep -q '^FAIL die area' $(LANE)/logs/check_floorplan_final_fault.log
 
 # the check must fail on a top whose last chain ends on a synchronizer's first stage and in which a clk_axil
 # flop feeds a clk_vid flop's scan input
