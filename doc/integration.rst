@@ -687,10 +687,10 @@ outline, which release 1.1 cut again from the lane's synthesis at DESC_DEPTH
 8 (doc/design_review.rst, R23), and its power figures include every placed
 cell.
 
-Pixels of one, two or four subsamples are started more slowly than the
-stepper could launch them, because a first subsample waits until the free
-output FIFO entries exceed the pixels in flight (specification, "Lane queue
-and stepper"). Grids of three and of five or more subsamples are not slowed.
+Pixels of one to three subsamples are started more slowly than the stepper
+could launch them, because a first subsample waits until the free output
+FIFO entries exceed the pixels in flight (specification, "Lane queue and
+stepper"). Grids of four and of five or more subsamples are not slowed.
 
 No top-level testbench run fills a lane's output FIFO, so the full-FIFO case
 of the output FIFO rule is covered by the lane's own bench only.

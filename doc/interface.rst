@@ -61,11 +61,11 @@ fs_rsp_valid. With a latency of L cycles, a request accepted at edge A has
 its first beat transferred at edge A + L + 1. The output rates of the
 specification hold for latencies of up to 16 cycles, when the frame store
 offers a beat in every cycle in which one is due. At 16 cycles the
-testbench's 1:1 raster band runs at 77.37 Mpixel/s (raster run), above the
+testbench's 1:1 raster band runs at 76.30 Mpixel/s (raster run), above the
 video rate of 74.25 Mpixel/s. A longer latency, or a response with gaps
 between its beats, keeps every pixel correct and only lowers the raster
-rate; the cycle model gives 78.4 Mpixel/s at 24 cycles and 73.6 at 28
-(specification, Throughput). The rate of frames whose footprints hit in the
+rate; the cycle model gives 77.3 Mpixel/s at 24 cycles (specification,
+Throughput). The rate of frames whose footprints hit in the
 tile caches does not depend on the latency.
 
 Requests of several lanes for the same row pair are served by one read while

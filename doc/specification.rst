@@ -325,17 +325,18 @@ register. The tag stage launches a pixel's first subsample only when the
 number of free output FIFO entries (OUTFIFO_DEPTH = 4) exceeds the number of
 pixels in flight. Later subsamples of the pixel are not held by this rule. A
 pixel is counted in flight from the edge that launches its first subsample to
-the edge after its result enters the output FIFO, which is nine cycles for a
+the edge after its result enters the output FIFO, which is ten cycles for a
 single subsample. The FIFO entry is taken one cycle before the pixel leaves
 the count, so in that cycle the pixel is counted twice, which can only delay a
 start.
 
-The rule limits pixels of few subsamples. Counting the registers of the tag
-stage and the output FIFO cycle by cycle, a lane fed with nothing but 1x1 or
-2x1 pixels starts four pixels in every 11 cycles (0.36 a cycle, 48 Mpixel/s
-per lane at 133.3 MHz), and with nothing but 2x2 pixels 0.23 a cycle instead
-of the stepper's 0.25. Grids of three subsamples and of five or more are not
-slowed. This is a known limit for sustained traffic of one, two or four
+The rule limits pixels of few subsamples. A lane fed with nothing but 1x1 or
+2x1 pixels starts four pixels in every 12 cycles (0.33 a cycle, 44 Mpixel/s
+per lane at 133.3 MHz), with nothing but 3x1 pixels 0.31 a cycle instead of
+the stepper's 0.33, and with nothing but 2x2 or 4x1 pixels 0.25 a cycle, as
+fast as the stepper. These rates were measured with a lane-level bench that
+is not kept in the repository. Grids of five or more subsamples are not
+slowed. This is a known limit for sustained traffic of one to three
 subsamples a pixel. The budgeted workload at 7.0 subsamples is not affected.
 
 The stepper also stops, in the same cycle, when the tag stage finds a missing
@@ -777,9 +778,9 @@ Scan
 
 Every flop is a scan flop except the five flops of the phase generator's ring
 counter. Every functional clock gate (sg13g2_slgcp_1) is enabled by scan_en.
-A lane contains 24 of them at DESC_DEPTH 8: 14 in its port registers and
-datapath, one for each queue entry, one for the stepper and one for the bank
-write register.
+A lane contains 67 of them at DESC_DEPTH 8: 15 in its input registers,
+datapath and output FIFO, one for each queue entry, four in the stepper, two
+for each tag slot and one for each fill routing entry.
 The five phase gates are the exception: their test enable is tied low, so the
 ring counter alone opens them. The ring counter runs on clk_test, is loaded
 with the top phase while scan_en is low and steps only while scan_en is high,
@@ -1141,10 +1142,15 @@ stage, and the pipeline from a subsample to the output FIFO grows from 8 to
 9 cycles. The hit latency grows from 19 to 20 cycles.
 
 The cycle model was run with that offset at 8, 9 and 10 before the RTL was
-written. The cached load gives 76.19 Mpixel/s at each, and the 1:1 raster
-load (DESC_DEPTH 8, RUN 8) 77.94, 78.86 and 79.08 Mpixel/s at a latency of
-8 cycles and 74.61, 74.60 and 74.60 at 16, because a raster pixel waits for
-fills far longer than it takes to pass the datapath.
+written, without joined reads. The cached load gives 76.19 Mpixel/s at each,
+and the 1:1 raster load (DESC_DEPTH 8, RUN 8) 77.94, 78.86 and 79.08 Mpixel/s
+at a latency of 8 cycles and 74.61, 74.60 and 74.60 at 16. With joined reads,
+as the RTL has them (``make cycle-model-join``), the offset of 9 costs the
+raster load a little: 87.13 Mpixel/s at 8 cycles (88.95 at the offset of 8),
+79.62 at 16 (80.83) and 77.30 at 24 (78.44). The testbench's raster run gives
+88.58 Mpixel/s at 8 cycles and 76.30 at 16, against 88.94 and 77.37 in
+release 1.1, which leaves 2.05 Mpixel/s above the video rate at 16 cycles
+(review case R26).
 
 The clock gates replace the hold multiplexers of registers that load
 together: a register with an enable costs a multiplexer of about two cells a
