@@ -360,3 +360,110 @@ it as faults. The cycle model gives 80.83 Mpixel/s at 16 cycles with joins.
        fill_messages_join_counted_as_read, a join counted as outstanding,
        ends in a deadlock (make model-faults). Unit bench
        ornel_fill_arbiter with more than eight joins in a row
+
+
+Review of release 1.2
+=====================
+
+Before the RTL of release 1.2 was frozen, one reviewer new to the design read
+the plan (specification, Area recovery) and the RTL that it changes, and ran
+the top-level testbench runs, the unit benches of the changed units, the cycle
+model with and without joins, synthesis of both releases, and the lane
+through placement, clock tree and its scan-shift test. The review looked for
+faults in ordinary operation, at limits, on errors, at mode changes (MBIST,
+scan, reset, cfg_invalidate during fills) and against the budgets, and was to
+stop at five serious faults. It found none. It found the eight minor faults
+below, in the documents and the evidence they give, and none changes a
+pixel. It did not look at routed or sign-off timing, IR drop, antennas, the
+top's layout or the gate-level benches.
+
+Checked and found sound: the normalizer's reciprocal identities, rounding
+and widths (``ornel_norm_tb``); that weight sums other than powers of two
+come only from grids of four or more subsamples, so such pixels reach the
+normalizer at least four cycles apart and never meet in its stages; the
+bilinear stage's word selection, field alignment and signs; that every new
+clock gate's enable equals the hold condition it replaces, in reset and in
+scan; the fill routing's stale marking against cfg_invalidate; the one-bit
+expected value against March C-'s data; and the output FIFO rule, whose
+count does not depend on the pipeline's length. A lane-level comparison of
+release 1.1 and 1.2 on the same descriptor streams, with mixed grids, random
+fill latency and result credits held back to fill the FIFO, gave identical
+results over three seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R26
+     - medium
+     - The plan quoted the cycle model without joined reads and called the
+       rates unchanged. With joins, as built, the 1:1 raster load falls from
+       80.83 to 79.62 Mpixel/s at a frame-store latency of 16 cycles, and
+       the testbench's raster run from 77.37 to 76.30, so the margin over
+       74.25 Mpixel/s at 16 cycles falls from 3.12 to 2.05 Mpixel/s.
+     - The plan and the interface document quote the joined figures and
+       the testbench's raster run at the new offset.
+     - raster run: raster_mpix_s_1_to_1 at latencies of 8 and 16 cycles
+       against 74.25 Mpixel/s. make cycle-model-join
+   * - R27
+     - low
+     - A lane fed only with 1x1 or 2x1 pixels starts 0.333 pixels a cycle
+       (0.364 in release 1.1) and with 3x1 pixels 0.308 (0.333), because a
+       single subsample is counted in flight for ten cycles instead of
+       nine. The specification still said that three subsamples were not
+       slowed.
+     - The specification (Lane queue and stepper) and the integration notes
+       give the new rates. It is no budget: four lanes still start over 160
+       Mpixel/s of such pixels.
+     - pending: the rates come from a lane-level bench of the review, which
+       is not kept
+   * - R28
+     - low
+     - The Test section counted 24 clock gates in a lane and named the bank
+       write register's gate, which is gone. The lane has 67.
+     - The count and the list are corrected.
+     - the lane's synthesis cell report
+   * - R29
+     - low
+     - The plan named a unit equivalence check that was not yet in the
+       repository, and a lane setup slack that no run record held.
+     - make unit-equivalence, and the run records of release 1.2
+     - make unit-equivalence, runs/r18_release_1_2_area.rst
+   * - R30
+     - low
+     - The locked die-area goals are those of release 1.1 (1,322,500 and
+       7,313,800 um2), so sign-off would pass a lane of 1.3 mm2 against the
+       release's target of 1.20 mm2.
+     - The floorplan check holds each level's die area to the release's
+       target, 1,200,000 um2 for the lane and 6,800,000 um2 for the top.
+     - make check-floorplan (a lane outline widened by 5% fails it)
+   * - R31
+     - low
+     - The integration notes placed 858.72 um lanes in a 2,157.44 um die,
+       and the specification's outlines, floorplan and budgets kept the
+       sizes of release 1.1.
+     - The documents take the outlines and sizes of the release run.
+     - the release run's records
+   * - R32
+     - low
+     - The plan said that a row pair still turns valid one cycle after its
+       last write, as before. In release 1.1 the valid bit was set at the
+       edge of the last write; now the write comes one edge earlier and the
+       valid bit at the same edge as before.
+     - The wording is corrected. The valid bit never comes before the write.
+     - ornel_lane_control_tb (every bank write)
+   * - R33
+     - low
+     - Placement puts the fill input register beside the banks, so the
+       128 fill data wires cross the lane inside the 3.0 ns budget from the
+       lane pin to that register, and hold into the memories was -0.476 ns
+       before repair.
+     - None needed if the routed lane meets its port budgets and hold: the
+       lane's hold margin into the memories is 120 ps.
+     - sign-off slack of the lane: setup +0.515 ns, hold +0.050 ns
+       (runs/r18_release_1_2_area.rst)
