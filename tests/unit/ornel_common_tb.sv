@@ -201,9 +201,13 @@ module ornel_common_tb;
     end
   end
 
+  // done stays high from the end of a run until the next start
+  bit march_ended = 1'b0;
+
   task automatic run_march(output bit failed, output int cycles);
     cycles = 0;
     @(negedge clk);
+    check(done == march_ended, "march done not held until the next start");
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
@@ -215,6 +219,7 @@ module ornel_common_tb;
     check(done, "march did not finish");
     check(!busy, "march busy after done");
     failed = bist_fail;
+    march_ended = done;
   endtask
 
   function automatic logic [31:0] fold(input logic [31:0] write_data, input logic [7:0] write_address,

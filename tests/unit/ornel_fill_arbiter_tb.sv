@@ -11,12 +11,13 @@ module ornel_fill_arbiter_tb;
 
   always #3.75 clk = ~clk;
 
-  // A fault puts the model out of step with the arbiter, so only the first errors are printed.
+  // A fault puts the model out of step with the arbiter, so the run stops at the fortieth error.
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
-      if (errors <= 40) begin
-        $error("%s", what);
+      $error("%s", what);
+      if (errors == 40) begin
+        $fatal(1, "BENCH FAIL, stopped at %0d errors", errors);
       end
     end
   endtask
@@ -570,6 +571,36 @@ module ornel_fill_arbiter_tb;
     end
   endtask
 
+  // control outputs are known from the first edge after the reset, in a four-state simulator
+  always @(negedge clk) begin
+    if (rst_n) begin
+      check(!$isunknown({fill_req_credit, fill_valid, fs_req_valid, fs_rsp_ready, fill_pending, fill_idle}),
+            "a control output is unknown after reset");
+    end
+  end
+
+  // core reset in the cycle after an issue, with the read in the tile index stage: the read is gone with
+  // the reset and never reaches the frame store
+  task automatic reset_after_issue();
+    int guard;
+    request_chance = 0;
+    store_ready_chance = 100;
+    store_valid_chance = 100;
+    script[2].push_back(make_key(7, 8, 2));
+    guard = 0;
+    while (fill_req_credit == '0 && guard < 20) begin
+      cycle();
+      guard++;
+    end
+    check(u_dut.index_valid, "no read in the tile index stage at the reset");
+    #1 rst_n = 1'b0;
+    reset_models();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) cycle();
+    drain();
+  endtask
+
   // core reset while the response is at beat position beat_position
   task automatic reset_during_response(input int beat_position);
     int guard;
@@ -660,6 +691,7 @@ module ornel_fill_arbiter_tb;
     for (int beat_position = 0; beat_position < 4; beat_position++) begin
       reset_during_response(beat_position);
     end
+    reset_after_issue();
 
     $display("requests %0d, beats %0d, joins %0d (%0d on a first beat), join choices between two reads %0d",
              requests_sent, beats_seen, joins, joins_on_first_beat, two_candidates);

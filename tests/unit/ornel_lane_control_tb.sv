@@ -15,11 +15,13 @@ module ornel_lane_control_tb;
     cycle <= cycle + 1;
   end
 
+  // a fault puts the models out of step, so the run stops at the twentieth error
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
-      if (errors <= 20) begin
-        $display("ERROR at cycle %0d: %s", cycle, what);
+      $display("ERROR at cycle %0d: %s", cycle, what);
+      if (errors == 20) begin
+        $fatal(1, "LANE CONTROL FAIL, stopped at %0d errors", errors);
       end
     end
   endtask
@@ -531,6 +533,37 @@ module ornel_lane_control_tb;
     end
   end
 
+  // During a walk the prefetcher reads the next queued pixel, so a walk that has run for four cycles hands
+  // over to that pixel at the edge that ends it, once the pixel has been in the queue for as long.
+  int written [64];
+  int walk_start = -1;
+  int handovers = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 64; k++) begin
+        written[k] = -1;
+      end
+      walk_start = -1;
+    end else begin
+      if (desc_valid) begin
+        written[u_dut.queue_tail] = cycle;
+      end
+      if (u_dut.u_prefetch.tile_done && u_dut.u_prefetch.last_tile && walk_start >= 0 && cycle - walk_start >= 4
+          && written[u_dut.u_prefetch.target_next] >= 0 && cycle - written[u_dut.u_prefetch.target_next] >= 4) begin
+        handovers++;
+        check(u_dut.u_prefetch.load_walk, $sformatf("walk of pixel %0d ended without handing over to queued pixel %0d",
+                                                    u_dut.u_prefetch.target_index, u_dut.u_prefetch.target_next));
+      end
+      if (u_dut.u_prefetch.load_walk) begin
+        walk_start = cycle;
+      end
+      if (u_dut.release_valid) begin
+        written[u_dut.release_index] = -1;
+      end
+    end
+  end
+
   // a slot is claimed only for a queued pixel that the stepper has not finished
   bit live [64];
   int claims = 0;
@@ -846,13 +879,15 @@ module ornel_lane_control_tb;
     end
     wait_idle("random", 400000);
 
-    // reset in mid-traffic, then a descriptor in the first cycle after it
+    // reset in mid-traffic with a subsample in the sample register, then a descriptor in the first cycle after it
     for (int k = 0; k < 200; k++) begin
       push_random(8);
     end
     repeat (300) @(posedge clk);
     check(expected.size() > 0, "no traffic at the reset");
-    @(negedge clk);
+    do begin
+      @(negedge clk);
+    end while (!smp_valid);
     rst_n = 1'b0;
     desc_gap = 0;
     expected.delete();
@@ -873,7 +908,9 @@ module ornel_lane_control_tb;
              bank_writes);
     $display("%0d pixels passed by the prefetcher (%0d during their walk), %0d demand requests, %0d stale fills, %0d cycles without a free slot, %0d output FIFO stalls",
              skipped, walks_cut, demands, stale_fills, slot_waits, room_stalls);
+    $display("%0d walks handed over to a queued pixel", handovers);
     check(skipped > 0 && demands > 0 && room_stalls > 0, "a hazard case was never reached");
+    check(handovers > 0, "no walk long enough to hand over to a queued pixel");
 
     // a queue of four pixels rarely holds enough footprints to claim every slot
     if (DESC_DEPTH >= 8) begin
