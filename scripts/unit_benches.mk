@@ -24,7 +24,9 @@ unit-tests:
 # Planted faults. Each edits one line of a copy of one RTL file, and its bench must fail on the copy with
 # the message named here.
 UNIT_FAULTS = budget_charge join_order join_count step_sum_bit norm_sixth bilinear_delta_sign tag_user_gate \
-  stepper_row_load fill_entry_gate sram_expect_delay
+  stepper_row_load fill_entry_gate sram_expect_delay fill_stale_entry prefetch_lookahead sample_valid_reset \
+  demand_claim_polarity slot_claim_lost outfifo_entry_gate march_address_bit march_done_hold lane_mbist_enable \
+  lane_shift_clock index_valid_reset
 
 # the budget charges a waiting pixel in every cycle: in_valid on the sized stage's valid, not on the deal
 budget_charge_FILE = rtl/top/ornel_scheduler.sv
@@ -85,6 +87,73 @@ sram_expect_delay_FILE = rtl/common/ornel_sram_2p.sv
 sram_expect_delay_EDIT = s/b_capture != {32{expect_check}}/b_capture != {32{expect_issue}}/
 sram_expect_delay_BENCH = ornel_common_tb
 sram_expect_delay_MESSAGE = march fails on a good array
+
+# a fill in flight at an invalidate is not marked stale when it sits in the second routing entry
+fill_stale_entry_FILE = rtl/lane/ornel_lane_fill_route.sv
+fill_stale_entry_EDIT = s/done_stale <= entry_stale\[read_pointer\] || cfg_invalidate;/done_stale <= (entry_stale[read_pointer] \&\& read_pointer != POINTER_BITS'\''(1)) || cfg_invalidate;/
+fill_stale_entry_BENCH = ornel_lane_control_tb
+fill_stale_entry_MESSAGE = seq [0-9]* bank [0-3] read data of frame [0-9]* after the invalidate
+
+# during a walk the prefetcher reads entry 0 of the other wrap instead of the entry after its target, so
+# the next walk waits for its footprint
+prefetch_lookahead_FILE = rtl/lane/ornel_lane_prefetch.sv
+prefetch_lookahead_EDIT = s/assign fetch_index = walk_valid ? next_index(target_index) : target_index;/assign fetch_index = walk_valid ? {~target_index[INDEX_BITS-1], {ADDRESS_BITS{1'\''b0}}} : target_index;/
+prefetch_lookahead_BENCH = ornel_lane_control_tb
+prefetch_lookahead_MESSAGE = walk of pixel [0-9]* ended without handing over to queued pixel
+
+# the sample register's valid bit keeps its value through a reset
+sample_valid_reset_FILE = rtl/lane/ornel_lane_tags.sv
+sample_valid_reset_EDIT = s/smp_valid <= 1'\''b0;/smp_valid <= smp_valid;/
+sample_valid_reset_BENCH = ornel_lane_control_tb
+sample_valid_reset_MESSAGE = an output is unknown after reset
+
+# a demand claim takes the slot from a later pixel, and a walk claims only released slots
+demand_claim_polarity_FILE = rtl/lane/ornel_lane_tags.sv
+demand_claim_polarity_EDIT = s/&& (!command_demand || slot_released\[s\] || releasing\[s\]);/\&\& (command_demand || slot_released[s] || releasing[s]);/
+demand_claim_polarity_BENCH = ornel_lane_control_tb
+demand_claim_polarity_MESSAGE = slot [0-9]* released while pixel [0-9]* still needs it
+
+# no command claims its slot, so every slot stays released
+slot_claim_lost_FILE = rtl/lane/ornel_lane_tags.sv
+slot_claim_lost_EDIT = s/claiming\[s\] = command_valid && command_slot\[s\]/claiming[s] = 1'\''b0/
+slot_claim_lost_BENCH = ornel_lane_control_tb
+slot_claim_lost_MESSAGE = slot [0-9]* released while pixel [0-9]* still needs it
+
+# output FIFO entry 2 loads every result
+outfifo_entry_gate_FILE = rtl/lane/ornel_lane_outfifo.sv
+outfifo_entry_gate_EDIT = s/\.enable(in_valid && write_pointer == 2'\''(entry)),/.enable(in_valid \&\& (write_pointer == 2'\''(entry) || entry == 2)),/
+outfifo_entry_gate_BENCH = ornel_lane_datapath_tb
+outfifo_entry_gate_MESSAGE = result seq [0-9]* data [0-9a-f]*, expected seq
+
+# bit 3 of the march address clears between the read and the write of a word
+march_address_bit_FILE = rtl/common/ornel_march.sv
+march_address_bit_EDIT = s/if (!last_op_of_address) begin/if (!last_op_of_address) begin address[3] <= 1'\''b0;/
+march_address_bit_BENCH = ornel_common_tb
+march_address_bit_MESSAGE = march did not finish
+
+# the march engine clears done in every idle cycle, so done is a one-cycle pulse
+march_done_hold_FILE = rtl/common/ornel_march.sv
+march_done_hold_EDIT = s/if (start) begin/done <= 1'\''b0; if (start) begin/
+march_done_hold_BENCH = ornel_common_tb
+march_done_hold_MESSAGE = march done not held until the next start
+
+# the lane's engine takes mbist_start outside mbist mode
+lane_mbist_enable_FILE = rtl/lane/ornel_lane.sv
+lane_mbist_enable_EDIT = s/\.mbist_en(mbist_en_q),/.mbist_en(1'\''b1),/
+lane_mbist_enable_BENCH = ornel_lane_mbist_tb
+lane_mbist_enable_MESSAGE = mbist_start outside mbist mode started a march
+
+# lane 2's shift phase inverted at its test clock multiplexer
+lane_shift_clock_FILE = rtl/top/ornel_pf.sv
+lane_shift_clock_EDIT = s/\.clk1(clk_shift_lane\[k\]),/.clk1(k == 2 ? ~clk_shift_lane[k] : clk_shift_lane[k]),/
+lane_shift_clock_BENCH = ornel_pf_integration_tb
+lane_shift_clock_MESSAGE = lane 2 shift edge [0-9.]* ns after the top
+
+# the fill arbiter's tile index valid bit keeps its value through a reset
+index_valid_reset_FILE = rtl/top/ornel_fill_arbiter.sv
+index_valid_reset_EDIT = s/index_valid <= 1'\''b0;/index_valid <= index_valid;/
+index_valid_reset_BENCH = ornel_fill_arbiter_tb
+index_valid_reset_MESSAGE = a control output is unknown after reset
 
 UNIT_FAULT_TARGETS = $(addprefix unit-fault-,$(UNIT_FAULTS))
 
