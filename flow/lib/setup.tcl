@@ -191,48 +191,6 @@ proc split_memory_pin_nets {master buffer_cell} {
   puts "memory pins given a net of their own: $count"
 }
 
-# The abstract of a hardened block carries no antenna values, so the router cannot see the gates and
-# drivers behind its pins. A diode goes beside every input pin of such a block, in the channel outside
-# its halo, and beside every gate that one of its outputs drives.
-proc protect_block_pins {diode_cell halo} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $diode_cell]
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq $::sram_master} continue
-    set inst_box [$inst getBBox]
-    set middle_x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set places {}
-      if {[$iterm isInputSignal]} {
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set offset [ord::microns_to_dbu [expr {$halo + 1.0}]]
-        set x [expr {$pin_x > $middle_x ? $pin_x + $offset : $pin_x - $offset - [$diode_master getWidth]}]
-        lappend places [list $x [$pin_box yMin]]
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set load_inst [$load getInst]
-          if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock]} {
-            lappend places [$load_inst getLocation]
-          }
-        }
-      }
-      foreach place $places {
-        set diode [odb::dbInst_create $block $diode_master block_pin_diode_$count]
-        [$diode findITerm A] connect $net
-        $diode setLocation {*}$place
-        $diode setPlacementStatus PLACED
-        incr count
-      }
-    }
-  }
-  puts "block pins protected by diodes: $count"
-}
-
 # Hold of the few links between separately built trees that only the test modes time, such as a scan
 # link or a synchronizer's input where one domain's chain meets another's. Each register endpoint that
 # misses the margin in any scene, with enough setup slack in every scene, gets one delay cell ahead of

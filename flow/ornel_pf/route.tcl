@@ -33,5 +33,4 @@ set own_clock_modes {capture shift}
 set link_hold_modes {mbist capture shift}
 
 set antenna_cell sg13g2_antennanp
-set block_halo $macro_halo
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

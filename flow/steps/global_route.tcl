@@ -3,13 +3,6 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/setup.tc
 load_routed_stage 5_cts
 source $flow_dir/$design/route.tcl
 
-# diodes at hardened blocks
-if {[llength $block_lefs] > 0} {
-  protect_block_pins $antenna_cell $block_halo
-  global_connect
-  detailed_placement
-}
-
 global_route -congestion_report_file $result_dir/reports/5_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_before_repair

@@ -38,6 +38,40 @@ if {$stage eq "4_place"} {
 }
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $result_dir/views/$design.lef
+  set lef $result_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
 }
+
+# The abstract carries antenna values only from the routed lane, which the top's routing reads. The top
+# places no diodes at the lane pins and sees the gates and drivers behind them only through these
+# values, while sign-off merely notes a pin without them, so a routed abstract that lacks one stops here.
+if {$corner eq "slow" && $stage ne "4_place"} {
+  set carried {}
+  set file [open $lef]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+    if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA) } $line -> keyword]} {
+      dict set carried $pin $keyword 1
+    }
+  }
+  close $file
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set keyword [expr {$input ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
+    foreach iterm [$net getITerms] {
+      if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) && ![dict exists $carried [$bterm getName] $keyword]} {
+        lappend bare "[$bterm getName] $keyword"
+        break
+      }
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "the abstract lacks antenna values on [llength $bare] pins: [lrange $bare 0 9]"
+  }
+  puts "antenna values on the abstract's pins: [dict size $carried]"
+}
+
 write_timing_model -library_name ${design}_$corner $result_dir/views/${design}_$corner.lib
