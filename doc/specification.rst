@@ -850,8 +850,9 @@ twice mirrored (MY) east of it. Every port is on the long edge that faces the
 spine. The SRAMs are turned so that their 702.83 um pin edge is vertical, and
 form two strips of two. The outer strip lies against the outer edge with its
 pins facing the spine, and the inner strip faces it across a cache channel of
-about 40 um. The channel holds the SRAM address and write registers, the read
-capture registers and the MBIST comparators. The main logic fills the region
+about 40 um. The channel holds the SRAM address registers, the fill input
+register that writes the banks, the read capture registers and the MBIST
+comparators. The main logic fills the region
 between the inner strip and the spine edge.
 
 Over the inner strip only Metal5 is free, so the 128-bit fill path, the quad
@@ -863,7 +864,7 @@ with its supply pins on TopMetal1.
 Top
 ---
 
-The top is a rectangle of 2,157.44 x 3,390 um. Lanes 0 and 1 are stacked
+The top is a rectangle of 1,998.08 x 3,390 um. Lanes 0 and 1 are stacked
 on the west, lanes 2 and 3 on the east, with a channel of at most 40 um
 between stacked lanes and a spine of about 360 um between the stacks. The
 spine holds the top's logic and carries the lane buses. A band along the
@@ -953,21 +954,22 @@ The requirement estimated 16,000 cells per lane, 12,500 for the top's own
 logic and about 76,500 placed cells in all before the RTL was written. The
 planned size of each level is its synthesis count at DESC_DEPTH 8, and its
 placed size is the cell count of its final database. Both are taken from the
-release 1.1 run (runs 43 and 44 at commit cd20bc3, runs/r16_release_1_1.rst).
-The synthesis counts are those that sign-off records in runs/signoff.csv.
+release run of release 1.2 (runs/README.rst), beside those of release 1.1
+(runs 43 and 44 at commit cd20bc3). The synthesis counts are those that
+sign-off records in runs/signoff.csv.
 
-=========================  ==========  ==========  ===============
-Level                      Estimate    Synthesis   Final database
-=========================  ==========  ==========  ===============
-ornel_lane, each           16,000      22,155      26,812
-ornel_pf, own logic        12,500      13,583      20,699
-block, 4 lanes and top     76,500      102,203     127,947
-=========================  ==========  ==========  ===============
+=========================  ==========  ==================  ==================
+Level                      Estimate    Synthesis, 1.1/1.2  Final, 1.1/1.2
+=========================  ==========  ==================  ==================
+ornel_lane, each           16,000      22,155 / 18,159     26,812 / 22,272
+ornel_pf, own logic        12,500      13,583 / 13,473     20,699 / 18,894
+block, 4 lanes and top     76,500      102,203 / 86,109    127,947 / 107,982
+=========================  ==========  ==================  ==================
 
-The final databases add the clock trees, timing repair, hold cells and
-antenna diodes to the synthesized netlists, 21% more cells in the lane and
-52% more at the top. The lane is 38% over its estimate in synthesis and the
-top's own logic 9% over it.
+The final databases add the clock trees, timing repair, hold cells, tie cells
+and antenna diodes to the synthesized netlists, 23% more cells in the lane
+and 40% more at the top (Growth to the final database). The lane is 13% over
+its estimate in synthesis and the top's own logic 8% over it.
 
 No estimate was made per unit, so each unit that a level instantiates was
 synthesized alone with the level's libraries, LEFs and synthesis settings
@@ -1215,10 +1217,16 @@ standard-cell area, so the lane was cut again from its final database
 um2 of cells, 50.6% of its free core. Narrowing it by 21.6 um for 52.5%
 gave 52.9% at 854.4 um, too close to the limit, and the lane is 858.72 um
 wide, where the floorplan check reads 52.4% (461,135 um2 over 880,221 um2).
-The lane is 858.72 x 1,540 um (1.322 mm2).
+Release 1.1's lane was 858.72 x 1,540 um (1.322 mm2).
+
+Release 1.2 takes about 13% of the lane's standard-cell area out (Area
+recovery). At 779.04 um, the widest outline on the site grid within the
+target of 1.20 mm2 at a height of 1,540 um, the final database holds 400,251
+um2 of cells, and the floorplan check reads 52.8% (over the core less the
+SRAMs and their keep-outs). The lane is 779.04 x 1,540 um (1.1997 mm2).
 
 Across the width, the two strips take 274 um and the cache channel 40 um,
-which leaves about 535 um between the inner strip's keep-out and the spine
+which leaves about 455 um between the inner strip's keep-out and the spine
 edge for the main logic.
 
 Top outline
@@ -1227,11 +1235,11 @@ Top outline
 ================================== ==========
 Width item                         um
 ================================== ==========
-two lanes                          1,717.44
+two lanes                          1,558.08
 spine                              360
 edge margins, 2 x 10               20
 ring margins, 2 x 30               60
-total                              2,157.44
+total                              1,998.08
 ================================== ==========
 
 ================================== ==========
@@ -1245,7 +1253,7 @@ ring margins, 2 x 30               60
 total                              3,390
 ================================== ==========
 
-The die is 2,157.44 x 3,390 um (7.314 mm2). The channels between stacked
+The die is 1,998.08 x 3,390 um (6.773 mm2). The channels between stacked
 lanes carry only the top's power straps, because every lane port faces the
 spine. They are kept at 40 um or less.
 
@@ -1255,9 +1263,9 @@ Budgets
 =============================== ==============================================
 Item                            Budget
 =============================== ==============================================
-cells                           22,155 per lane and 13,583 for the top's own
+cells                           18,159 per lane and 13,473 for the top's own
                                 logic in synthesis at DESC_DEPTH 8,
-                                127,947 placed in all (Planned size)
+                                107,982 placed in all (Planned size)
 lane utilization                53% of the standard-cell area over the core
                                 area less SRAMs and their keep-outs
 hit latency                     20 cycles of the required 21
@@ -1409,3 +1417,9 @@ where the placed timing of both levels at the slow corner is within 5% of
 the period (lane +0.910 ns, top +0.568 ns at placement in the release run).
 The lane's size in synthesis, above the early estimate of 16,000 cells, is
 the planned size (Sizes and margins).
+
+Release 1.2 lifts the freeze for the area recovery of the lane (Area
+recovery): the normalizer, the bilinear stage, the clock gates of the tag
+stage, stepper and fill routing, the memory wrappers' expected value and
+the bank write register, at commits 2db44c1 to 65d3617. The RTL is frozen
+again at commit 65d3617.
