@@ -80,6 +80,15 @@ proc added_cells {names_before} {
   return [lmap inst [standard_cells] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
 }
 
+# the named cells that a later repair has not taken out again
+proc present_cells {names} {
+  set block [ord::get_db_block]
+  return [lmap name $names {
+    set inst [$block findInst $name]
+    expr {$inst eq "NULL" ? [continue] : $inst}
+  }]
+}
+
 proc append_stage_figure {name key value} {
   set file [open $::result_dir/reports/$name.figures a]
   puts $file "$key $value"

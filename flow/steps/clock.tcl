@@ -29,7 +29,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells [added_cells $names_before]
+set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -placement
@@ -44,6 +44,7 @@ report_stage_timing 5_cts
 report_stage_area 5_cts
 write_stage_figures 5_cts
 append_stage_figure 5_cts hold_worst_slack_ns [format %.3f [worst_slack -min]]
+set hold_cells [present_cells $hold_cells]
 append_stage_figure 5_cts hold_cells [llength $hold_cells]
 append_stage_figure 5_cts hold_cell_area_um2 [format %.0f [cell_area $hold_cells]]
 append_scene_figures 5_cts

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells [added_cells $names_before]
+set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -global_routing
@@ -27,7 +27,7 @@ if {[llength $setup_modes] > 0} {
 }
 if {[llength $link_hold_modes] > 0} {
   repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0
-  set hold_cells [added_cells $names_before]
+  set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
 }
 
 # repair can take out port buffers and join memory pins on one net again
@@ -46,6 +46,7 @@ report_stage_timing 5_global_route
 report_stage_area 5_global_route
 write_stage_figures 5_global_route
 append_stage_figure 5_global_route hold_worst_slack_ns [format %.3f [worst_slack -min]]
+set hold_cells [present_cells $hold_cells]
 append_stage_figure 5_global_route hold_cells_added [llength $hold_cells]
 append_stage_figure 5_global_route hold_cell_area_added_um2 [format %.0f [cell_area $hold_cells]]
 append_scene_figures 5_global_route
