@@ -45,6 +45,3 @@ set scan_bands 8
 set scan_exclude {}
 
 set placement_density 0.62
-# The placer's own repair passes keep about 1,400 buffers. Without them the repair after placement buffers
-# the lane once, for 0.4% less cell area at global routing.
-set placer_keeps_repair 0
