@@ -15,3 +15,11 @@ write_activity = --activity $(1) --threads $(2) --build-threads $(2)
 # $(call simulate_bench,FILES,TOP): compiles and runs one bench at once, and exits 1 on an $error or a failed
 # assertion
 simulate_bench = $(SIMULATOR) -f $(1) --top $(2)
+
+# compiled two-state benches for long runs
+COMPILED_SIMULATOR = poppy verilate
+
+# $(call compile_bench,FILES,TOP,DIR): the bench's program is $(call compiled_bench,TOP,DIR), which exits
+# non-zero on $fatal or a failed assertion
+compile_bench = $(COMPILED_SIMULATOR) --binary --timing --assert -Wno-fatal -j 1 --top-module $(2) -Mdir $(3) $(1)
+compiled_bench = $(2)/V$(1)

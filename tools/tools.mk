@@ -58,6 +58,43 @@ define run_equivalence
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
+# equivalence of a unit's netlist with an RTL reference, for the re-implemented units
+# CLAIM holds the job's lines on mode, reset and constants; the exit status is the checker's, 0 equivalent,
+# 1 different and any other no answer
+# $(call run_unit_equivalence,DIR,REFERENCE_TOP,FILES,NETLIST_TOP,NETLIST,STAGES,LIBS,CLOCKS,CLAIM)
+define run_unit_equivalence
+( rm -rf $(1) && mkdir -p $(1)/in \
+  && $(SYNTHESIS) ref --top $(2) $(addprefix --lib ,$(7)) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+  && cp $(5) $(1)/in/net.v && cp -r $(6) $(1)/in/stages \
+  && printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(strip $(2))'" \
+    "verilog_design2_top: '$(strip $(4))'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(7),'$(lib)'))]" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(8),'$(clock)'))]" \
+    "hints: ['in/stages']" \
+    "budget_wall_s: 240" \
+    "threads: $(THREADS)" \
+    "report_json: 'report.json'" $(9) > $(1)/job.yaml || exit 2; \
+  cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9]*)' eqcheck.log; exit $$status )
+endef
+
+# $(call unit_equivalence_log,DIR) and the lines in it that tell a difference
+unit_equivalence_log = $(1)/eqcheck.log
+UNIT_EQUIVALENCE_FINDINGS = Verdict|diagnosis
+
+# claims of the unit checks: from a reset held for a cycle, with scan_en at 0 and library clock gates as the
+# enables of their flip-flops; from any power-up of the netlist; register for register
+UNIT_CLAIM_RESET = 'mode: reset' 'reset: {rst_n: 0}' 'reset_cycles: 1' 'constants: {scan_en: 0}' \
+  'clock_gates: as_enables'
+UNIT_CLAIM_POWER_UP = 'mode: replace' 'control_rule: off'
+UNIT_CLAIM_PAIRED = 'mode: strict' 'control_rule: off'
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
