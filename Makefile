@@ -51,6 +51,7 @@ include scripts/unit_benches.mk
 include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/units.mk
+include scripts/unit_equivalence.mk
 include scripts/signoff.mk
 include scripts/growth.mk
 include model/Makefile.model
