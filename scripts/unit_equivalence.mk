@@ -10,8 +10,9 @@ NORM_SPACING = 4
 current_source = $(filter %/$(1).sv,$(RTL_LANE))
 
 # release 1.1 sources
-# the 1.1 normalizer and bilinear stage take the suffix _previous, so that one check reads both forms, and
-# the 1.1 tag stage takes the scan_en port of 1.2, unused
+# the 1.1 normalizer and bilinear stage take the suffix _previous, so that one check reads both forms, the
+# 1.1 tag stage takes the scan_en port of 1.2, unused, and the 1.1 fill routing loses its bank write
+# register, since 1.2 writes the banks from the lane's fill input register one edge earlier
 PREVIOUS_FILES = rtl/ornel_pkg.sv rtl/common/ornel_clock_gate.sv rtl/common/ornel_sram_2p.sv \
   rtl/lane/ornel_lane_norm.sv rtl/lane/ornel_lane_bilinear.sv rtl/lane/ornel_lane_tags.sv \
   rtl/lane/ornel_lane_stepper.sv rtl/lane/ornel_lane_fill_route.sv
@@ -22,7 +23,7 @@ define previous_rename
 	test "$$(diff $(PREVIOUS)/rtl/lane/$(1).sv $(PREVIOUS)/$(1)_previous.sv | grep -c '^>')" -eq 1
 endef
 
-$(PREVIOUS)/extracted:
+$(PREVIOUS)/extracted: tests/equivalence/ornel_lane_fill_route_write_edge.sed
 	rm -rf $(@D) && mkdir -p $(@D)
 	for file in $(PREVIOUS_FILES); do \
 	  mkdir -p $(@D)/$$(dirname $$file) && git show $(PREVIOUS_RELEASE):$$file > $(@D)/$$file || exit 1; \
@@ -33,6 +34,10 @@ $(PREVIOUS)/extracted:
 	sed 's/^\(  input  logic  *rst_n,\)$$/\1\n  input  logic                         scan_en,/' $(@D)/rtl/lane/ornel_lane_tags.sv \
 	  > $(@D)/tags/ornel_lane_tags.sv
 	test "$$(diff $(@D)/rtl/lane/ornel_lane_tags.sv $(@D)/tags/ornel_lane_tags.sv | grep -c '^>')" -eq 1
+	mkdir -p $(@D)/fill_route
+	sed -f tests/equivalence/ornel_lane_fill_route_write_edge.sed $(@D)/rtl/lane/ornel_lane_fill_route.sv \
+	  > $(@D)/fill_route/ornel_lane_fill_route.sv
+	test "$$(diff $(@D)/rtl/lane/ornel_lane_fill_route.sv $(@D)/fill_route/ornel_lane_fill_route.sv | grep -c '^>')" -eq 3
 	touch $@
 
 # one package and clock gate wrapper for both forms
@@ -181,7 +186,7 @@ previous_files_tags = $(PREVIOUS)/rtl/ornel_pkg.sv $(PREVIOUS)/rtl/common/ornel_
 previous_files_stepper = $(PREVIOUS)/rtl/ornel_pkg.sv $(PREVIOUS)/rtl/common/ornel_clock_gate.sv \
   $(PREVIOUS)/rtl/lane/ornel_lane_stepper.sv
 previous_files_fill-route = $(PREVIOUS)/rtl/ornel_pkg.sv $(PREVIOUS)/rtl/common/ornel_clock_gate.sv \
-  $(PREVIOUS)/rtl/lane/ornel_lane_fill_route.sv
+  $(PREVIOUS)/fill_route/ornel_lane_fill_route.sv
 previous_files_sram = $(PREVIOUS)/rtl/common/ornel_sram_2p.sv tests/equivalence/ornel_sram_2p_expect_bit.sv
 previous_top_sram = ornel_sram_2p_expect_bit
 current_files = rtl/ornel_pkg.sv $(call current_source,ornel_clock_gate) $(call current_source,$(unit_module_$(1)))
