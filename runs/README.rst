@@ -65,6 +65,15 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 52   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 53   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
 54   ebf22bf    ornel_lane mutants          n/a       n/a     n/a          n/a        n/a      n/a          `r17_release_rerun`_
+55   cd60207    ornel_lane sign-off, slack  +0.515    0       +0.050       15         not run  400,251 um2  `r18_release_1_2_area`_
+56   062cf25    ornel_pf   sign-off, slack  +0.426    0       +0.052       1          not run  359,498 um2  `r18_release_1_2_area`_
+57   65d3617    both       bench, mutants   n/a       n/a     n/a          n/a        n/a      n/a          `r18_release_1_2_area`_
+58   5d53176    ornel_lane sign-off, whole  +0.515    0       +0.050       15         0        400,251 um2  `r18_release_1_2_area`_
+59   6969b4f    ornel_pf   sign-off, whole  +0.426    0       +0.052       1          not run  359,498 um2  `r18_release_1_2_area`_
+60   6969b4f    ornel_pf   power, IR, DRC   n/a       n/a     n/a          n/a        0        359,498 um2  `r18_release_1_2_area`_
+61   a6e57f6    ornel_lane sign-off, whole  +0.515    0       +0.050       15         0        400,251 um2  `r19_release_1_2`_
+62   a6e57f6    ornel_pf   sign-off, whole  +0.466    0       +0.071       1          0        351,446 um2  `r19_release_1_2`_
+63   a6e57f6    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r19_release_1_2`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -84,6 +93,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r15_release_1_1_outline: r15_release_1_1_outline.rst
 .. _r16_release_1_1: r16_release_1_1.rst
 .. _r17_release_rerun: r17_release_rerun.rst
+.. _r18_release_1_2_area: r18_release_1_2_area.rst
+.. _r19_release_1_2: r19_release_1_2.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -92,7 +103,10 @@ corner), and run 42 timed only the slack checks, on a top built from the inputs 
 ran the landing checks' function checks of both levels (bench, coverage, mutants), and stopped at the
 lane's mutant bar. Runs 47 to 49 repeat the release run of runs 43 to 45, run 50 is the whole landing
 script on commit 17aa62d, which passed, and run 51 the same on commit ebf22bf, which stopped at the lane's
-mutant bar. Runs 52 to 54 ran the lane's mutants alone.
+mutant bar. Runs 52 to 54 ran the lane's mutants alone. Runs 55 to 60 are the development runs of release 1.2: run 59
+passed every check that did not read the lane's report, which it looked for in another folder, and run 60
+ran those checks once the report was there: power, IR, LVS and DRC passed, and levels failed because the
+lane's report of run 58 failed its record check. Runs 61 to 63 are the release run of release 1.2.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

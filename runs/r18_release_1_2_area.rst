@@ -90,6 +90,17 @@ scheduler's registers, so the path climbed the spine and came back. Moving them 
 between the pins (commit 062cf25) gave +0.426 ns worst setup and +0.052 ns hold (run 56), and 634 fewer
 cells, because the port path no longer needed repair buffers.
 
+The top's final database held 1,525 diodes beside the lane pins, placed blind because the lane's
+placed abstract has no antenna values. The routed abstract that the top uses from its clock tree on has
+them on all 336 signal pins (the values equal the gate and diffusion areas behind each pin in the lane's
+final database), so the diodes were taken out and the views step now stops on a routed abstract without
+them (commit fde65a1). The router's antenna repair then added 4 diodes, and sign-off's antenna check
+passed. The top fell to 18,893 cells, but its setup repair on the global routes sized the fill arbiter's
+join compare differently, and sign-off setup fell to +0.108 ns on that path. With 200 ps of setup margin
+in that repair (commit c8c90ea) sign-off gave +0.466 ns and hold +0.071 ns, for 18,894 cells. Letting the
+placer keep its own repair passes at the top (commit 202e3dd, reverted in a6e57f6) placed it at +0.592
+ns instead of -1.474 ns, but sign-off then read -0.042 ns on the same join compare, with 19,545 cells.
+
 Function checks and sign-off
 ----------------------------
 
@@ -111,6 +122,8 @@ output, was again among the draws and was proved equivalent in both runs, so the
 modules (26 of 30) is again met with no margin.
 
 The whole sign-off of the lane (run 58) passed every check but the record, whose figures are those of
-release 1.1, and the top's (runs 59 and 60) did the same, once the top's power, IR, DRC, LVS and levels
-checks found the lane's report in build/signoff/ornel_lane. The figures of both are those of the release
-run, since the inputs did not change.
+release 1.1. The top's (run 59) passed every check but the record and those that read the lane's report,
+which they looked for in build/signoff/ornel_lane. Run 60 ran these again with the report there: power,
+IR, LVS and DRC passed, and levels failed, because the lane's report of run 58 failed its record check.
+The top's layout changed after these runs (the diodes at the lane pins and the setup margin on the
+global routes), and the release run (runs 61 to 63) signed off both levels.
