@@ -8,7 +8,8 @@ changed, and the fix stands in the specification. Cases R1 to R13 came from
 the review of the plan. Cases R14 to R19 were found later by reading the
 plan against its own rules, and were handled in the same way. Case R20 was
 found in the raster run on the first RTL and is fixed in release 1.1, with
-the cases of the review after release 1.0 (below).
+the cases of the review after release 1.0 (below). Cases R26 to R33 came
+from the review of release 1.2's plan and RTL.
 
 Testbench runs are named as the testbench names them: smoke, random,
 workload, peak, latency, raster, resets, limits, mbist, mbist_fault, frames

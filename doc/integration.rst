@@ -9,14 +9,30 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs of release 1.1 on commit cd20bc3
-(runs/README.rst): run 43 for the lane, run 44 for the top and run 45 for
+Figures come from the signed-off runs of release 1.2 on commit a6e57f6
+(runs/README.rst): run 61 for the lane, run 62 for the top and run 63 for
 the project's own checks and the hand-off views. A figure from another
 source names it. Each figure is given in one place only. The tables of pins,
 supply taps, clock arrival, reference registers and scan chains are
 generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
+
+Changes in release 1.2
+======================
+
+The lane is 79.68 um narrower than in release 1.1 and the die 159.36 um
+narrower, at the same height, so lanes 2 and 3, the east reorder SRAM, every
+signal pin and the supply taps have moved (table under "Outline and pins").
+The port list, the pin order and the edge of each pin are unchanged, and so
+is the protocol of every port.
+
+The hit latency is 20 clk_core cycles for one subsample, one more than in
+release 1.1, because the lane's normalizer forms the three channels through
+one shared product. The rates of the cached workload are unchanged, and the
+1:1 raster rate at a frame-store latency of 16 cycles is 76.30 Mpixel/s
+(77.37 in release 1.1). The lane's abstract carries antenna values on every
+pin, so a parent routes to the lanes without diodes beside their pins.
 
 Changes in release 1.1
 ======================
@@ -47,14 +63,14 @@ in um from it.
 =================== ============================================ ===========
 Item                Size and position (um)                       Orientation
 =================== ============================================ ===========
-die                 2,157.44 x 3,390
-core rows           2,097.12 x 3,326.4 from (30.24, 30.24)
-lanes 0 and 1       858.72 x 1,540 at (40, 230.34) and           R0
+die                 1,998.08 x 3,390
+core rows           1,937.76 x 3,326.4 from (30.24, 30.24)
+lanes 0 and 1       779.04 x 1,540 at (40, 230.34) and           R0
                     (40, 1,810.34)
-lanes 2 and 3       858.72 x 1,540 at (1,258.72, 230.34) and     MY
-                    (1,258.72, 1,810.34)
+lanes 2 and 3       779.04 x 1,540 at (1,179.04, 230.34) and     MY
+                    (1,179.04, 1,810.34)
 reorder SRAMs       702.83 x 136.97 at (40, 79.14) and           R0
-                    (1,414.8, 79.14)
+                    (1,255.44, 79.14)
 =================== ============================================ ===========
 
 The frame store, descriptor and video ports are on the south edge, west to
@@ -69,42 +85,42 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 45.
+edge (x), read from the abstract of run 63.
 
-South edge, 299 pins at a pitch of about 6.95 um:
+South edge, 299 pins at a pitch of about 6.42 um:
 
 ================== ========= ==== ====== ====================
 Port               Direction Bits Layer  Position (um)
 ================== ========= ==== ====== ====================
-fs_req_valid       output    1    Metal4 43.68
-fs_req_ready       input     1    Metal4 50.40
-fs_req_addr[0:31]  output    32   Metal4 57.60 to 272.64
-fs_rsp_valid       input     1    Metal4 279.84
-fs_rsp_ready       output    1    Metal4 286.56
-fs_rsp_data[0:127] input     128  Metal4 293.76 to 1,176.00
-fs_rsp_last        input     1    Metal4 1,182.72
-clk_core           input     1    Metal4 1,189.92
-rst_core_n         input     1    Metal4 1,196.64
-desc_valid         input     1    Metal4 1,203.84
-desc_ready         output    1    Metal4 1,210.56
-desc_u[0:15]       input     16   Metal4 1,217.76 to 1,321.92
-desc_v[0:15]       input     16   Metal4 1,328.64 to 1,433.28
-desc_dudx[0:11]    input     12   Metal4 1,440.00 to 1,516.32
-desc_dvdx[0:11]    input     12   Metal4 1,523.52 to 1,599.84
-desc_dudy[0:11]    input     12   Metal4 1,606.56 to 1,683.36
-desc_dvdy[0:11]    input     12   Metal4 1,690.08 to 1,766.40
-desc_seq[0:11]     input     12   Metal4 1,773.60 to 1,849.92
-desc_sof           input     1    Metal4 1,857.12
-desc_eol           input     1    Metal4 1,863.84
-clk_vid            input     1    Metal4 1,870.56
-rst_vid_n          input     1    Metal4 1,877.76
-vid_valid          output    1    Metal4 1,884.48
-vid_ready          input     1    Metal4 1,891.68
-vid_y[0:9]         output    10   Metal4 1,898.40 to 1,961.28
-vid_cb[0:9]        output    10   Metal4 1,968.00 to 2,030.40
-vid_cr[0:9]        output    10   Metal4 2,037.60 to 2,100.00
-vid_sof            output    1    Metal4 2,107.20
-vid_eol            output    1    Metal4 2,113.92
+fs_req_valid       output    1    Metal4 43.20
+fs_req_ready       input     1    Metal4 49.44
+fs_req_addr[0:31]  output    32   Metal4 56.16 to 254.88
+fs_rsp_valid       input     1    Metal4 261.12
+fs_rsp_ready       output    1    Metal4 267.84
+fs_rsp_data[0:127] input     128  Metal4 274.08 to 1,088.64
+fs_rsp_last        input     1    Metal4 1,095.36
+clk_core           input     1    Metal4 1,101.60
+rst_core_n         input     1    Metal4 1,108.32
+desc_valid         input     1    Metal4 1,114.56
+desc_ready         output    1    Metal4 1,120.80
+desc_u[0:15]       input     16   Metal4 1,127.52 to 1,223.52
+desc_v[0:15]       input     16   Metal4 1,229.76 to 1,326.24
+desc_dudx[0:11]    input     12   Metal4 1,332.48 to 1,403.04
+desc_dvdx[0:11]    input     12   Metal4 1,409.76 to 1,480.32
+desc_dudy[0:11]    input     12   Metal4 1,486.56 to 1,557.12
+desc_dvdy[0:11]    input     12   Metal4 1,563.36 to 1,633.92
+desc_seq[0:11]     input     12   Metal4 1,640.64 to 1,711.20
+desc_sof           input     1    Metal4 1,717.44
+desc_eol           input     1    Metal4 1,724.16
+clk_vid            input     1    Metal4 1,730.40
+rst_vid_n          input     1    Metal4 1,736.64
+vid_valid          output    1    Metal4 1,743.36
+vid_ready          input     1    Metal4 1,749.60
+vid_y[0:9]         output    10   Metal4 1,755.84 to 1,813.92
+vid_cb[0:9]        output    10   Metal4 1,820.16 to 1,877.76
+vid_cr[0:9]        output    10   Metal4 1,884.48 to 1,942.08
+vid_sof            output    1    Metal4 1,948.32
+vid_eol            output    1    Metal4 1,955.04
 ================== ========= ==== ====== ====================
 
 North edge, 179 pins at a pitch of about 1.9 um:
@@ -112,34 +128,34 @@ North edge, 179 pins at a pitch of about 1.9 um:
 =================== ========= ==== ====== ====================
 Port                Direction Bits Layer  Position (um)
 =================== ========= ==== ====== ====================
-clk_axil            output    1    Metal4 909.60
-rst_axil_n          input     1    Metal4 911.52
-s_axil_awvalid      input     1    Metal4 913.44
-s_axil_awready      output    1    Metal4 915.36
-s_axil_awaddr[0:11] input     12   Metal4 917.28 to 938.40
-s_axil_wvalid       input     1    Metal4 939.84
-s_axil_wready       output    1    Metal4 941.76
-s_axil_wdata[0:31]  input     32   Metal4 943.68 to 1,002.72
-s_axil_wstrb[0:3]   input     4    Metal4 1,004.64 to 1,010.40
-s_axil_bvalid       output    1    Metal4 1,012.32
-s_axil_bready       input     1    Metal4 1,014.24
-s_axil_bresp[0:1]   output    2    Metal4 1,016.16 to 1,018.08
-s_axil_arvalid      input     1    Metal4 1,020.00
-s_axil_arready      output    1    Metal4 1,021.92
-s_axil_araddr[0:11] input     12   Metal4 1,023.84 to 1,044.48
-s_axil_rvalid       output    1    Metal4 1,046.40
-s_axil_rready       input     1    Metal4 1,048.32
-s_axil_rdata[0:31]  output    32   Metal4 1,050.24 to 1,109.28
-s_axil_rresp[0:1]   output    2    Metal4 1,111.20 to 1,113.12
-clk_test            input     1    Metal4 1,115.04
-test_mode           input     1    Metal4 1,116.48
-scan_en             input     1    Metal4 1,118.40
-scan_in[0:31]       input     32   Metal4 1,120.32 to 1,179.36
-scan_out[0:31]      output    32   Metal4 1,181.28 to 1,240.32
-mbist_en            input     1    Metal4 1,242.24
-mbist_start         input     1    Metal4 1,244.16
-mbist_done          output    1    Metal4 1,246.08
-mbist_fail          output    1    Metal4 1,248.00
+clk_axil            output    1    Metal4 829.92
+rst_axil_n          input     1    Metal4 831.84
+s_axil_awvalid      input     1    Metal4 833.76
+s_axil_awready      output    1    Metal4 835.68
+s_axil_awaddr[0:11] input     12   Metal4 837.60 to 858.72
+s_axil_wvalid       input     1    Metal4 860.16
+s_axil_wready       output    1    Metal4 862.08
+s_axil_wdata[0:31]  input     32   Metal4 864.00 to 923.04
+s_axil_wstrb[0:3]   input     4    Metal4 924.96 to 930.72
+s_axil_bvalid       output    1    Metal4 932.64
+s_axil_bready       input     1    Metal4 934.56
+s_axil_bresp[0:1]   output    2    Metal4 936.48 to 938.40
+s_axil_arvalid      input     1    Metal4 940.32
+s_axil_arready      output    1    Metal4 942.24
+s_axil_araddr[0:11] input     12   Metal4 944.16 to 964.80
+s_axil_rvalid       output    1    Metal4 966.72
+s_axil_rready       input     1    Metal4 968.64
+s_axil_rdata[0:31]  output    32   Metal4 970.56 to 1,029.60
+s_axil_rresp[0:1]   output    2    Metal4 1,031.52 to 1,033.44
+clk_test            input     1    Metal4 1,035.36
+test_mode           input     1    Metal4 1,036.80
+scan_en             input     1    Metal4 1,038.72
+scan_in[0:31]       input     32   Metal4 1,040.64 to 1,099.68
+scan_out[0:31]      output    32   Metal4 1,101.60 to 1,160.64
+mbist_en            input     1    Metal4 1,162.56
+mbist_start         input     1    Metal4 1,164.48
+mbist_done          output    1    Metal4 1,166.40
+mbist_fail          output    1    Metal4 1,168.32
 =================== ========= ==== ====== ====================
 
 Layers and routing over the block
@@ -165,8 +181,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 44
-(189.16 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 62
+(159.22 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -174,25 +190,25 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 719.15   3,379.75 16.50 x 16.50 9.32
-VDD TopMetal2 north 1,438.29 3,379.75 16.50 x 16.50 9.26
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 39.34
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 30.19
-VDD TopMetal1 east  2,147.19 1,130.00 16.50 x 16.50 39.35
-VDD TopMetal1 east  2,147.19 2,260.00 16.50 x 16.50 30.17
-VDD total                                           157.63
-VSS TopMetal2 north 719.15   3,360.75 16.50 x 16.50 8.97
-VSS TopMetal2 north 1,438.29 3,360.75 16.50 x 16.50 8.90
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 38.75
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 31.26
-VSS TopMetal1 east  2,128.19 1,130.00 16.50 x 16.50 38.60
-VSS TopMetal1 east  2,128.19 2,260.00 16.50 x 16.50 31.16
-VSS total                                           157.64
+VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.51
+VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.46
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.20
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 25.14
+VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.24
+VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 25.14
+VDD total                                           132.68
+VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.15
+VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.94
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.50
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.86
+VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.43
+VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.81
+VSS total                                           132.69
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(220 mW, run 45), each net carries 183 mA. With the same split the lower
-west and east pins would carry about 46 mA each. The split at that load was
+(181 mW, run 63), each net carries 151 mA. With the same split the lower
+west and east pins would carry about 38 mA each. The split at that load was
 not solved.
 
 Grid
@@ -230,18 +246,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.037%          0.050%          43
-workload, sign-off          ornel_pf      0.410%          0.412%          44
-1.25 x peak, own check      ornel_lane    0.083%          0.110%          45
-1.25 x peak, own check      ornel_pf      0.589%          0.600%          45
-1.25 x peak, own check      levels summed 0.671%          0.709%          45
-shift load, own check       ornel_lane    0.060%          0.067%          45
-shift load, own check       ornel_pf      0.694%          0.703%          45
-shift load, own check       levels summed 0.754%          0.771%          45
+workload, sign-off          ornel_lane    0.039%          0.042%          61
+workload, sign-off          ornel_pf      0.361%          0.348%          62
+1.25 x peak, own check      ornel_lane    0.083%          0.090%          63
+1.25 x peak, own check      ornel_pf      0.501%          0.485%          63
+1.25 x peak, own check      levels summed 0.584%          0.575%          63
+shift load, own check       ornel_lane    0.061%          0.090%          63
+shift load, own check       ornel_pf      0.682%          0.678%          63
+shift load, own check       levels summed 0.743%          0.768%          63
 =========================== ============= =============== =============== =====
 
-The workload power is 189.16 mW for the block with its lanes and 41.83 mW
-for one lane (runs 44 and 43), at the signed-off clock periods.
+The workload power is 159.22 mW for the block with its lanes and 34.57 mW
+for one lane (runs 62 and 61), at the signed-off clock periods.
 
 Clocks
 ======
@@ -283,9 +299,9 @@ top phase. It was timed with the clock arrivals under "Insertion delay".
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 2.45 to 2.71 1.55 to 1.71 1.04 to 1.16
-capture clk_axil_out 2.62 to 2.91 1.66 to 1.86 1.13 to 1.26
-shift   clk_axil_out 5.36 to 5.95 3.31 to 3.67 2.16 to 2.39
+func    clk_axil_out 1.83 to 2.03 1.17 to 1.30 0.80 to 0.89
+capture clk_axil_out 2.10 to 2.33 1.33 to 1.48 0.91 to 1.01
+shift   clk_axil_out 2.13 to 2.37 1.35 to 1.51 0.93 to 1.03
 ======= ============ ============ ============ ============
 
 The Liberty model of the top has no arc from clk_core to clk_axil, and it
@@ -314,7 +330,7 @@ The latencies shown are those of func at the slow corner. These constraints
 were tried on a parent that holds only the block and brings its s_axil_*
 pins out to ports at the 7.5 ns budgets against the forwarded clock, with
 minimum input and output delays of 0 as in the block's own constraints. The
-slow and fast models of run 45 were read, each with the latencies of its
+slow and fast models of release 1.1 (run 45) were read, each with the latencies of its
 corner from the table. The timer then checked the inputs against the
 clk_core edge 15 ns after the launch and hold at the launch edge. With the
 models of release 1.0 it did not finish within 30 minutes without
@@ -324,7 +340,8 @@ In that parent the model's slack on the s_axil_* paths differs from the
 block's own timing by -1.1 to +3.3 ns. The table gives the worst slack of
 each check in the parent and in the flat timing of the final netlists of
 runs 43 and 44 with their parasitics and the committed func constraints,
-which hold the same budgets at the clk_axil pin.
+which hold the same budgets at the clk_axil pin. This comparison was not
+repeated on the models of release 1.2.
 
 ======= ===== ========== ========= ========== =========
 Pins    Check Slow model Slow flat Fast model Fast flat
@@ -350,42 +367,42 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 44),
-from which the port budgets count. The flat design is that of runs 43 and
-44, timed by scripts/integration_clocks.tcl with the parasitics of each
+brackets is sign-off's mean arrival at the top's own registers (run 62),
+from which the port budgets count. The flat design is that of runs 61 and
+62, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 45.
+ranges equal those of the flat timing of run 63.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
-func    clk_core        17991 0.94 to 2.97 (2.71) 0.60 to 1.85 (1.71) 0.42 to 1.24 (1.15)
-func    clk_axil        173   2.78 to 3.12 (2.95) 1.76 to 1.98 (1.87) 1.19 to 1.35 (1.27)
-func    clk_vid         313   1.67 to 1.99 (1.84) 1.08 to 1.27 (1.18) 0.74 to 0.88 (0.81)
-func    clk_test        5     2.70 to 2.99 (2.84) 1.70 to 1.88 (1.78) 1.14 to 1.26 (1.20)
-capture clk_test        18482 1.10 to 3.14 (2.88) 0.72 to 1.99 (1.83) 0.50 to 1.34 (1.24)
-shift   clk_test        5     2.70 to 2.99 (2.84) 1.70 to 1.88 (1.78) 1.14 to 1.26 (1.20)
-shift   clk_shift_top   3309  3.85 to 6.17 (5.77) 2.36 to 3.81 (3.56) 1.53 to 2.48 (2.32)
-shift   clk_shift_lane0 3792  3.84 to 4.38 (4.17) 2.38 to 2.72 (2.57) 1.57 to 1.81 (1.69)
-shift   clk_shift_lane1 3792  3.81 to 4.36 (4.09) 2.34 to 2.68 (2.49) 1.51 to 1.75 (1.61)
-shift   clk_shift_lane2 3792  2.69 to 3.15 (2.99) 1.69 to 1.96 (1.86) 1.13 to 1.33 (1.25)
-shift   clk_shift_lane3 3792  2.68 to 3.11 (2.92) 1.68 to 1.95 (1.81) 1.13 to 1.32 (1.21)
+func    clk_core        16099 0.93 to 2.58 (2.28) 0.61 to 1.62 (1.46) 0.43 to 1.09 (1.00)
+func    clk_axil        173   2.14 to 2.46 (2.29) 1.38 to 1.56 (1.46) 0.94 to 1.06 (1.00)
+func    clk_vid         313   1.96 to 2.29 (2.12) 1.22 to 1.42 (1.32) 0.80 to 0.94 (0.87)
+func    clk_test        5     2.48 to 2.75 (2.62) 1.57 to 1.74 (1.66) 1.06 to 1.17 (1.12)
+capture clk_test        16590 1.20 to 2.91 (2.57) 0.77 to 1.83 (1.64) 0.54 to 1.22 (1.11)
+shift   clk_test        5     2.48 to 2.75 (2.62) 1.57 to 1.74 (1.66) 1.06 to 1.17 (1.12)
+shift   clk_shift_top   3185  1.23 to 3.04 (2.63) 0.79 to 1.91 (1.67) 0.56 to 1.28 (1.14)
+shift   clk_shift_lane0 3350  3.68 to 4.24 (3.95) 2.27 to 2.62 (2.42) 1.50 to 1.72 (1.58)
+shift   clk_shift_lane1 3350  3.14 to 3.67 (3.48) 1.95 to 2.26 (2.14) 1.29 to 1.49 (1.40)
+shift   clk_shift_lane2 3350  2.51 to 2.96 (2.71) 1.57 to 1.85 (1.68) 1.06 to 1.24 (1.12)
+shift   clk_shift_lane3 3350  2.38 to 2.80 (2.62) 1.50 to 1.76 (1.63) 1.01 to 1.19 (1.10)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 45 each port budget
+mbist has the func trees. In the hand-off SDC of run 63 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 44:
+the final database of run 62:
 
 ======= ============= ===========================================================
 Mode    Clock         Reference pin
 ======= ============= ===========================================================
-func    clk_core      ``u_collector.g_lane[2].g_entry[3].data_q[23]$_DFF_P_/CLK``
-func    clk_vid       ``u_reorder.g_bank[0].u_sram.b_capture[22]$_DFF_P_/CLK``
-mbist   clk_core      ``u_collector.g_lane[0].g_entry[3].data_q[25]$_DFF_P_/CLK``
-mbist   clk_vid       ``u_egress.underruns[9]$_DFFE_PN0P_/CLK``
-mbist   clk_axil      ``u_registers.w_data_q[8]$_DFFE_PP_/CLK``
-capture clk_test      ``u_mbist_seq.u_march.bist_ren$_DFF_PN0_/CLK``
-shift   clk_shift_top ``u_reorder.written[0][96]$_DFFE_PN1P_/CLK``
+func    clk_core      ``u_collector.g_lane[2].g_entry[2].seq_q[3]$_DFF_P_/CLK``
+func    clk_vid       ``u_egress.g_entry[2].pixel_q[19]$_DFF_P_/CLK``
+mbist   clk_core      ``u_reorder.g_bank[0].u_sram.b_capture[14]$_DFF_P_/CLK``
+mbist   clk_vid       ``u_egress.g_entry[2].pixel_q[17]$_DFF_P_/CLK``
+mbist   clk_axil      ``u_registers.aw_index_q[9]$_DFFE_PP_/CLK``
+capture clk_test      ``u_collector.g_lane[2].g_entry[2].data_q[21]$_DFF_P_/CLK``
+shift   clk_shift_top ``status_mbist[1]$_DFFE_PN0P_/CLK``
 ======= ============= ===========================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
@@ -493,17 +510,17 @@ Scan
 Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
-then through a segment of 103 to 106 top flops. The lengths below are those
-of the STIL files of run 45, traced from the final netlists of runs 43 and
-44, and are exact. The floorplan check of run 45 gives the top's chains as
-577 to 580 flops, because it adds the longest lane chain (474) to every top
+then through a segment of 99 to 100 top flops. The lengths below are those
+of the STIL files of run 63, traced from the final netlists of runs 61 and
+62, and are exact. The floorplan check of run 63 gives the top's chains as
+518 to 521 flops, because it adds the longest lane chain (419) to every top
 segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
 Level      Chains Length     Cells Inverted Master clock
 ========== ====== ========== ===== ======== ============
-ornel_lane 8      473 to 474 3790  0        clk_lane
-ornel_pf   32     576 to 579 18473 0        clk_test
+ornel_lane 8      418 to 419 3348  0        clk_lane
+ornel_pf   32     517 to 520 16581 0        clk_test
 ========== ====== ========== ===== ======== ============
 
 In shift mode the block gates clk_test into five phases, one clk_test pulse
@@ -523,8 +540,8 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
 phases. Each corner is timed on its own parasitics. The smallest separation
-measured is 7.666 ns, between the top phase and lane 0 at the slow corner,
-and 9.090 ns at the fast corner (run 45).
+measured is 8.434 ns, between the top phase and lane 3 at the slow corner,
+and 9.369 ns at the fast corner (run 63).
 
 A pattern is applied as follows.
 
@@ -536,7 +553,7 @@ A pattern is applied as follows.
    only at a clk_test edge with scan_en low, so every shift sequence then
    starts with the top phase.
 3. Raise scan_en with clk_test stopped, and give 5 clk_test pulses per shift
-   step, 579 steps (2,895 pulses, 28.95 us) to load and unload the longest
+   step, 520 steps (2,600 pulses, 26.00 us) to load and unload the longest
    chain. The tester changes scan_in within 4 ns of the top phase and
    strobes scan_out in the last 20 ns of each step, before the next top
    phase, both counted from the top phase's mean arrival (table under
@@ -558,7 +575,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 45).
+7.5 ns (run 63).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -640,8 +657,8 @@ files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such
 call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 45 gives sign-off's worst setup and hold slack of every mode and corner
-within 3.5 ps at the lane and 12.8 ps at the top, because the hand-off files
+run 63 gives sign-off's worst setup and hold slack of every mode and corner
+within 8.7 ps at the lane and 10.3 ps at the top, because the hand-off files
 fix each reference register once and sign-off picks it again at each corner.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
@@ -661,31 +678,32 @@ Limit                            Figure                                        S
 ================================ ============================================= =================
 1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
                                  read latency of 16 cycles only
-cell count                       127,947 placed (4 x 26,812 + 20,699) against  runs 43, 44
+cell count                       107,982 placed (4 x 22,272 + 18,894) against  runs 61, 62
                                  the requirement's estimate of about 76,500.
-                                 In synthesis 22,155 a lane against 16,000,
-                                 and 13,583 for the top's own logic against
+                                 In synthesis 18,159 a lane against 16,000,
+                                 and 13,473 for the top's own logic against
                                  12,500
-sustained 1x1 and 2x1 traffic    about 4 pixels per 11 cycles a lane           specification
-                                 (48 Mpixel/s), limited by the 4-entry output
+sustained 1x1 and 2x1 traffic    about 4 pixels per 12 cycles a lane           specification
+                                 (44 Mpixel/s), limited by the 4-entry output
                                  FIFO
-timing model at the s_axil_*     overstates the hold slack of the inputs and   run 45
+timing model at the s_axil_*     overstates the hold slack of the inputs and   release 1.1,
+                                                                               run 45
 pins                             the setup slack of the outputs (table under
                                  "Forwarded clk_axil")
 ================================ ============================================= =================
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
-3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.94 Mpixel/s
-at 1:1 with a frame-store read latency of 8 cycles (run 44). Beyond 16
+3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.58 Mpixel/s
+at 1:1 with a frame-store read latency of 8 cycles (run 62). Beyond 16
 cycles a 1:1 raster frame may fall below the video rate, and every pixel
 stays correct. The budgeted workload of about 7 subsamples a pixel hits in
-the caches and reaches 76.19 Mpixel/s (run 44).
+the caches and reaches 76.19 Mpixel/s (run 62).
 
 The specification plans each level at its synthesized size
 (doc/specification.rst, "Planned size"). The block's size is set by its
-outline, which release 1.1 cut again from the lane's synthesis at DESC_DEPTH
-8 (doc/design_review.rst, R23), and its power figures include every placed
-cell.
+outline, which release 1.2 cut again from the lane's final database after
+its area recovery (doc/specification.rst, "Area recovery"), and its power
+figures include every placed cell.
 
 Pixels of one to three subsamples are started more slowly than the stepper
 could launch them, because a first subsample waits until the free output
@@ -701,7 +719,7 @@ Regenerating the tables
 The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
 parasitics of both levels. The tables above were rebuilt from the build of
-runs 43 to 45. Each command prints reStructuredText tables.
+runs 61 to 63. Each command prints reStructuredText tables.
 
 ::
 

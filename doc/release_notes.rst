@@ -1,6 +1,162 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Ornel-PF is commit a6e57f6. ``make signoff`` on a clean checkout of that commit, with an
+empty build folder and 8 threads, gave ``SIGNOFF PASS ornel_lane`` (28 checks) and ``SIGNOFF PASS
+ornel_pf`` (29 checks), with every project check passing, and ``make handoff`` wrote the hand-off
+views and read each one back (runs 61 to 63, ``runs/r19_release_1_2.rst``). The RTL is frozen at commit
+65d3617.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.1 met every target with a lane of 22,155 cells in synthesis, 38% over the estimate. Release
+1.2 takes area out of the lane, which is placed four times, with the function unchanged (specification,
+Area recovery):
+
+=====================================  ================================================================
+Change                                 Reason and gain
+=====================================  ================================================================
+normalizer (b84dc4d)                   one product by the reciprocal serves the three channels, one
+                                       channel a stage, and shifts serve the five powers of two:
+                                       3,939 to 1,587 cells alone, two cycles more of latency
+bilinear stage (2db44c1)               the rotation register is gone: 160 registers and one cycle
+clock gates (f5c225a, d94a602,         the tag slots' tiles and last users, the stepper's set-up
+d4b07e6)                               fields, row start and position, and the fill routing entries
+                                       load through clock gates instead of hold multiplexers: 1,152
+                                       cells less over the three units
+memory test (a22f280)                  the expected value is one bit, so each wrapper's delay line
+                                       holds 2 registers instead of 64
+bank write register (65d3617)          the banks write each beat from the fill input register: 137
+                                       registers less
+outlines (cd60207, 4ecc985)            the lane is cut to 779.04 x 1,540 um (1.20 mm2) for 52.8%,
+                                       and the top to 1,998.08 x 3,390 um (6.77 mm2), with its supply
+                                       taps moved
+lane pin diodes (fde65a1)              the top's routing sees the gates behind the lane pins in the
+                                       routed abstract, so the 1,525 diodes placed beside them are
+                                       gone; setup on the top's global routes is repaired with 200 ps
+                                       in hand (c8c90ea)
+desc_ready path (062cf25)              the two gates between desc_sof and desc_ready are placed
+                                       between the pins, not 1.2 mm north beside the scheduler
+project checks                         make cell-growth counts each level's growth by cause; the
+                                       floorplan check holds the die areas to 1.20 and 6.80 mm2; a
+                                       unit bench for the normalizer with every accumulator value,
+                                       and planted faults for every changed unit and for each
+                                       reachable mutant survivor
+=====================================  ================================================================
+
+Figures
+~~~~~~~
+
+============================================  ==================  ===================  ===================
+Target                                        Specification       Release 1.1          Release 1.2
+============================================  ==================  ===================  ===================
+setup, routed, every mode and corner          slack >= 0          +0.853, +0.411 ns    +0.515, +0.466 ns
+hold, routed, every mode and corner           slack >= 0          +0.058, +0.103 ns    +0.050, +0.071 ns
+throughput (workload run)                     >= 74.25 Mpixel/s   76.19 Mpixel/s       76.19 Mpixel/s
+mean subsamples and hit latency               >= 7.0, <= 21       7.001, 19 cycles     7.001, 20 cycles
+raster 1:1 at latency 8 and 16                >= 74.25 Mpixel/s   88.94 and 77.37      88.58 and 76.30
+raster beats a pixel, 1:1 and 2.6:1           2.6:1 <= 9.14       0.751 and 3.401      0.751 and 3.401
+coverage, lines and branches                  >= 90%              lane 99.5/98.5,      lane 99.5/99.2,
+                                                                  top 99.3/97.4        top 99.4/97.8
+mutants caught, all and control               >= 26/30, >= 14/20  lane 26/30, 16/20;   lane 26/30, 15/20;
+                                                                  top 27/30, 18/20     top 28/30, 17/20
+cells in synthesis, lane and top              planned size        22,155 and 13,583    18,159 and 13,473
+cells in the final databases, lane and top                        26,812 and 20,699    22,272 and 18,894
+placed cells, block                           about 76,500        127,947              107,982
+die area, lane and top                        1.20, 6.80 mm2      1.322, 7.314 mm2     1.200, 6.773 mm2
+lane utilization, final database              52.0 to 53.0%       52.4%                52.8%
+scan chains                                   <= 600, within 5%   473-474, 577-580     418-419, 518-521
+shift edge separation                         >= 7 ns             7.666 slow, 9.090    8.434 slow, 9.369
+hold buffers                                  < 10% of cell area  0.98%, 1.24%         1.06%, 0.97%
+static IR, workload (sign-off)                <= 0.8% a level     0.050%, 0.412%       0.042%, 0.361%
+static IR, 1.25 x peak and shift load (own)   <= 0.8% a level     0.600%, 0.703%       0.501%, 0.682%
+global-route overflow, lane and top           none                0, 0                 15, 1 (not met)
+power, workload at the signed-off periods     no limit            189.2 mW, 41.8 a     159.2 mW, 34.6 a
+                                                                  lane                 lane
+============================================  ==================  ===================  ===================
+
+Cells by unit of the lane, each synthesized alone (``make unit-cells``):
+
+=====================  ==========  ==========
+Lane unit              1.1         1.2
+=====================  ==========  ==========
+normalizer             3,939       1,587
+tag stage              3,391       2,705
+bilinear               3,302       3,229
+prefetcher             2,458       2,458
+descriptor queue       2,051       2,051
+stepper                1,928       1,553
+tile cache             1,479       1,147
+step vectors (4)       1,136       1,136
+accumulator            497         497
+fill routing           412         323
+output FIFO            390         390
+MBIST                  218         187
+whole lane             22,159      18,163
+=====================  ==========  ==========
+
+Worst paths of the release run:
+
+==========  ======  ==========================================================  ==========================
+Level       Check   Path                                                        Slack, mode and corner
+==========  ======  ==========================================================  ==========================
+ornel_lane  setup   stepper's set-up index through the queue read and the      +0.515 ns, func and mbist,
+                    start point to the row start (row_v)                        slow
+ornel_lane  hold    fill input register to a bank's write data                  +0.050 ns, fast
+ornel_pf    setup   fill arbiter's read pointer through the join compare to     +0.466 ns, func and mbist,
+                    a lane's outstanding count                                  slow
+ornel_pf    hold    reorder buffer's free pointer into its synchronizer         +0.071 ns, capture, fast
+==========  ======  ==========================================================  ==========================
+
+The lane's setup margin fell from +0.853 ns to +0.515 ns. Its worst path is still the stepper's set-up
+path, whose start point is formed from the queue's read port in one cycle, and the narrower outline
+lengthens the wires between the queue and the stepper. The lane's hold margin is set by hold into the
+memories, which the flow repairs with 120 ps in hand. The top's margin rose from +0.411 to +0.466 ns.
+
+Open in 1.2
+~~~~~~~~~~~
+
+=====================================  ========================================================
+Item                                   Figure and reason
+=====================================  ========================================================
+global-route overflow                  the lane's global routing ends with 15 tracks over the
+                                       adjusted capacity in the cache channel, each edge with
+                                       free tracks; detailed routing is clean
+raster latency                         the 1:1 raster rate is shown up to a frame-store
+                                       latency of 16 cycles (76.30 Mpixel/s); the cycle model
+                                       gives 77.30 at 24 cycles
+few-subsample pixels                   1x1 and 2x1 pixels start at 4 per 12 cycles a lane,
+                                       3x1 at 0.31 a cycle, set by the 4-entry output FIFO;
+                                       measured by a bench that is not kept (R27)
+output FIFO full at the top            no top-level run fills a lane's output FIFO; the case
+                                       is covered by the lane's own bench (``tb/pending``)
+cell count                             107,982 placed cells against the requirements'
+                                       estimate of about 76,500; the planned size follows
+                                       synthesis (18,159 a lane, 13,473 for the top)
+mutant survivors                       the testbench is locked in this release; each reachable
+                                       survivor is a planted fault of a unit bench, and goes
+                                       to the testbench in the next release whose bench is open
+lane mutant margin                     the lane's bar over all modules is met with no margin;
+                                       the step vector mutant that changes no output is proved
+                                       under a CPU-time limit, and ended undecided in four runs
+                                       of release 1.1
+unreached claim term                   the tag stage's demand claim term for a release in the
+                                       same cycle is never reached by any bench
+whole-unit proofs                      the normalizer and bilinear stage are proved against
+                                       1.1 with their products cut; single-model proofs stayed
+                                       undecided
+top timing model at s_axil_*           the top's Liberty view has no arc from clk_core to the
+                                       forwarded clk_axil (``tb/pending``, integration notes)
+shift phase offsets                    lane 0's phase delay and the 0.3 ns lead of the top's
+                                       AXI4-Lite and video trees are placed by the flow after
+                                       the clock tree; the shift-edge margin is 1.434 ns at
+                                       the slow corner
+=====================================  ========================================================
+
 Release 1.1
 -----------
 

@@ -1185,7 +1185,15 @@ longer keeps its own repair passes, which the repair after placement
 repeats, for 0.4% less cell area. At the top, the placer had put the two
 gates between desc_sof and desc_ready 1.2 mm north of the pins beside the
 scheduler's registers, and they are moved to the south edge between the
-pins (flow/ornel_pf/place.tcl).
+pins (flow/ornel_pf/place.tcl). The top's 1,525 diodes beside the lane pins
+are gone, because the lane's routed abstract carries the gate and diffusion
+areas behind its pins and the top's antenna repair sees them, and setup on
+the top's global routes is repaired with 200 ps in hand, which keeps the fill
+arbiter's join compare at +0.466 ns.
+
+Release 1.2's final databases grow from synthesis by 4,113 cells in the lane
+(22.6%) and 5,421 at the top (40.2%), against 21.0% and 52.4% in release 1.1
+(``make cell-growth`` on the release run).
 
 Lane outline
 ------------
