@@ -101,16 +101,30 @@ whole lane             22,159      18,163
 
 Worst paths of the release run:
 
-==========  ======  ==========================================================  ==========================
-Level       Check   Path                                                        Slack, mode and corner
-==========  ======  ==========================================================  ==========================
-ornel_lane  setup   stepper's set-up index through the queue read and the      +0.515 ns, func and mbist,
-                    start point to the row start (row_v)                        slow
-ornel_lane  hold    fill input register to a bank's write data                  +0.050 ns, fast
-ornel_pf    setup   fill arbiter's read pointer through the join compare to     +0.466 ns, func and mbist,
-                    a lane's outstanding count                                  slow
-ornel_pf    hold    reorder buffer's free pointer into its synchronizer         +0.071 ns, capture, fast
-==========  ======  ==========================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 55 25
+
+   * - Level
+     - Check
+     - Path
+     - Slack, mode and corner
+   * - ornel_lane
+     - setup
+     - stepper's set-up index through the queue read and the start point to the row start (row_v)
+     - +0.515 ns, func and mbist, slow
+   * - ornel_lane
+     - hold
+     - fill input register to a bank's write data
+     - +0.050 ns, fast
+   * - ornel_pf
+     - setup
+     - fill arbiter's read pointer through the join compare to a lane's outstanding count
+     - +0.466 ns, func and mbist, slow
+   * - ornel_pf
+     - hold
+     - reorder buffer's free pointer into its synchronizer
+     - +0.071 ns, capture, fast
 
 The lane's setup margin fell from +0.853 ns to +0.515 ns. Its worst path is still the stepper's set-up
 path, whose start point is formed from the queue's read port in one cycle, and the narrower outline

@@ -1107,30 +1107,41 @@ then a lane of at most 1.20 mm2 at 52.0 to 53.0% utilization and a top of at
 most 6.80 mm2. Each measure was tried on the unit synthesized alone (``make
 unit-cells``) and on the whole lane before it was kept.
 
-========================  ==============  ===========================  ===============================
-Measure                   Cells alone     Figure at risk               Shown to hold by
-========================  ==============  ===========================  ===============================
-normalizer: one product   3,939 to 1,587  hit latency (2 cycles more), cycle model, the bench's hit
-shared by the three                       the rate of 1x1 pixels, the  latency and raster runs,
-channels, one channel a                   product's path               ornel_norm_tb, unit-equivalence,
-stage, shifts for powers                                               lane setup slack
-of two
-bilinear: rotation        3,302 to 3,229  path from the capture        ornel_lane_datapath_tb,
-register removed          (160 registers  register to the horizontal   unit-equivalence, lane setup
-                          less)           sums                         slack
-tag stage: a clock gate   3,391 to 2,705  gate enables, scan test      ornel_lane_control_tb, lane
-for each slot's tile and                  enable, clock tree           slack, scan and clock checks
-last user
-stepper: clock gates for  1,928 to 1,553  the stall path, which the    ornel_lane_control_tb, lane
-set-up fields, row start                  gates share                  setup slack
-and position
-fill routing: entry gates 412 to 323      bank write timing and hold,  ornel_lane_control_tb (every
-and no bank write                         valid only after the write   bank write), hold into the
-register                                                               memories
-memory wrappers: one-bit  376 to 302      the memory test's compare    ornel_common_tb (a stuck bit at
-expected value            each            of each port                 each position for each port),
-                                                                       the MBIST stuck-bit runs
-========================  ==============  ===========================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Measure
+     - Cells alone
+     - Figure at risk
+     - Shown to hold by
+   * - normalizer: one product shared by the three channels, one channel a
+       stage, shifts for powers of two
+     - 3,939 to 1,587
+     - hit latency (2 cycles more), the rate of 1x1 pixels, the product's path
+     - cycle model, the bench's hit latency and raster runs, ornel_norm_tb,
+       unit-equivalence, lane setup slack
+   * - bilinear: rotation register removed
+     - 3,302 to 3,229 (160 registers less)
+     - path from the capture register to the horizontal sums
+     - ornel_lane_datapath_tb, unit-equivalence, lane setup slack
+   * - tag stage: a clock gate for each slot's tile and last user
+     - 3,391 to 2,705
+     - gate enables, scan test enable, clock tree
+     - ornel_lane_control_tb, lane slack, scan and clock checks
+   * - stepper: clock gates for set-up fields, row start and position
+     - 1,928 to 1,553
+     - the stall path, which the gates share
+     - ornel_lane_control_tb, lane setup slack
+   * - fill routing: entry gates and no bank write register
+     - 412 to 323
+     - bank write timing and hold, valid only after the write
+     - ornel_lane_control_tb (every bank write), hold into the memories
+   * - memory wrappers: one-bit expected value
+     - 376 to 302 each
+     - the memory test's compare of each port
+     - ornel_common_tb (a stuck bit at each position for each port), the MBIST
+       stuck-bit runs
 
 The normalizer takes the larger share. Five of the nine reciprocals are
 powers of two, for which the result is a rounded shift, and the others

@@ -68,17 +68,30 @@ hand-off read-back                          timing within 8.7 ps (lane) and 10.3
 Worst paths
 -----------
 
-=========== ====== =============================================================== =====================
-Level       Check  Path                                                            Slack
-=========== ====== =============================================================== =====================
-ornel_lane  setup  ``u_control.u_stepper.setup_index[2]`` to ``row_v[21]``        +0.515 ns, func and
-                   through the queue read and the start point                      mbist, slow
-ornel_lane  hold   ``fill_data_q[102]`` to bank 3's write data                     +0.050 ns, fast
-ornel_pf    setup  ``u_fill_arbiter.read_ptr[0][1]`` to ``count[3][2]`` through    +0.466 ns, func and
-                   the join compare                                                mbist, slow
-ornel_pf    hold   ``u_reorder.free_gray[5]`` into its synchronizer                +0.071 ns, capture,
-                                                                                   fast
-=========== ====== =============================================================== =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 55 25
+
+   * - Level
+     - Check
+     - Path
+     - Slack
+   * - ornel_lane
+     - setup
+     - ``u_control.u_stepper.setup_index[2]`` to ``row_v[21]`` through the queue read and the start point
+     - +0.515 ns, func and mbist, slow
+   * - ornel_lane
+     - hold
+     - ``fill_data_q[102]`` to bank 3's write data
+     - +0.050 ns, fast
+   * - ornel_pf
+     - setup
+     - ``u_fill_arbiter.read_ptr[0][1]`` to ``count[3][2]`` through the join compare
+     - +0.466 ns, func and mbist, slow
+   * - ornel_pf
+     - hold
+     - ``u_reorder.free_gray[5]`` into its synchronizer
+     - +0.071 ns, capture, fast
 
 The lane's setup margin went to the stepper's set-up path, whose start point is formed from the queue's
 read port in one cycle: at 779.04 um the queue and the stepper sit closer to the cache channel and the
