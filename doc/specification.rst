@@ -1291,7 +1291,7 @@ hit latency                     20 cycles of the required 21
 lanes busy                      97.7% at 133 MHz and 7.0 subsamples
 static IR drop per rail         2% in all, shared as 0.8% in the lane and 0.8%
                                 at the top, 0.4% unallocated
-hold buffers                    under 10% of the cell area, about 46,100 um2
+hold buffers                    under 10% of the cell area, about 40,000 um2
                                 per lane
 shift clock separation          7 ns of the 10 ns between phases
 =============================== ==============================================
