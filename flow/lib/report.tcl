@@ -67,7 +67,7 @@ proc standard_cells {} {
   }]
 }
 
-# cells that a step added, by instance name
+# names of the cells that a step added
 proc instance_names {} {
   return [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 }
@@ -77,7 +77,7 @@ proc added_cells {names_before} {
   foreach name $names_before {
     dict set before $name 1
   }
-  return [lmap inst [standard_cells] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+  return [lmap inst [standard_cells] {expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}}]
 }
 
 # the named cells that a later repair has not taken out again

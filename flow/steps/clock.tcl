@@ -29,7 +29,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
+set hold_cells [added_cells $names_before]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -placement

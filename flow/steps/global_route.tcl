@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
-set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
+set hold_cells [added_cells $names_before]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -global_routing
@@ -27,7 +27,7 @@ if {[llength $setup_modes] > 0} {
 }
 if {[llength $link_hold_modes] > 0} {
   repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0
-  set hold_cells [lmap inst [added_cells $names_before] {$inst getName}]
+  set hold_cells [added_cells $names_before]
 }
 
 # repair can take out port buffers and join memory pins on one net again
