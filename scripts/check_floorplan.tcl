@@ -233,8 +233,9 @@ if {$design eq "ornel_lane"} {
 # The lane's final database must lie at 52.0 to 53.0% utilization. The clock trees, repair and hold
 # cells come after placement, and placed over final cell area was 0.950 in two builds: 438,882 of
 # 462,209 um2 at commit 2351516 (the 854.4 um outline) and 401,454 of 422,518 um2 at the release 1.0
-# commit aa557d9. The release 1.2 lane gave 0.943 (377,609 of 400,251 um2). The placed window is the final one scaled by 0.94 to 0.96, which leaves a point of
-# margin on that ratio and is still narrower than 5%, so an outline grown by 5% leaves either window.
+# commit aa557d9, and 0.943 in the release 1.2 lane (377,609 of 400,251 um2). The placed window is the
+# final one scaled by 0.94 to 0.96, which leaves a point of margin on that ratio and is still narrower than
+# 5%, so an outline grown by 5% leaves either window.
 set utilization_window(final) {0.520 0.530}
 set utilization_window(place) {0.489 0.509}
 
