@@ -29,4 +29,4 @@ uncertainty_ns = [0.05, 0.225]
 
 [[goal]]
 figure = "die_area_um2"
-max = 1322500
+max = 1200000

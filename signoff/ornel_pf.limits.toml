@@ -86,4 +86,4 @@ max = 21
 
 [[goal]]
 figure = "die_area_um2"
-max = 7313800
+max = 6800000
