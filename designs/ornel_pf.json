@@ -88,7 +88,7 @@
       "+test=smoke",
       "+test=random",
       "+test=workload",
-      "+test=peak",
+      "+test=peak +then=start_rates,bank_bursts",
       "+test=latency",
       "+test=raster",
       "+test=resets",

@@ -1135,6 +1135,166 @@ module ornel_tb;
     check(output_count == 2000, $sformatf("%0d of 2000 pixels left the video port", output_count));
   endtask
 
+  // Start rates of pixels of few subsamples (review case R27). After a core reset the dealer starts at
+  // lane 0. A run of 8 warms lane 0's tile, and one run on each other lane waits on a held fill, so those
+  // lanes keep no credit and every further pixel goes to lane 0. With the queue full, each acceptance at
+  // the port waits for a credit of lane 0, so the acceptance rate is lane 0's start rate.
+  localparam int RATE_TILE_X = 5;
+  localparam int RATE_TILE_Y = 3;
+  localparam int RATE_PIXELS = 160;
+  localparam int TOP_RATE_PIXELS = 400;
+  localparam real RATE_TOLERANCE = 0.01;
+
+  function automatic descriptor_t rate_desc(int nx, int ny, int index);
+    return make_desc(16 * (8 * RATE_TILE_X + 3) + 4 * (index % 4), 16 * (8 * RATE_TILE_Y + 3) + 4 * ((index / 4) % 4),
+                     256 * nx - 128, 0, 0, 256 * ny - 128);
+  endfunction
+
+  // 1x1 pixels that read every row pair of the rate tile
+  function automatic descriptor_t warm_desc(int index);
+    return make_desc(16 * (8 * RATE_TILE_X + 3) + 8, 16 * (8 * RATE_TILE_Y + 1 + 2 * (index % 3)) + 8, 128, 0, 0, 128);
+  endfunction
+
+  task automatic time_acceptances(input int first, input int last, output real rate);
+    longint start;
+    wait_accepted(first);
+    start = core_cycle;
+    wait_accepted(last);
+    rate = real'(last - first) / real'(core_cycle - start);
+  endtask
+
+  task automatic check_rate(input string level, input int nx, input int ny, input real rate, input real want);
+    $display("start rate, %s, %0dx%0d pixels: %0.4f a cycle, %0.1f Mpixel/s (specification %0.4f)", level, nx, ny, rate,
+             rate * 1000.0 / core_period, want);
+    check(rate >= want * (1.0 - RATE_TOLERANCE),
+          $sformatf("%s start rate of %0dx%0d pixels %0.4f a cycle, below %0.4f", level, nx, ny, rate, want));
+    check(rate <= want * (1.0 + RATE_TOLERANCE),
+          $sformatf("%s start rate of %0dx%0d pixels %0.4f a cycle, above %0.4f", level, nx, ny, rate, want));
+  endtask
+
+  task automatic lane_start_rate(input int nx, input int ny, input real want);
+    int base;
+    real rate;
+    core_reset();
+    core_cycles(8);
+    for (int i = 0; i < ornel_pkg::DESC_DEPTH; i++) send(warm_desc(i));
+    wait_idle();
+    fs_response_percent = 0;
+    for (int i = 0; i < 3 * ornel_pkg::DESC_DEPTH; i++) begin
+      send(make_desc(16 * (8 * (RATE_TILE_X + 4) + 2) + 4 * (i % 4), 16 * (8 * RATE_TILE_Y + 2) + 8, 128, 0, 0, 128));
+    end
+    wait_accepted(accepted_count + 3 * ornel_pkg::DESC_DEPTH);
+    base = accepted_count;
+    for (int i = 0; i < RATE_PIXELS; i++) send(rate_desc(nx, ny, i));
+    time_acceptances(base + 32, base + RATE_PIXELS - 8, rate);
+    check_rate("one lane", nx, ny, rate, want);
+    fs_response_percent = 100;
+    wait_idle();
+  endtask
+
+  task automatic run_start_rates();
+    real run_vid_period;
+    real rate;
+    int base;
+    axil_write(ADDR_RUN, 32'd8);
+    axil_write(ADDR_BUDGET, 32'd128);
+    new_frame(32'h0F00_0000, 16, 8);
+    lane_start_rate(1, 1, 4.0 / 12.0);
+    lane_start_rate(2, 1, 4.0 / 12.0);
+    lane_start_rate(3, 1, 4.0 / 13.0);
+    lane_start_rate(2, 2, 0.25);
+
+    // All four lanes start more than one pixel a cycle of these grids, so the descriptor port, which
+    // takes one a cycle, sets the block's rate. clk_vid runs at 5 ns so that the reorder window stays open.
+    run_vid_period = vid_period;
+    vid_period = 5.0;
+    core_reset();
+    core_cycles(8);
+    for (int i = 0; i < 4 * ornel_pkg::DESC_DEPTH; i++) send(warm_desc(i));
+    wait_idle();
+    for (int nx = 1; nx <= 3; nx++) begin
+      base = accepted_count;
+      for (int i = 0; i < TOP_RATE_PIXELS; i++) send(rate_desc(nx, 1, i));
+      time_acceptances(base + 64, base + TOP_RATE_PIXELS - 16, rate);
+      check_rate("four lanes", nx, 1, rate, 1.0);
+      wait_idle();
+    end
+    vid_period = run_vid_period;
+  endtask
+
+  // Results of three lanes on one reorder bank. RUN is 1, so after a core reset pixel s goes to lane
+  // s mod 4 while every lane has a credit. Pixels of one sequence parity wait on a held fill and the
+  // others hit, until two lanes hold DESC_DEPTH such pixels and a third lane, now dealt that parity,
+  // holds as many. The held fill then reaches the three lanes as one joined read, and they return their
+  // results together to the bank of that parity, whose arbiter takes one a cycle.
+  localparam int BURST_ROUNDS = 4;
+
+  task automatic run_bank_bursts();
+    axil_write(ADDR_RUN, 32'd1);
+    axil_write(ADDR_BUDGET, 32'd128);
+    new_frame(32'h0E80_0000, 16, 8);
+    for (int round = 0; round < BURST_ROUNDS; round++) begin
+      int parity;
+      int nx;
+      int base;
+      int output_before;
+      parity = round % 2;
+      nx = 1 + round / 2;
+      core_reset();
+      core_cycles(8);
+      for (int i = 0; i < 2 * ornel_pkg::LANES; i++) send(warm_desc(i));
+      wait_idle();
+      base = accepted_count;
+      output_before = output_count;
+      fs_response_percent = 0;
+      for (int i = 0; i < 6 * ornel_pkg::DESC_DEPTH; i++) begin
+        if ((2 * ornel_pkg::LANES + i) % 2 == parity) begin
+          send(make_desc(16 * (8 * (7 + round) + 2) + 4 * (i % 4), 16 * (8 * RATE_TILE_Y + 2) + 8, 256 * nx - 128, 0, 0, 128));
+        end else begin
+          send(rate_desc(1, 1, i));
+        end
+      end
+      wait_accepted(base + 6 * ornel_pkg::DESC_DEPTH);
+      core_cycles(40);
+      check(accepted_count == base + 6 * ornel_pkg::DESC_DEPTH,
+            $sformatf("round %0d: %0d descriptors accepted behind the held fill, want %0d", round, accepted_count - base,
+                      6 * ornel_pkg::DESC_DEPTH));
+      check(output_count - output_before == parity,
+            $sformatf("round %0d: %0d pixels left the video port ahead of the first held pixel, want %0d", round,
+                      output_count - output_before, parity));
+      fs_response_percent = 100;
+      wait_idle();
+      check(output_count - output_before == 6 * ornel_pkg::DESC_DEPTH,
+            $sformatf("round %0d: %0d of %0d pixels left the video port", round, output_count - output_before,
+                      6 * ornel_pkg::DESC_DEPTH));
+    end
+    axil_write(ADDR_RUN, 32'd8);
+    axil_write(ADDR_BUDGET, 32'd56);
+  endtask
+
+  // +then=NAME[,NAME] runs these after the run that +test names
+  task automatic run_then();
+    string names;
+    string name;
+    if (!$value$plusargs("then=%s", names)) return;
+    names = {names, ","};
+    name = "";
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+      end else if (name != "") begin
+        wait_idle();
+        $display("then %s", name);
+        case (name)
+          "start_rates": run_start_rates();
+          "bank_bursts": run_bank_bursts();
+          default: fail($sformatf("no run named %s after +then", name));
+        endcase
+        name = "";
+      end
+    end
+  endtask
+
   // each measured descriptor repeats a warm-up descriptor on an idle block,
   // so any fill during it is a miss
   task automatic run_latency();
@@ -1934,8 +2094,11 @@ module ornel_tb;
       "mbist_fault": run_mbist_fault();
       "frames": run_frames();
       "hazards": run_hazards();
+      "start_rates": run_start_rates();
+      "bank_bursts": run_bank_bursts();
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    run_then();
     wait_idle();
     $display("%0d pixels checked, %0d discarded by core resets, %0d fills, %0d beats", output_count, stale_count,
              fill_count, beat_count);
