@@ -92,3 +92,59 @@ bench-mbist-fault:
 	  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; exit 1; }; \
 	  echo "stuck bit in $$fault: caught"; \
 	done
+
+# Planted faults of the testbench's runs. Each edits one line of a copy of one RTL file, and the named run
+# must fail on the copy with the message named here.
+BENCH_FAULT_DIR = $(BUILD)/bench/faults
+BENCH_FAULTS = start_room bank_data
+
+# R27: the tag stage keeps one free output FIFO entry more than its pixels in flight need
+start_room_FILE = rtl/lane/ornel_lane_tags.sv
+start_room_EDIT = s/assign room = !quad_first || (outfifo_free > in_flight);/assign room = !quad_first || (outfifo_free > in_flight + 3'\''d1);/
+start_room_RUN = start_rates
+start_room_MESSAGE = one lane start rate of 1x1 pixels .* below
+
+# a reorder bank writes the data of the lane that it chose last
+bank_data_FILE = rtl/top/ornel_collector.sv
+bank_data_EDIT = s/write_data\[bank\] = head_data\[grant_lane\[bank\]\];/write_data[bank] = head_data[last_grant[bank]];/
+bank_data_RUN = bank_bursts
+bank_data_MESSAGE = pixel [0-9]* ([0-9]x[0-9]): got
+
+BENCH_FAULT_TARGETS = $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+.PHONY: bench-faults $(BENCH_FAULT_TARGETS)
+
+bench-faults: $(BENCH_FAULT_TARGETS)
+
+$(BENCH_FAULT_TARGETS): bench-fault-%:
+	rm -rf $(BENCH_FAULT_DIR)/$* && mkdir -p $(BENCH_FAULT_DIR)/$*
+	sed '$($*_EDIT)' $($*_FILE) > $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE))
+	test "$$(diff $($*_FILE) $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
+	{ cat tests/cases/mbist_fault.f; echo $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)); } > $(BENCH_FAULT_DIR)/$*/bench.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
+	  -Mdir $(BENCH_FAULT_DIR)/$*/obj -f $(BENCH_FAULT_DIR)/$*/bench.f > $(BENCH_FAULT_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(BENCH_FAULT_DIR)/$*/build.log; exit 1; }
+	$(BENCH_FAULT_DIR)/$*/obj/Vornel_tb +test=$($*_RUN) > $(BENCH_FAULT_DIR)/$*/run.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(BENCH_FAULT_DIR)/$*/run.log; then echo "run $($*_RUN) passed the planted fault $*"; exit 1; fi
+	grep -q '$($*_MESSAGE)' $(BENCH_FAULT_DIR)/$*/run.log
+	grep -m 3 '$($*_MESSAGE)' $(BENCH_FAULT_DIR)/$*/run.log
+	echo "planted fault $*: caught by run $($*_RUN)"
+
+# The result bursts with a probe bound into the result collector and every lane's output FIFO. The run
+# must pass and the probe must show results that lost a bank's arbitration. The FIFO levels are reported
+# for tb/pending and judged nowhere.
+RESULT_PATH_DIR = $(BUILD)/bench/result_path
+
+.PHONY: bench-result-path
+
+bench-result-path:
+	mkdir -p $(RESULT_PATH_DIR)
+	{ cat tests/cases/mbist_fault.f; echo tests/cases/result_path_probe.sv; } > $(RESULT_PATH_DIR)/bench.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
+	  -Mdir $(RESULT_PATH_DIR)/obj -f $(RESULT_PATH_DIR)/bench.f > $(RESULT_PATH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RESULT_PATH_DIR)/build.log; exit 1; }
+	$(RESULT_PATH_DIR)/obj/Vornel_tb +test=bank_bursts > $(RESULT_PATH_DIR)/run.log 2>&1 || { tail -5 $(RESULT_PATH_DIR)/run.log; exit 1; }
+	grep -qx 'BENCH PASS' $(RESULT_PATH_DIR)/run.log && ! grep -q 'BENCH FAIL' $(RESULT_PATH_DIR)/run.log
+	grep '^PROBE' $(RESULT_PATH_DIR)/run.log
+	test "$$(grep -c '^PROBE output FIFO' $(RESULT_PATH_DIR)/run.log)" -eq 4
+	grep -q '^PROBE result collector .*: [1-9][0-9]* results lost' $(RESULT_PATH_DIR)/run.log
