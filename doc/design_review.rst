@@ -12,9 +12,11 @@ the cases of the review after release 1.0 (below). Cases R26 to R33 came
 from the review of release 1.2's plan and RTL.
 
 Testbench runs are named as the testbench names them: smoke, random,
-workload, peak, latency, raster, resets, limits, mbist, mbist_fault, frames
-and hazards. Unit benches are named by their file in tests/unit. Every run
-and unit bench named below exists and contains the check described, except
+workload, peak, latency, raster, resets, limits, mbist, mbist_fault, frames,
+hazards, start_rates and bank_bursts. The last two run after peak in its
+entry of the sign-off run list, which takes twelve entries at most. Unit
+benches are named by their file in tests/unit. Every run and unit bench
+named below exists and contains the check described, except
 those marked pending, which are planned and not yet in the repository. The
 checks of netlists and layouts named below (gate-level shift and MBIST
 simulation, timing by mode, global route, static IR and the clock-domain
@@ -421,8 +423,10 @@ results over three seeds.
      - The specification (Lane queue and stepper) and the integration notes
        give the new rates. It is no budget: four lanes still start over 160
        Mpixel/s of such pixels.
-     - pending: the rates come from a lane-level bench of the review, which
-       is not kept
+     - start_rates run: one lane 0.3333, 0.3333, 0.3077 and 0.2500 a cycle
+       for 1x1, 2x1, 3x1 and 2x2 pixels, four lanes 1.0000 a cycle (the
+       descriptor port's rate, 133.3 Mpixel/s) for 1x1 to 3x1, each within
+       1% of the specification's figure (commit 1fd18f8)
    * - R28
      - low
      - The Test section counted 24 clock gates in a lane and named the bank

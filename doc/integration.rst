@@ -683,9 +683,10 @@ cell count                       107,982 placed (4 x 22,272 + 18,894) against  r
                                  In synthesis 18,159 a lane against 16,000,
                                  and 13,473 for the top's own logic against
                                  12,500
-sustained 1x1 and 2x1 traffic    about 4 pixels per 12 cycles a lane           specification
-                                 (44 Mpixel/s), limited by the 4-entry output
-                                 FIFO
+sustained 1x1 and 2x1 traffic    4 pixels per 12 cycles a lane (44.4           start_rates run,
+                                 Mpixel/s), limited by the 4-entry output      commit 1fd18f8
+                                 FIFO; one a cycle (133.3 Mpixel/s) for the
+                                 block while the pixels spread over the lanes
 timing model at the s_axil_*     overstates the hold slack of the inputs and   release 1.1,
                                                                                run 45
 pins                             the setup slack of the outputs (table under
@@ -710,8 +711,10 @@ could launch them, because a first subsample waits until the free output
 FIFO entries exceed the pixels in flight (specification, "Lane queue and
 stepper"). Grids of four and of five or more subsamples are not slowed.
 
-No top-level testbench run fills a lane's output FIFO, so the full-FIFO case
-of the output FIFO rule is covered by the lane's own bench only.
+No top-level testbench run fills a lane's output FIFO, not even the
+bank_bursts run, whose results of three lanes meet on one reorder bank. The
+full-FIFO case of the output FIFO rule is covered by the lane's datapath
+bench only (specification, "Output FIFO at the top").
 
 Regenerating the tables
 =======================

@@ -331,13 +331,20 @@ the count, so in that cycle the pixel is counted twice, which can only delay a
 start.
 
 The rule limits pixels of few subsamples. A lane fed with nothing but 1x1 or
-2x1 pixels starts four pixels in every 12 cycles (0.33 a cycle, 44 Mpixel/s
-per lane at 133.3 MHz), with nothing but 3x1 pixels 0.31 a cycle instead of
-the stepper's 0.33, and with nothing but 2x2 or 4x1 pixels 0.25 a cycle, as
-fast as the stepper. These rates were measured with a lane-level bench that
-is not kept in the repository. Grids of five or more subsamples are not
-slowed. This is a known limit for sustained traffic of one to three
-subsamples a pixel. The budgeted workload at 7.0 subsamples is not affected.
+2x1 pixels starts four pixels in every 12 cycles (0.333 a cycle, 44.4
+Mpixel/s per lane at 133.3 MHz), with nothing but 3x1 pixels four in every
+13 cycles (0.308 a cycle) instead of the stepper's 0.333, and with nothing
+but 2x2 or 4x1 pixels 0.25 a cycle, as fast as the stepper. Grids of five or
+more subsamples are not slowed. This is a known limit for sustained traffic
+of one to three subsamples a pixel. The budgeted workload at 7.0 subsamples
+is not affected.
+
+At the top the limit does not show while the traffic is spread over the
+lanes. Four lanes start 1.333 pixels a cycle of 1x1 or 2x1 grids and 1.231
+of 3x1 grids, and the descriptor port takes one descriptor a cycle, so the
+block takes such pixels at one a cycle (133.3 Mpixel/s). The testbench's
+start_rates run measures the rates of one lane and of the four lanes at the
+ports (Measurements).
 
 The stepper also stops, in the same cycle, when the tag stage finds a missing
 tile or a pending row pair, or when the output FIFO rule holds a first
@@ -1371,6 +1378,67 @@ which is at least 7.0 when every request exceeds the budget.
 **Fill beats per pixel**. In the raster runs, the number of fs_rsp beats
 divided by the number of pixels of a full-width frame band, at 1:1 and 2.6:1.
 The port-limited rate is 133.3 divided by that figure.
+
+**Start rates**. In the start_rates run BUDGET is 128 and RUN 8, so no grid
+is clamped, and every pixel of a stretch has one grid (1x1, 2x1, 3x1 or 2x2)
+and lies in one tile that the lanes hold. To reach one lane alone, a core
+reset puts the dealer on lane 0, a run of 8 pixels makes the tile resident
+in lane 0, and one run of 8 pixels on each other lane waits on a fill that
+the frame store holds back. Those lanes then have no credit, and the dealer
+gives every further pixel to lane 0. Of 160 pixels offered back to back, the
+rate is taken at the descriptor port from the 32nd to the 152nd acceptance,
+in pixels per clk_core cycle. With lane 0's queue full, each acceptance
+waits for one of its credits, so this is lane 0's start rate. For the four
+lanes, 400 pixels of each grid from 1x1 to 3x1 are offered after a run of 8
+warm-up pixels on each lane, with clk_vid at 5.0 ns so that the reorder
+window stays open, and the rate is taken from the 64th to the 384th
+acceptance. The figures are those of Lane queue and stepper:
+
+============ =========== ===========
+Grid         One lane    Four lanes
+============ =========== ===========
+1x1          0.333       1.000
+2x1          0.333       1.000
+3x1          0.308       1.000
+2x2          0.250       not run
+============ =========== ===========
+
+The run fails when a rate lies more than 1% below or above its figure. A
+rate above it would mean that the output FIFO rule lets a pixel start
+without a free entry. The held fill is then released, and every pixel is
+checked at the video port as in every run. On commit 1fd18f8 the run
+measures each figure exactly (0.3333, 0.3333, 0.3077 and 0.2500 in one lane,
+and 1.0000 for each grid in four lanes).
+
+Output FIFO at the top
+----------------------
+
+A result waits in a lane's output FIFO only while the lane has no result
+credit, and a credit stays away only while the result collector passes over
+the lane's buffered results for results of other lanes on the same reorder
+bank. Sequence numbers alternate between the banks and the descriptor port
+takes one pixel a cycle, so results of one bank gather only behind held
+fills. The bank_bursts run builds the largest such bursts that the ports
+allow. With RUN at 1, after a core reset, pixels of one sequence parity wait
+on a held fill and the others hit, until three lanes each queue DESC_DEPTH
+pixels of that parity. The fill then reaches the three lanes as one joined
+read, and they return 24 results together to one bank. Four rounds load
+each bank twice, with 1x1 and with 2x1 pixels. The run checks at the ports
+that all 48 descriptors of a round are accepted while the fill is held, that
+no pixel leaves the video port ahead of the first held one, and that every
+pixel then leaves once, in order and with the reference model's value.
+
+The four lanes cannot all queue one parity, because the pixels of the other
+parity must go to some lane. ``make bench-result-path`` runs bank_bursts with
+a probe bound into the collector and every output FIFO, which counts and
+judges nothing. On commit 1fd18f8, 168 results lose a bank's arbitration in
+the run and the deepest receiver buffer at the top holds three results. No
+result waits in an output FIFO for a credit, and no FIFO holds more than the
+one result that passes through it. The probe gives the same levels in the
+hazards, limits and random runs, with up to 833 lost arbitrations. The full
+case, with the credits held until the FIFO is full and the stepper stops,
+is therefore covered by the lane's datapath bench only
+(tests/unit/ornel_lane_datapath_tb.sv).
 
 Protocol model results
 ----------------------
