@@ -138,7 +138,7 @@ endef
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) views-faults
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff_damage.py spef $(HANDOFF)/ornel_lane/ornel_lane_slow.spef $(HANDOFF_FAULTS)/ornel_lane_slow.spef
 	python3 scripts/handoff_damage.py sdc $(HANDOFF)/ornel_pf/ornel_pf_func.sdc $(HANDOFF_FAULTS)/ornel_pf_func.sdc
@@ -153,3 +153,33 @@ handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS
 	@if [ -e $(HANDOFF_FAULTS)/missed ]; then \
 	  echo "HANDOFF FAULTS FAIL: not rejected: $$(cat $(HANDOFF_FAULTS)/missed | tr '\n' ' ')"; exit 1; fi
 	@echo "HANDOFF FAULTS PASS: every damaged view rejected, logs in $(HANDOFF_FAULTS)"
+
+# Planted faults of the guards in the views step, each run on the routed lane in a folder of its own: an
+# abstract without antenna values must stop the view, and so must a driving cell that the filter of the
+# constraints' copy keeps.
+VIEW_FAULTS = $(BUILD)/view_faults
+
+# $(call view_fault,NAME,ENVIRONMENT): the lane's views step on the final lane, in a folder of its own
+view_fault = mkdir -p $(VIEW_FAULTS)/$(1) && ln -sfn $(abspath $(LANE)/6_final.odb) $(VIEW_FAULTS)/$(1)/6_final.odb && \
+  ln -sfn $(abspath $(LANE)/parasitics) $(VIEW_FAULTS)/$(1)/parasitics && \
+  env $(call flow_env,ornel_lane) RESULT_DIR=$(abspath $(VIEW_FAULTS)/$(1)) CORNER=slow STAGE=6_final $(2) \
+  $(LAYOUT) flow/steps/views.tcl
+
+.PHONY: views-faults
+views-faults: $(LANE)/6_final.odb $(LANE)/views/ornel_lane.lef $(VIEWS_PARASITICS_6_final)
+	rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)/driver_constraints
+	python3 scripts/handoff_damage.py antenna $(LANE)/views/ornel_lane.lef $(VIEW_FAULTS)/ornel_lane.lef
+	cp constraints/ornel_lane/*.sdc $(VIEW_FAULTS)/driver_constraints/
+	python3 scripts/handoff_damage.py driver constraints/ornel_lane/common.sdc $(VIEW_FAULTS)/driver_constraints/common.sdc
+	$(call expect_view_fault,antenna,ABSTRACT_CHECK=$(abspath $(VIEW_FAULTS)/ornel_lane.lef),the abstract lacks antenna values on)
+	$(call expect_view_fault,driver,SDC_FILE=$(abspath $(VIEW_FAULTS)/driver_constraints/func.sdc),a driving cell is left in the constraints)
+	@echo "VIEWS FAULTS PASS: both guards stopped their view, logs in $(VIEW_FAULTS)"
+
+# $(call expect_view_fault,NAME,ENVIRONMENT,REASON)
+define expect_view_fault
+	@if { $(call view_fault,$(1),$(2)); } > $(VIEW_FAULTS)/$(1).log 2>&1; then \
+	  echo "VIEWS FAULTS FAIL: the $(1) fault passed the views step, log in $(VIEW_FAULTS)/$(1).log"; exit 1; fi
+	@grep -q '$(3)' $(VIEW_FAULTS)/$(1).log || { \
+	  echo "VIEWS FAULTS FAIL: the $(1) fault stopped the views step for another reason:"; tail -5 $(VIEW_FAULTS)/$(1).log; exit 1; }
+	@echo "fault $(1) stopped: $$(grep -m1 '$(3)' $(VIEW_FAULTS)/$(1).log)"
+endef

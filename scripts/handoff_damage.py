@@ -1,7 +1,7 @@
-"""usage: python3 scripts/handoff_damage.py spef|sdc|lef|swap|drop IN OUT
+"""usage: python3 scripts/handoff_damage.py spef|sdc|lef|swap|drop|antenna|driver IN OUT
 
-Writes a damaged copy of one hand-off view for the planted faults of the read-back, and says what it
-changed.
+Writes a damaged copy of one hand-off view, or of a view's input, for the planted faults of the
+read-back and of the views, and says what it changed.
 """
 
 import re
@@ -71,7 +71,24 @@ def drop_cell(text):
     return changed, f"cell {place} ({removed}) of {chain.group(1)} dropped, ScanLength {length - 1}"
 
 
-DAMAGE = {"spef": drop_net, "sdc": misspell_port, "lef": move_pin, "swap": swap_cells, "drop": drop_cell}
+def drop_antennas(text):
+    changed, count = re.subn(r"^\s*ANTENNA\w+ .*\n", "", text, flags=re.M)
+    if count == 0:
+        raise ValueError("no antenna values")
+    return changed, f"{count} antenna lines dropped"
+
+
+# a driving cell behind a semicolon on the output load's line, which the views' filter of whole lines keeps
+def hide_driver(text):
+    changed, count = re.subn(r"^(set_load .*)$", r"\1; set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]", text,
+                             count=1, flags=re.M)
+    if count == 0:
+        raise ValueError("no set_load line")
+    return changed, "driving cell appended to the set_load line"
+
+
+DAMAGE = {"spef": drop_net, "sdc": misspell_port, "lef": move_pin, "swap": swap_cells, "drop": drop_cell,
+          "antenna": drop_antennas, "driver": hide_driver}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in DAMAGE:
