@@ -13,13 +13,23 @@ PARASITICS_fast = parasitics/fast_1p32V_m40C.spef
 handoff_env = $(call flow_env,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF)/$(1))
 
 # views that the flow already writes for the top's use of the lane, and the top's own from its final
-# database, one corner a session
-$(BUILD)/ornel_pf/views/ornel_pf.lef $(BUILD)/ornel_pf/views/ornel_pf_slow.lib &: $(BUILD)/ornel_pf/6_final.odb \
-  $(BUILD)/ornel_pf/$(PARASITICS_slow) flow/steps/views.tcl
-	$(call run_layout,flow/steps/views.tcl,$(BUILD)/ornel_pf/logs/views_slow.log,$(call flow_env,ornel_pf) CORNER=slow STAGE=6_final)
+# database, one corner a session, with the forwarded clock added to each Liberty view
+TOP_VIEWS_INPUTS = $(BUILD)/ornel_pf/6_final.odb flow/steps/views.tcl scripts/forwarded_clock.tcl \
+  scripts/forwarded_clock.py $(call constraint_files,ornel_pf) $(LANE_VIEWS)
 
-$(BUILD)/ornel_pf/views/ornel_pf_%.lib: $(BUILD)/ornel_pf/6_final.odb flow/steps/views.tcl
-	$(call run_layout,flow/steps/views.tcl,$(BUILD)/ornel_pf/logs/views_$*.log,$(call flow_env,ornel_pf) CORNER=$* STAGE=6_final)
+# $(call top_views,CORNER)
+define top_views
+	$(call run_layout,scripts/forwarded_clock.tcl,$(BUILD)/ornel_pf/logs/views_$(1).log,$(call flow_env,ornel_pf) CORNER=$(1) STAGE=6_final)
+	python3 scripts/forwarded_clock.py $(BUILD)/ornel_pf/views/ornel_pf_$(1).lib $(BUILD)/ornel_pf/views/forwarded_$(1).tsv \
+	  $(BUILD)/ornel_pf/views/forwarded_$(1).lib $(BUILD)/ornel_pf/views/ornel_pf_$(1).lib
+endef
+
+$(BUILD)/ornel_pf/views/ornel_pf.lef $(BUILD)/ornel_pf/views/ornel_pf_slow.lib &: $(TOP_VIEWS_INPUTS) \
+  $(BUILD)/ornel_pf/$(PARASITICS_slow)
+	$(call top_views,slow)
+
+$(BUILD)/ornel_pf/views/ornel_pf_%.lib: $(TOP_VIEWS_INPUTS)
+	$(call top_views,$*)
 
 $(BUILD)/ornel_pf/views/ornel_pf_typical.lib: $(BUILD)/ornel_pf/$(PARASITICS_typical)
 $(BUILD)/ornel_pf/views/ornel_pf_fast.lib: $(BUILD)/ornel_pf/$(PARASITICS_fast)
