@@ -129,6 +129,51 @@ $(HANDOFF)/ornel_pf/readback/chains.log: $(HANDOFF_CHAIN_INPUTS) $(addprefix $(H
 	$(call logged,$@.run,$(CHAIN_CHECK) top $(HANDOFF) $(HANDOFF)/ornel_pf/readback/chains)
 	mv $@.run $@
 
+# The top's Liberty views in a parent that holds only the block, under the parent constraints of the
+# integration notes, against the top's flat timing in its hand-off netlists, parasitics and functional
+# constraints, one corner a session. Every s_axil_* port is compared, and one input and one output of
+# each other interface. The parent's neighbours count their budgets from the arrival of the block's
+# reference registers, which the flat timing gives.
+PARENT = $(HANDOFF)/ornel_pf/parent
+PARENT_CASE = tests/cases/parent
+PARENT_CORNERS = slow fast
+PARENT_TOLERANCE = 0.050
+PARENT_PORTS = s_axil_* fs_rsp_valid fs_req_valid desc_valid desc_ready vid_ready vid_valid scan_in[0] mbist_done
+# ports that time no path: the address bits below the word, which the registers ignore, and the
+# responses, which are always OKAY
+PARENT_PATHLESS = s_axil_araddr[0] s_axil_araddr[1] s_axil_awaddr[0] s_axil_awaddr[1] s_axil_bresp[0] s_axil_bresp[1] \
+  s_axil_rresp[0] s_axil_rresp[1]
+
+# $(call parent_timing,ROLE,CORNER,RESULT,ENVIRONMENT)
+parent_timing = env ROLE=$(1) CORNER=$(2) RESULT=$(3) PORTS='$(PARENT_PORTS)' $(4) $(TIMER) scripts/parent_timing.tcl
+
+# $(call parent_model,CORNER,MODEL,RESULT)
+parent_model = $(call parent_timing,parent,$(1),$(3),MODEL=$(2) PARENT_NETLIST=$(PARENT_CASE)/ornel_parent.v \
+  PARENT_SDC=$(PARENT_CASE)/ornel_parent.sdc REFERENCES=$(PARENT)/block_$(1).tsv)
+
+# $(call parent_comparison,REPORT,CORNER...)
+parent_comparison = python3 scripts/parent_timing.py $(PARENT_TOLERANCE) '$(PARENT_PATHLESS)' $(1) \
+  $(foreach corner,$(2),$(corner) $(PARENT)/block_$(corner).tsv $(PARENT)/parent_$(corner).tsv)
+
+$(PARENT)/block_%.tsv: $(addprefix $(HANDOFF)/ornel_pf/ornel_pf,.v _%.spef _func.sdc) \
+  $(addprefix $(HANDOFF)/ornel_lane/ornel_lane,.v _%.spef) scripts/parent_timing.tcl flow/lib/kit.tcl
+	$(call logged,$(@:.tsv=.log),$(call parent_timing,block,$*,$@,NETLIST=$(HANDOFF)/ornel_pf/ornel_pf.v \
+	  LANE_NETLIST=$(HANDOFF)/ornel_lane/ornel_lane.v SPEF=$(HANDOFF)/ornel_pf/ornel_pf_$*.spef \
+	  LANE_SPEF=$(HANDOFF)/ornel_lane/ornel_lane_$*.spef SDC=$(HANDOFF)/ornel_pf/ornel_pf_func.sdc))
+
+$(PARENT)/parent_%.tsv: $(HANDOFF)/ornel_pf/ornel_pf_%.lib $(PARENT)/block_%.tsv $(PARENT_CASE)/ornel_parent.v \
+  $(PARENT_CASE)/ornel_parent.sdc scripts/parent_timing.tcl flow/lib/kit.tcl
+	$(call logged,$(@:.tsv=.log),$(call parent_model,$*,$(HANDOFF)/ornel_pf/ornel_pf_$*.lib,$@))
+
+$(PARENT)/comparison.txt: $(foreach corner,$(PARENT_CORNERS),$(PARENT)/block_$(corner).tsv $(PARENT)/parent_$(corner).tsv) \
+  scripts/parent_timing.py
+	$(call parent_comparison,$@.run,$(PARENT_CORNERS)) > $(PARENT)/comparison.log 2>&1 || { cat $(PARENT)/comparison.log; exit 1; }
+	mv $@.run $@
+
+.PHONY: parent-timing
+parent-timing: $(PARENT)/comparison.txt
+	@cat $(PARENT)/comparison.log
+
 # Planted faults: one damaged copy of each kind of view, and each read-back must reject its copy for the
 # reason planted. Every fault runs, and the goal fails at the end if any copy passed.
 HANDOFF_FAULTS = $(HANDOFF)/faults
@@ -146,9 +191,13 @@ endef
 
 .PHONY: handoff handoff-faults $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) parent-timing
 
-handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) views-faults
+# the damaged model is compared at the slow corner with the flat timing of the parent check
+PARENT_FAULT_COMPARISON = python3 scripts/parent_timing.py $(PARENT_TOLERANCE) '$(PARENT_PATHLESS)' \
+  $(HANDOFF_FAULTS)/parent_comparison.txt slow $(PARENT)/block_slow.tsv $(HANDOFF_FAULTS)/parent_slow.tsv
+
+handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) $(PARENT)/comparison.txt views-faults
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff_damage.py spef $(HANDOFF)/ornel_lane/ornel_lane_slow.spef $(HANDOFF_FAULTS)/ornel_lane_slow.spef
 	python3 scripts/handoff_damage.py sdc $(HANDOFF)/ornel_pf/ornel_pf_func.sdc $(HANDOFF_FAULTS)/ornel_pf_func.sdc
@@ -160,6 +209,9 @@ handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS
 	$(call expect_rejection,lef,$(call layout_readback,$(HANDOFF_FAULTS)/ornel_lane.lef,$(HANDOFF)/ornel_lane/ornel_lane.gds),pin shape at)
 	$(call expect_rejection,stil_swap,$(CHAIN_CHECK) top $(HANDOFF) $(HANDOFF_FAULTS)/stil_swap --stil $(HANDOFF_FAULTS)/ornel_pf.stil,CHAIN ORDER FAIL)
 	$(call expect_rejection,stil_drop,$(CHAIN_CHECK) lane $(HANDOFF) $(HANDOFF_FAULTS)/stil_drop --stil $(HANDOFF_FAULTS)/ornel_lane.stil,CHAIN SHIFT FAIL)
+	python3 scripts/handoff_damage.py lib $(HANDOFF)/ornel_pf/ornel_pf_slow.lib $(HANDOFF_FAULTS)/ornel_pf_slow.lib
+	$(call expect_rejection,lib,{ $(call parent_model,slow,$(HANDOFF_FAULTS)/ornel_pf_slow.lib,$(HANDOFF_FAULTS)/parent_slow.tsv) \
+	  && $(PARENT_FAULT_COMPARISON); },PARENT TIMING FAIL: slow s_axil_wvalid hold)
 	@if [ -e $(HANDOFF_FAULTS)/missed ]; then \
 	  echo "HANDOFF FAULTS FAIL: not rejected: $$(cat $(HANDOFF_FAULTS)/missed | tr '\n' ' ')"; exit 1; fi
 	@echo "HANDOFF FAULTS PASS: every damaged view rejected, logs in $(HANDOFF_FAULTS)"

@@ -1,4 +1,4 @@
-"""usage: python3 scripts/handoff_damage.py spef|sdc|lef|swap|drop|antenna|driver IN OUT
+"""usage: python3 scripts/handoff_damage.py spef|sdc|lef|swap|drop|lib|antenna|driver IN OUT
 
 Writes a damaged copy of one hand-off view, or of a view's input, for the planted faults of the
 read-back and of the views, and says what it changed.
@@ -71,6 +71,23 @@ def drop_cell(text):
     return changed, f"cell {place} ({removed}) of {chain.group(1)} dropped, ScanLength {length - 1}"
 
 
+# s_axil_wvalid's hold requirement 0.1 ns longer in every table
+def lengthen_hold(text):
+    pin = re.search(r'pin\("s_axil_wvalid"\) \{', text)
+    if pin is None:
+        raise ValueError("no pin s_axil_wvalid")
+    hold = re.compile(r"timing_type : hold_rising;.*?\n      \}", flags=re.S)
+    match = hold.search(text, pin.end())
+    if match is None or "pin(" in text[pin.end():match.start()]:
+        raise ValueError("no hold arc on s_axil_wvalid")
+
+    def lengthen(values):
+        return re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.1:.5f}", values.group(0))
+
+    changed = re.sub(r"values\(.*?\);", lengthen, match.group(0), flags=re.S)
+    return text[: match.start()] + changed + text[match.end():], "hold of s_axil_wvalid 0.1 ns longer"
+
+
 def drop_antennas(text):
     changed, count = re.subn(r"^\s*ANTENNA\w+ .*\n", "", text, flags=re.M)
     if count == 0:
@@ -88,7 +105,7 @@ def hide_driver(text):
 
 
 DAMAGE = {"spef": drop_net, "sdc": misspell_port, "lef": move_pin, "swap": swap_cells, "drop": drop_cell,
-          "antenna": drop_antennas, "driver": hide_driver}
+          "lib": lengthen_hold, "antenna": drop_antennas, "driver": hide_driver}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in DAMAGE:
