@@ -165,14 +165,15 @@ $(PARENT)/parent_%.tsv: $(HANDOFF)/ornel_pf/ornel_pf_%.lib $(PARENT)/block_%.tsv
   $(PARENT_CASE)/ornel_parent.sdc scripts/parent_timing.tcl flow/lib/kit.tcl
 	$(call logged,$(@:.tsv=.log),$(call parent_model,$*,$(HANDOFF)/ornel_pf/ornel_pf_$*.lib,$@))
 
-$(PARENT)/comparison.txt: $(foreach corner,$(PARENT_CORNERS),$(PARENT)/block_$(corner).tsv $(PARENT)/parent_$(corner).tsv) \
+# the comparison of every port in comparison.txt, and the summary and verdict in comparison.log
+$(PARENT)/comparison.log: $(foreach corner,$(PARENT_CORNERS),$(PARENT)/block_$(corner).tsv $(PARENT)/parent_$(corner).tsv) \
   scripts/parent_timing.py
-	$(call parent_comparison,$@.run,$(PARENT_CORNERS)) > $(PARENT)/comparison.log 2>&1 || { cat $(PARENT)/comparison.log; exit 1; }
+	$(call parent_comparison,$(PARENT)/comparison.txt,$(PARENT_CORNERS)) > $@.run 2>&1 || { cat $@.run; exit 1; }
 	mv $@.run $@
 
 .PHONY: parent-timing
-parent-timing: $(PARENT)/comparison.txt
-	@cat $(PARENT)/comparison.log
+parent-timing: $(PARENT)/comparison.log
+	@cat $<
 
 # Planted faults: one damaged copy of each kind of view, and each read-back must reject its copy for the
 # reason planted. Every fault runs, and the goal fails at the end if any copy passed.
@@ -197,7 +198,7 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) parent-timing
 PARENT_FAULT_COMPARISON = python3 scripts/parent_timing.py $(PARENT_TOLERANCE) '$(PARENT_PATHLESS)' \
   $(HANDOFF_FAULTS)/parent_comparison.txt slow $(PARENT)/block_slow.tsv $(HANDOFF_FAULTS)/parent_slow.tsv
 
-handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) $(PARENT)/comparison.txt views-faults
+handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS) $(PARENT)/comparison.log views-faults
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff_damage.py spef $(HANDOFF)/ornel_lane/ornel_lane_slow.spef $(HANDOFF_FAULTS)/ornel_lane_slow.spef
 	python3 scripts/handoff_damage.py sdc $(HANDOFF)/ornel_pf/ornel_pf_func.sdc $(HANDOFF_FAULTS)/ornel_pf_func.sdc
