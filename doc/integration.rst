@@ -304,61 +304,51 @@ capture clk_axil_out 2.10 to 2.33 1.33 to 1.48 0.91 to 1.01
 shift   clk_axil_out 2.13 to 2.37 1.35 to 1.51 0.93 to 1.03
 ======= ============ ============ ============ ============
 
-The Liberty model of the top has no arc from clk_core to clk_axil, and it
-times every s_axil_* pin against clk_core. In the parent the timer then
-finds no path to a clock generated on the clk_axil pin and gives it no
-latency, so hold into the AXI4-Lite inputs reads as violated. It also
-captures those inputs at the clk_core edge 7.5 ns after the master's launch
-instead of 15 ns. The parent's constraints must therefore give the forwarded
-clock its latency from the table above, added to the arrival of clk_core at
-the block's pin, and must allow the AXI4-Lite paths two clk_core cycles. In
-the example below axil_input_pins and axil_output_pins hold the block's
-s_axil_* input and output pins::
+Each Liberty view of the top carries the forwarded clock. Its clk_axil pin
+has a clock-to-output arc from clk_core, which gives the delay of the table
+above as a function of the load on the pin, and every s_axil_* check and
+delay is referred to the clk_axil pin, from which the budgets count. The
+parent declares the forwarded clock on the block's pin and propagates it,
+and the timer then takes its latency from the view at every corner::
 
-   create_generated_clock -name clk_axil -source [get_pins u_pf/clk_core] \
-       -master_clock clk_core -divide_by 2 [get_pins u_pf/clk_axil]
-   set_clock_latency -source -early 2.45 [get_clocks clk_axil]
-   set_clock_latency -source -late 2.71 [get_clocks clk_axil]
-   set_multicycle_path -setup 2 -end -from [get_clocks clk_axil] -to $axil_input_pins
-   set_multicycle_path -hold 1 -end -from [get_clocks clk_axil] -to $axil_input_pins
-   set_multicycle_path -setup 2 -start -from [get_clocks clk_core] \
-       -through $axil_output_pins -to [get_clocks clk_axil]
-   set_multicycle_path -hold 1 -start -from [get_clocks clk_core] \
-       -through $axil_output_pins -to [get_clocks clk_axil]
+   create_generated_clock -name clk_axil -source [get_ports clk_core] \
+       -divide_by 2 [get_pins u_pf/clk_axil]
+   set_propagated_clock [all_clocks]
 
-The latencies shown are those of func at the slow corner. These constraints
-were tried on a parent that holds only the block and brings its s_axil_*
-pins out to ports at the 7.5 ns budgets against the forwarded clock, with
-minimum input and output delays of 0 as in the block's own constraints. The
-slow and fast models of release 1.1 (run 45) were read, each with the latencies of its
-corner from the table. The timer then checked the inputs against the
-clk_core edge 15 ns after the launch and hold at the launch edge. With the
-models of release 1.0 it did not finish within 30 minutes without
--master_clock.
+No latency figure and no multicycle path is needed. The master launches and
+captures on clk_axil edges 15 ns apart, and the timer removes the pessimism
+of the clock path up to the pin, which both ends share, as the block's own
+timing does. The parent applies the block's 5% derates, because the view's
+delays, on these pins as on every other, are written without them. OpenSTA
+notes each arc from the clk_axil output with warning 1212 ("timing group
+from output port") and builds it, and ``suppress_message STA 1212`` silences
+them.
 
-In that parent the model's slack on the s_axil_* paths differs from the
-block's own timing by -1.1 to +3.3 ns. The table gives the worst slack of
-each check in the parent and in the flat timing of the final netlists of
-runs 43 and 44 with their parasitics and the committed func constraints,
-which hold the same budgets at the clk_axil pin. This comparison was not
-repeated on the models of release 1.2.
+The arcs hold for the load of the block's constraints on clk_axil, 0.020 pF.
+A heavier load delays the pin but not the block's AXI4-Lite registers, so
+the view then moves those registers with the pin. At the slow corner each
+further fF on clk_axil makes the master's paths about 5 ps too
+optimistic in the view (about 2 ps at the fast corner). The parent should
+therefore buffer clk_axil close to the pin.
 
-======= ===== ========== ========= ========== =========
-Pins    Check Slow model Slow flat Fast model Fast flat
-              (ns)       (ns)      (ns)       (ns)
-======= ===== ========== ========= ========== =========
-inputs  setup 3.40       4.37      5.81       6.12
-inputs  hold  3.20       0.44      1.34       0.12
-outputs setup 8.61       5.35      8.04       6.51
-outputs hold  -0.27      0.81      -0.13      0.32
-======= ===== ========== ========= ========== =========
-
-The model overstates the hold slack of the inputs and the setup slack of the
-outputs. The negative hold slack of the outputs comes from the model alone,
-because the flat timing meets it at both corners. The parent must therefore
-keep its side of every s_axil_* path within the 7.5 ns budget, as the block
-does on its side, and time these paths with the hand-off netlist and SPEF
-wherever it needs more than the budget.
+The model writer gives clk_axil no arc and refers the s_axil_* arcs to
+clk_core, with each end's clock path counted apart. Kept on clk_core, those
+arcs would need the parent to restore the divide-by-2 edges by multicycle
+paths and to set the forwarded clock's latency by hand, and they still could
+not give back the shared clock path's pessimism. That pessimism, 0.15 to
+0.22 ns at the slow corner in the views of release 1.2
+(runs/r20_parent_timing.rst), cannot be folded into a clk_core arc, because
+an output's early delay would then have to exceed its late one. Referring the
+arcs to the pin times them as the block's constraints do. The writer has no
+option for either, so the views step of the top (scripts/forwarded_clock.tcl)
+measures, in each corner's session, every s_axil_* path against the clk_axil
+pin with the budgets set to zero, and writes a second model with the divided
+clock treated as data, whose only use is its clk_core to clk_axil arc.
+scripts/forwarded_clock.py then puts that arc on the clk_axil pin and refers
+each s_axil_* table to it, keeping the table's shape along the data pin's
+transition or the load and moving it to the measured value at the measured
+condition. It stops on any table or figure that does not match.
+``make handoff`` checks the result in a parent ("Parent timing check").
 
 Insertion delay
 ---------------
@@ -635,7 +625,10 @@ is extracted once from its DEF with the kit's OpenRCX rules
 extraction's capacitance as in the table, which equals sign-off's
 extraction. The timing models are written from the final database and that
 corner's parasitics, one corner a session, because a session with several
-corners loaded gives the fast model the slow clock-to-output delays. The
+corners loaded gives the fast model the slow clock-to-output delays. They are
+timed from a copy of the constraints without the driving cells, because the
+model writer would otherwise count the clock port's driver into every arc,
+and the top's models carry the forwarded clock ("Forwarded clk_axil"). The
 hand-off SPEF files are those per-corner parasitics, so the hand-off netlist,
 SPEF and SDC reproduce sign-off's timing.
 
@@ -670,6 +663,223 @@ lane flops carry the lane instance and a slash
 (``g_lane[0].u_lane/...``). ScanMasterClock is clk_test at the top, where the
 five shift phases are generated inside the block, and clk_lane at the lane.
 
+Parent timing check
+-------------------
+
+``make handoff`` also times a parent that holds only the block and brings
+every pin out to a port of its own (tests/cases/parent). Its constraints
+give each port the block's budget and board side: clk_core and clk_vid at
+their ports, the forwarded clock as above, the uncertainty and the 5%
+derates of the block, a sg13g2_buf_4 driving every input and 0.020 pF on
+every output. The frame store, descriptor, video and test neighbours count
+their budgets from the clock arrival at the block's reference register, as
+the hand-off SDC does, which is taken from the flat timing below. The
+parent is timed with the top's hand-off Liberty alone, one corner a session,
+and compared with the top's flat timing: the hand-off netlists of both
+levels, each lane's SPEF read under its instance, and the hand-off SDC of
+func. The check compares the worst setup and hold slack of the paths through
+every s_axil_* port, and through one input and one output of each other
+interface, at each edge, at the slow and fast corners. It fails on a
+difference over 50 ps, on a port with a path in one timing only, on a table
+line that does not parse, and on any warning of the timer other than the
+1212 of the clk_axil arcs. The low address bits and the response outputs
+time no path in either, because the registers ignore the bits and the
+responses are always OKAY, and they are listed as such. ``make
+handoff-faults`` gives the check a model in which the hold of s_axil_wvalid
+is 0.1 ns longer, and the check rejects it.
+
+On the release 1.2 databases of runs 61 and 62 the check passed, with 848
+slacks compared and the largest difference +0.023 ns (runs/r20_parent_timing.rst).
+The table gives the s_axil_* ports of least slack and of largest difference
+and the other ports compared. Slacks are in ns, the model's slack less the
+flat slack is the difference, and setup and hold are the worst of both
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 10 10 10 10
+
+   * - Port
+     - Check
+     - Slow model
+     - Slow flat
+     - Difference
+     - Fast model
+     - Fast flat
+     - Difference
+   * - s_axil_wvalid
+     - setup
+     - 4.530
+     - 4.530
+     - -0.000
+     - 6.182
+     - 6.182
+     - +0.001
+   * - s_axil_wstrb[2]
+     - hold
+     - 0.430
+     - 0.424
+     - +0.006
+     - 0.119
+     - 0.119
+     - +0.001
+   * - s_axil_wstrb[0]
+     - hold
+     - 0.650
+     - 0.665
+     - -0.015
+     - 0.196
+     - 0.209
+     - -0.014
+   * - s_axil_arready
+     - setup
+     - 5.597
+     - 5.580
+     - +0.017
+     - 6.589
+     - 6.586
+     - +0.003
+   * - s_axil_rdata[19]
+     - hold
+     - 0.787
+     - 0.787
+     - +0.000
+     - 0.310
+     - 0.309
+     - +0.001
+   * - fs_rsp_valid
+     - setup
+     - 0.967
+     - 0.965
+     - +0.002
+     - 2.511
+     - 2.510
+     - +0.001
+   * - fs_rsp_valid
+     - hold
+     - 0.987
+     - 0.977
+     - +0.010
+     - 0.340
+     - 0.339
+     - +0.001
+   * - fs_req_valid
+     - setup
+     - 1.335
+     - 1.327
+     - +0.007
+     - 2.703
+     - 2.703
+     - -0.000
+   * - fs_req_valid
+     - hold
+     - 1.790
+     - 1.791
+     - -0.000
+     - 0.637
+     - 0.635
+     - +0.002
+   * - desc_valid
+     - setup
+     - 0.984
+     - 0.992
+     - -0.007
+     - 2.972
+     - 2.977
+     - -0.005
+   * - desc_valid
+     - hold
+     - 0.622
+     - 0.605
+     - +0.017
+     - 0.202
+     - 0.195
+     - +0.007
+   * - desc_ready
+     - setup
+     - 0.544
+     - 0.546
+     - -0.002
+     - 0.987
+     - 0.987
+     - -0.001
+   * - desc_ready
+     - hold
+     - 0.588
+     - 0.586
+     - +0.002
+     - 0.202
+     - 0.202
+     - +0.000
+   * - vid_ready
+     - setup
+     - 4.163
+     - 4.160
+     - +0.003
+     - 5.967
+     - 5.965
+     - +0.002
+   * - vid_ready
+     - hold
+     - 1.129
+     - 1.117
+     - +0.012
+     - 0.422
+     - 0.422
+     - +0.001
+   * - vid_valid
+     - setup
+     - 4.861
+     - 4.851
+     - +0.010
+     - 6.367
+     - 6.367
+     - +0.000
+   * - vid_valid
+     - hold
+     - 1.900
+     - 1.896
+     - +0.004
+     - 0.675
+     - 0.674
+     - +0.002
+   * - scan_in[0]
+     - setup
+     - 1.508
+     - 1.512
+     - -0.004
+     - 2.714
+     - 2.719
+     - -0.004
+   * - scan_in[0]
+     - hold
+     - 1.086
+     - 1.063
+     - +0.023
+     - 0.415
+     - 0.408
+     - +0.007
+   * - mbist_done
+     - setup
+     - 2.531
+     - 2.522
+     - +0.009
+     - 3.136
+     - 3.136
+     - -0.000
+   * - mbist_done
+     - hold
+     - 0.809
+     - 0.807
+     - +0.002
+     - 0.286
+     - 0.284
+     - +0.002
+
+The s_axil_* ports differ by at most 17 ps at the slow corner and 14 ps at
+the fast one. The resets and mbist_start are asynchronous at the block and
+are not timed in the parent.
+
 Known limits
 ============
 
@@ -686,10 +896,10 @@ cell count                       107,982 placed (4 x 22,272 + 18,894) against  r
 sustained 1x1 and 2x1 traffic    about 4 pixels per 12 cycles a lane           specification
                                  (44 Mpixel/s), limited by the 4-entry output
                                  FIFO
-timing model at the s_axil_*     overstates the hold slack of the inputs and   release 1.1,
-                                                                               run 45
-pins                             the setup slack of the outputs (table under
-                                 "Forwarded clk_axil")
+load on clk_axil                 the timing model's s_axil_* arcs hold for     record
+                                 0.020 pF on clk_axil; each further fF makes   r20_parent_timing
+                                 the master's paths about 5 ps optimistic at
+                                 the slow corner
 ================================ ============================================= =================
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
