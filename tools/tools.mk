@@ -84,6 +84,10 @@ define run_unit_equivalence
   grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9]*)' eqcheck.log; exit $$status )
 endef
 
+# lines of the router's log: a finished global route, and overflow left after one
+ROUTE_DONE_LINE = [INFO GRT-0014] Routed nets
+ROUTE_OVERFLOW_LINE = GRT-9010
+
 # $(call unit_equivalence_log,DIR) and the lines in it that tell a difference
 unit_equivalence_log = $(1)/eqcheck.log
 UNIT_EQUIVALENCE_FINDINGS = Verdict|diagnosis
