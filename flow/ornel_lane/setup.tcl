@@ -21,6 +21,7 @@ set strap_m5_pitch 45.36
 set strap_tm1_width 3.2
 set strap_tm1_spacing 4.0
 set strap_tm1_pitch 45.6
+set rail_via_columns 2
 
 # ports on the spine edge, listed from south to north on each side of the clock pin
 set ports_south {
