@@ -57,7 +57,7 @@ include scripts/growth.mk
 include model/Makefile.model
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane equivalence-lane \
-  synth-top floorplan-top global-place-top place-top pictures FORCE \
+  synth-top floorplan-top global-place-top place-top pictures channel-picture FORCE \
   cts-lane global-route-lane route-lane final-lane views-lane-final cts-top global-route-top route-top final-top
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -202,5 +202,14 @@ doc/layout/%.png: $(BUILD)/%/6_final.odb scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$*/6_final.def IMAGE_FILE=$@ \
 	  BLOCK_LEFS="$(filter %.lef,$(abspath $(BLOCK_VIEWS_$*)))" openroad -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	magick $@ -colors 32 $@
+
+# the lane's cache channel at global route, with the router's overflowing gcell edges outlined
+CHANNEL_AREA = 110 1040 350 1200
+CHANNEL_IMAGE ?= doc/layout/ornel_lane_channel.png
+channel-picture: $(LANE)/5_global_route.odb scripts/picture.tcl scripts/overflow_boxes.py
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LANE)/5_global_route.def IMAGE_FILE=$(CHANNEL_IMAGE) AREA="$(CHANNEL_AREA)" \
+	  openroad -exit scripts/picture.tcl > $(LANE)/logs/channel_picture.log 2>&1
+	python3 scripts/overflow_boxes.py $(LANE)/reports/5_global_route.congestion.rpt "$(CHANNEL_AREA)" $(CHANNEL_IMAGE)
+	magick $(CHANNEL_IMAGE) -colors 32 $(CHANNEL_IMAGE)
 
 FORCE:

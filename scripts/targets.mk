@@ -14,10 +14,10 @@ FLAT_MODES = func mbist capture shift
 
 .PHONY: targets targets-faults shift-edges shift-edges-lane shift-edges-top shift-edges-fault hold-buffers \
   hold-buffers-lane hold-buffers-top hold-buffers-fault flat-timing flat-timing-lane flat-timing-top \
-  flat-timing-fault ir-drop ir-drop-lane ir-drop-top ir-drop-fault
+  flat-timing-fault ir-drop ir-drop-lane ir-drop-top ir-drop-fault route-overflow route-overflow-fault
 
-targets: shift-edges hold-buffers flat-timing ir-drop
-targets-faults: shift-edges-fault hold-buffers-fault flat-timing-fault ir-drop-fault
+targets: shift-edges hold-buffers flat-timing ir-drop route-overflow
+targets-faults: shift-edges-fault hold-buffers-fault flat-timing-fault ir-drop-fault route-overflow-fault
 
 # the per-mode and per-load goals below are patterns, which make never applies to a phony target
 
@@ -71,6 +71,20 @@ shift-edges-fault: $(LANE_FINAL) $(TOP_FINAL)
 	$(call expect_failure,$(TARGET_STA) scripts/shift_edges.tcl,$(CHECKS)/shift_edges_fault.log,$(flat_top_env) \
 	  NETLIST=$(CHECKS)/fault/moved_clock.v MODES=shift WORK_DIR=$(CHECKS)/shift_edges_fault $(shift_env) SHIFT_SPREAD_NS= \
 	  SHIFT_CLOCKS=5,^clock insertion,SHIFT EDGES FAIL)
+
+# global-route overflow, after the first route, the incremental route behind repair and antenna repair
+ROUTE_LOGS = $(LANE)/logs/5_global_route.log $(BUILD)/ornel_pf/logs/5_global_route.log
+route_env = ROUTE_DONE_LINE='$(ROUTE_DONE_LINE)' ROUTE_OVERFLOW_LINE='$(ROUTE_OVERFLOW_LINE)'
+
+route-overflow: $(LANE)/5_global_route.odb $(BUILD)/ornel_pf/5_global_route.odb
+	env $(route_env) scripts/route_overflow.sh $(ROUTE_LOGS)
+
+# must fail on the lane's log with one overflow line added
+route-overflow-fault: $(LANE)/5_global_route.odb
+	mkdir -p $(CHECKS)/fault
+	cp $(LANE)/logs/5_global_route.log $(CHECKS)/fault/overflow_route.log
+	echo '$(ROUTE_OVERFLOW_LINE) 1 gcell edges exceed the adjusted capacity by 1 tracks' >> $(CHECKS)/fault/overflow_route.log
+	if env $(route_env) scripts/route_overflow.sh $(CHECKS)/fault/overflow_route.log; then echo "passed a damaged input"; exit 1; fi
 
 # hold repair cells
 HOLD_LIMIT_PCT = 10

@@ -6,6 +6,8 @@ if {![info exists setup_margin]} {
   set setup_margin 0
 }
 
+# the router writes its report only where overflow is left
+file delete -force $result_dir/reports/5_global_route.congestion.rpt
 global_route -congestion_report_file $result_dir/reports/5_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_before_repair
