@@ -856,8 +856,10 @@ The lane is one hardened layout, placed twice in R0 west of the spine and
 twice mirrored (MY) east of it. Every port is on the long edge that faces the
 spine. The SRAMs are turned so that their 702.83 um pin edge is vertical, and
 form two strips of two. The outer strip lies against the outer edge with its
-pins facing the spine, and the inner strip faces it across a cache channel of
-about 40 um. The channel holds the SRAM address registers, the fill input
+pins facing the spine (R90), and the inner strip, mirrored (MXR90), faces it
+across a cache channel of about 40 um. Mirrored, each pin of an inner bank lies
+at the same height as its twin on the outer bank, so the nets that the two
+banks share cross the channel rather than run along it. The channel holds the SRAM address registers, the fill input
 register that writes the banks, the read capture registers and the MBIST
 comparators. The main logic fills the region
 between the inner strip and the spine edge.
@@ -866,7 +868,10 @@ Over the inner strip only Metal5 is free, so the 128-bit fill path, the quad
 read path and the bank addresses (about 300 nets) cross it on Metal5, and the
 Metal5 straps over that strip are narrow and sparse. The lane routes on
 Metal1 to Metal5. Its grid is Metal5 (horizontal) and TopMetal1 (vertical),
-with its supply pins on TopMetal1.
+with its supply pins on TopMetal1. One TopMetal1 pair runs down the cache
+channel, and each rail joins a TopMetal1 strap through a via stack two cuts
+wide, so that the Metal2 and Metal4 tracks under the straps stay open for the
+nets along the channel.
 
 Top
 ---
