@@ -49,10 +49,13 @@ foreach macro [concat $lanes $reorder] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ports
-# North ports stay within the spine, because no top-level wire can cross a lane.
+# North ports stay within the spine, because no top-level wire can cross a lane. South ports stay between
+# the reorder memories, under the spine's south end that serves them. Spread over the whole edge, the
+# frame-store and video buses ran along the register strip under the memories, and at the memories'
+# inner corners the strip overflowed.
 set spine_west [expr {$west_x + $lane_width}]
 set spine_east $east_x
-place_port_row [ordered_ports $ports_south] south $pin_layer [expr {$core_margin + $edge_margin}] [expr {$die_width - $core_margin - $edge_margin}]
+place_port_row [ordered_ports $ports_south] south $pin_layer [expr {$west_x + $memory_width + $macro_halo}] [expr {$memory_east_x - $macro_halo}]
 place_port_row [ordered_ports $ports_north] north $pin_layer [expr {$spine_west + $edge_margin}] [expr {$spine_east - $edge_margin}]
 
 # power grid
