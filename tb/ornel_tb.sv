@@ -1409,6 +1409,7 @@ module ornel_tb;
     current_frame = register_frame();
     send_traffic(100, 4, 60, 200, 1000);
     wait_idle();
+    run_capture_reset_pulses();
   endtask
 
   task automatic run_limits();
@@ -1850,6 +1851,7 @@ module ornel_tb;
 
   task automatic run_hazards();
     run_one_lane_fills();
+    run_shared_tiles();
     new_frame(32'h0C00_0000, 16, 8);
 
     // one-subsample pixels on tile corners, each quad on four tiles
@@ -1887,6 +1889,162 @@ module ornel_tb;
     end
     axil_write(ADDR_RUN, 32'd8);
     check_underrun();
+  endtask
+
+  // Shared tiles. Each of four regions goes to its own lane, with RUN at 1 and every stage sent once
+  // for each region in turn. Pixel a reads the region's tiles (0..1, 0..1) and pixel b, stepped
+  // backwards, the tiles (1..2, 0..1), so both need tiles (1, 0) and (1, 1), and b reads (1, 0) only
+  // in its last subsamples. Three more pixels hold the other ten tiles of the region, and a last one
+  // needs a new tile. Tile (1, 0) is the first that b's warm-up copy allocates, so after 16
+  // allocations it sits at the replacement pointer. The new tile must take a slot that no queued
+  // pixel needs, so no row pair may be requested twice. One-subsample pixels on tiles of their own
+  // first move the pointer, so that each round puts tile (1, 0) into another of the 16 slots.
+  localparam int SHARED_REGIONS = 4;
+  localparam int SHARED_REGION_WIDTH = 48;
+
+  // stages: b forwards, a, b, the three holders, the new tile
+  function automatic descriptor_t shared_desc(int stage, int region);
+    int u;
+    u = 16 * SHARED_REGION_WIDTH * region;
+    case (stage)
+      0: return make_desc(u + 16 * 16, 16 * 8, 1920, 0, 0, 1920);
+      1: return make_desc(u + 16 * 8, 16 * 8, 1920, 0, 0, 1920);
+      2: return make_desc(u + 16 * 16, 16 * 8, -1920, 0, 0, -1920);
+      3: return make_desc(u + 16 * 32, 16 * 8, 1920, 0, 0, 1920);
+      4: return make_desc(u + 16 * 32, 16 * 24, 1920, 0, 0, 1920);
+      5: return make_desc(u + 16 * 20, 16 * 24, 1920, 0, 0, 1920);
+      default: return make_desc(u + 16 * 4, 16 * 28, 256, 0, 0, 256);
+    endcase
+  endfunction
+
+  function automatic descriptor_t pointer_desc(int tile, int region);
+    return make_desc(16 * SHARED_REGION_WIDTH * region + 16 * (8 * (tile % 5) + 4), 16 * (8 * (4 + tile / 5) + 4),
+                     256, 0, 0, 256);
+  endfunction
+
+  function automatic void add_tiles(descriptor_t desc, ref logic tiles[int]);
+    logic [31:0] pairs[$];
+    footprint_pairs(desc, grid_size(desc.dudx, desc.dvdx), grid_size(desc.dudy, desc.dvdy), current_frame, pairs);
+    foreach (pairs[i]) tiles[int'((pairs[i] - current_frame.base) >> 8)] = 1'b1;
+  endfunction
+
+  task automatic send_shared_stage(int stage);
+    for (int region = 0; region < SHARED_REGIONS; region++) send(shared_desc(stage, region));
+  endtask
+
+  task automatic run_shared_tiles();
+    axil_write(ADDR_RUN, 32'd1);
+    axil_write(ADDR_BUDGET, 32'd128);
+    new_frame(32'h0F00_0000, 24, 8);
+    wait_idle();
+    current_frame = register_frame();
+
+    // the scenario's tiles in the reference model
+    for (int region = 0; region < SHARED_REGIONS; region++) begin
+      logic held[int];
+      logic forwards[int];
+      logic backwards[int];
+      for (int stage = 1; stage <= 5; stage++) add_tiles(shared_desc(stage, region), held);
+      check(held.num() == 16, $sformatf("shared tiles: region %0d holds %0d tiles, want 16", region, held.num()));
+      add_tiles(shared_desc(0, region), forwards);
+      add_tiles(shared_desc(2, region), backwards);
+      check(forwards.num() == 4 && backwards.num() == 4, "shared tiles: pixel b does not span 2x2 tiles");
+      foreach (forwards[tile]) check(backwards.exists(tile), "shared tiles: pixel b and its warm-up copy differ");
+    end
+
+    for (int slot = 0; slot < ornel_pkg::SLOTS; slot++) begin
+      core_reset();
+      core_cycles(8);
+      start_fill_count();
+      for (int tile = 0; tile < slot; tile++) begin
+        for (int region = 0; region < SHARED_REGIONS; region++) send(pointer_desc(tile, region));
+      end
+      wait_idle();
+      send_shared_stage(0);
+      wait_idle();
+      send_shared_stage(1);
+      for (int stage = 3; stage <= 5; stage++) send_shared_stage(stage);
+      wait_idle();
+
+      // a, b, the three holders and the new tile, back to back
+      for (int stage = 1; stage <= 6; stage++) send_shared_stage(stage);
+      wait_idle();
+      check_fill_count($sformatf("shared tile in slot %0d", slot));
+    end
+    count_pairs = 1'b0;
+    axil_write(ADDR_RUN, 32'd8);
+    axil_write(ADDR_BUDGET, 32'd56);
+  endtask
+
+  // Core reset pulses in capture mode. Every reset synchronizer passes rst_core_n in test mode, so a
+  // pulse that falls and rises between two clk_test edges clears the core with no clock edge. The
+  // pulses come zero to three cycles after a frame-store request, while the fill arbiter issues reads,
+  // and after each one fs_req_valid must stay low while no descriptor is sent. The port monitors are
+  // paused for the edge after each pulse, because they see the reset only at clock edges.
+  task automatic run_capture_reset_pulses();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    discard_expected();
+    @(negedge clk_test);
+    test_mode = 1'b1;
+    follow_test_clock = 1'b1;
+    check_values = 1'b0;
+    mirror_axil_reset();
+    repeat (4) @(negedge clk_test);
+    current_frame = register_frame();
+    rst_core_n = 1'b1;
+    core_cycles(4);
+
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      int waited;
+      int requests;
+      send_traffic(80, 4, 120, 200, 1000, 0, 1'b1);
+      waited = 0;
+      do begin
+        @(posedge clk_test);
+        waited++;
+      end while (!(fs_req_valid === 1'b1 && fs_req_ready === 1'b1) && waited < 2000);
+      check(waited < 2000, $sformatf("capture reset pulse %0d: no frame-store request", pulse));
+      repeat (pulse % 4) @(posedge clk_test);
+      #2.0;
+      checks_on = 1'b0;
+      rst_core_n = 1'b0;
+      core_reset_time = $realtime;
+      discard_expected();
+      mirror_axil_reset();
+      #1.0;
+      current_frame = register_frame();
+      rst_core_n = 1'b1;
+      @(posedge clk_core);
+      @(negedge clk_core);
+      checks_on = 1'b1;
+      requests = 0;
+      repeat (40) begin
+        @(posedge clk_test);
+        if (fs_req_valid !== 1'b0) requests++;
+      end
+      check(requests == 0, $sformatf("capture reset pulse %0d: fs_req_valid high in %0d cycles with no descriptor sent",
+                                     pulse, requests));
+    end
+    send_traffic(100, 4, 120, 200, 1000, 0, 1'b1);
+    wait_idle();
+
+    @(negedge clk_test);
+    rst_core_n = 1'b0;
+    rst_vid_n = 1'b0;
+    rst_axil_n = 1'b0;
+    core_reset_time = $realtime;
+    discard_expected();
+    mirror_axil_reset();
+    repeat (2) @(negedge clk_test);
+    test_mode = 1'b0;
+    follow_test_clock = 1'b0;
+    check_values = 1'b1;
+    release_resets();
+    current_frame = register_frame();
+    send_traffic(100, 4, 60, 200, 1000);
+    wait_idle();
   endtask
 
   // watchdog
