@@ -52,6 +52,7 @@ include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/units.mk
 include scripts/unit_equivalence.mk
+include scripts/formal.mk
 include scripts/signoff.mk
 include scripts/growth.mk
 include model/Makefile.model
