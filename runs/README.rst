@@ -74,6 +74,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 61   a6e57f6    ornel_lane sign-off, whole  +0.515    0       +0.050       15         0        400,251 um2  `r19_release_1_2`_
 62   a6e57f6    ornel_pf   sign-off, whole  +0.466    0       +0.071       1          0        351,446 um2  `r19_release_1_2`_
 63   a6e57f6    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r19_release_1_2`_
+64   89ec792    ornel_lane bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r20_bench_survivors`_
+65   89ec792    ornel_pf   bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r20_bench_survivors`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -95,6 +97,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r17_release_rerun: r17_release_rerun.rst
 .. _r18_release_1_2_area: r18_release_1_2_area.rst
 .. _r19_release_1_2: r19_release_1_2.rst
+.. _r20_bench_survivors: r20_bench_survivors.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -106,7 +109,8 @@ script on commit 17aa62d, which passed, and run 51 the same on commit ebf22bf, w
 mutant bar. Runs 52 to 54 ran the lane's mutants alone. Runs 55 to 60 are the development runs of release 1.2: run 59
 passed every check that did not read the lane's report, which it looked for in another folder, and run 60
 ran those checks once the report was there: power, IR, LVS and DRC passed, and levels failed because the
-lane's report of run 58 failed its record check. Runs 61 to 63 are the release run of release 1.2.
+lane's report of run 58 failed its record check. Runs 61 to 63 are the release run of release 1.2. Runs 64
+and 65 ran the function checks of the testbench with its port tests of the unit-bench survivors.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
