@@ -1421,6 +1421,103 @@ stale marking is not exercised there. The 4-beat count, fs_rsp_last and skew
 between the block's and the frame store's reset releases are not modelled.
 model/murphi/README.rst lists each trace and the testbench case made from it.
 
+Mutant survivors
+----------------
+
+The sign-off command's mutant check runs every testbench run against each
+mutant it draws, and at the lane level all four lanes of the top carry the
+mutant. Release 1.2 left the reachable survivors of both levels to planted
+faults of the unit benches. Two sequences of the testbench now reach them at
+the ports, and a proof covers a claim term that no input reaches.
+
+**Shared tiles** (hazards run). With RUN at 1 and BUDGET at 128, each of
+four frame regions goes to its own lane, one stage of pixels for each region
+in turn. In each region pixel a reads tiles (0..1, 0..1) and pixel b, whose
+Jacobian terms are negative, tiles (1..2, 0..1), so b reads the shared tile
+(1, 0) only in its last subsamples. Three more pixels hold the other ten
+tiles of the region, and a sixth needs a new tile. Warm-up copies load every
+tile first, b's copy before the others, so the shared tile is at the
+replacement pointer when the new tile is allocated. The prefetcher claims the
+shared tile for b while a still holds it, so the slot must stay unreleased
+until b has finished, and the new tile takes one of a's own slots. No row pair
+may be requested twice. One-subsample pixels on tiles of their own first move
+the pointer, and the sequence is repeated with the shared tile in each of the
+16 slots.
+
+**Core reset pulses in capture mode** (resets run). In test mode every reset
+synchronizer passes rst_core_n, so a pulse between two clk_test edges clears
+the core with no clock edge. The run sends traffic in capture mode and applies
+eight 1 ns pulses, each zero to three clk_test cycles after a frame-store
+request. After each pulse fs_req_valid must stay low for 40 cycles while no
+descriptor is sent, as after any core reset.
+
+**Demand claim and release** (``make formal``). A demand claim also takes a
+slot that is released in the same cycle. A PDR proof on the tag stage and the
+prefetcher, connected as in the lane control and driven by a stepper model
+that presents one pixel's quads at a time in queue order and holds a stalled
+quad, shows that no demand claim is made in a cycle with a release, so that
+term is never reached. The demand register always holds a miss of the pixel in
+the stepper, and the prefetcher drops it in the cycle of that pixel's release.
+A cover run shows that demand claims of held slots, demands and releases each
+occur. ``make formal-faults`` charges a demand to the pixel released last, and
+the proof fails.
+
+The new sequences catch these mutants of release 1.2's draws (runs 64 and
+65):
+
+====== ====== ================================================== ===================
+Level  Mutant Change                                             Caught by
+====== ====== ================================================== ===================
+lane   107    a walk claims only released slots, and a demand    shared tiles
+              claim takes any slot (one slot's term)
+lane   111    slot 0 is never claimed                            shared tiles
+top    92     lane 1's slot 0 as in lane mutant 107              shared tiles
+top    96     the fill arbiter's index_valid is not reset        reset pulses
+====== ====== ================================================== ===================
+
+The other survivors change nothing that the specification defines at the
+ports, and planted faults of the unit benches stand in for them:
+
+====== ====== ================================================== ===================================================
+Level  Mutant Change                                             Why no port test sees it
+====== ====== ================================================== ===================================================
+lane   8      routing entry 1 never read as stale                cfg_invalidate reaches the lanes only at a frame
+                                                                 start on a drained block, two edges after the last
+                                                                 beat of the last fill is written, or after MBIST,
+                                                                 which is entered idle, so no entry is stale when
+                                                                 it is read
+lane   24     bit 12 of the prefetcher's doubled y reach at 0    the reach of three or four rows stays below that
+                                                                 bit, because every Jacobian term is below 8
+lane   28     the walk reads entry 0 of the other wrap ahead     each walk starts about three cycles later, with
+                                                                 the same requests and pixels; the raster rates
+                                                                 fall slightly and stay above their bars
+lane   29     the sample register's valid bit is not reset       the lane's reset synchronizer holds the lane in
+                                                                 reset for two clock edges, which clear it. In test
+                                                                 mode a pulse between edges can leave it set, but
+                                                                 the sample carries first and last at 0 and only
+                                                                 adds to an accumulator sum that the next pixel's
+                                                                 first subsample overwrites
+lane   100    bit 3 of the march address cleared while idle or   every run and port reloads the address, and no
+              between the ports                                  memory operation uses it meanwhile. Only the
+                                                                 memory bypass in capture mode carries it, into
+                                                                 pixels whose values are not defined
+lane   105    the lane's mbist_en register stuck at 1            the top raises the lanes' mbist_start only in
+                                                                 mbist mode
+lane   110    the march engine's done lasts one cycle            the top starts all five engines at one edge and
+                                                                 they finish together, so the sequencer sees every
+                                                                 done in the same cycle
+top    23     a carry bit of a step vector's carry-save sum      it never moves a rounded step
+              inverted
+top    25     lane 2's shift phase inverted                      the RTL has no scan chains (scan_out is 0); the
+                                                                 gate-level scan bench checks the phases
+top    97     output FIFO entry 2 loads every result             it shows only while results wait in the output
+                                                                 FIFO, which no top-level run holds (tb/pending)
+====== ====== ================================================== ===================================================
+
+The lane's mutant 10, a step vector's first carry-save sum bit at 0, changes
+no output, and the sign-off command proves it under a CPU-time limit. The
+lane's bar over all modules (26 of 30) therefore still has no margin.
+
 
 RTL freeze
 ==========
