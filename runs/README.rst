@@ -74,6 +74,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 61   a6e57f6    ornel_lane sign-off, whole  +0.515    0       +0.050       15         0        400,251 um2  `r19_release_1_2`_
 62   a6e57f6    ornel_pf   sign-off, whole  +0.466    0       +0.071       1          0        351,446 um2  `r19_release_1_2`_
 63   a6e57f6    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r19_release_1_2`_
+64   89ec792    ornel_lane bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
+65   89ec792    ornel_pf   bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -96,6 +98,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r18_release_1_2_area: r18_release_1_2_area.rst
 .. _r19_release_1_2: r19_release_1_2.rst
 .. _r20_parent_timing: r20_parent_timing.rst
+.. _r23_bench_survivors: r23_bench_survivors.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -109,7 +112,8 @@ passed every check that did not read the lane's report, which it looked for in a
 ran those checks once the report was there: power, IR, LVS and DRC passed, and levels failed because the
 lane's report of run 58 failed its record check. Runs 61 to 63 are the release run of release 1.2. The
 record `r20_parent_timing`_ has no run of its own: it times the top's Liberty views in a parent on the
-databases of runs 61 and 62.
+databases of runs 61 and 62. Runs 64
+and 65 ran the function checks of the testbench with its port tests of the unit-bench survivors.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
