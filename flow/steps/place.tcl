@@ -2,6 +2,10 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/setup.tc
 
 load_stage 3_global_place
 set_routing_layers -signal $signal_layers
+
+# Global placement leaves a few cells over the hard blocks, and legalization moves them hundreds of
+# microns. They are legalized before the repair, which would otherwise time wires that are then changed.
+detailed_placement
 estimate_parasitics -placement
 
 # scan_en is held by case analysis here, so its case is lifted while the repair builds its buffer tree
