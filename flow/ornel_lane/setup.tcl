@@ -45,3 +45,8 @@ set scan_bands 8
 set scan_exclude {}
 
 set placement_density 0.62
+
+# setup margins of the timing repairs, by stage
+set placement_setup_margin 0.0
+set clock_tree_setup_margin 0.0
+set global_route_setup_margin 0.0

@@ -11,11 +11,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 # Hold into the reorder memories needs 100 ps more than the timer's own estimate at the fast corner.
 set hold_margin 0.1
 
-# Setup on the global routes is repaired with 200 ps in hand. Without it the fill arbiter's join compare,
-# the top's worst path, fell from +0.426 to +0.108 ns at sign-off when the diodes at the lane pins went,
-# because the repair sized that path differently.
-set setup_margin 0.2
-
 # modes whose hold is repaired beside the functional one
 # None at the top. The test clock reaches the multiplexers with over 2 ns of spread, so capture and
 # shift hold misses are beyond repair by delay cells, which cost functional setup slack instead. In

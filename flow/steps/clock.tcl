@@ -21,19 +21,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $clock_tree_setup_margin
 
 # setup and hold in the test modes that the level repairs, then setup alone in the others
 add_timing_modes $test_modes
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $clock_tree_setup_margin
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $names_before]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $clock_tree_setup_margin
 }
 
 detailed_placement

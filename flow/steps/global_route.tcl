@@ -2,9 +2,6 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/setup.tc
 
 load_routed_stage 5_cts
 source $flow_dir/$design/route.tcl
-if {![info exists setup_margin]} {
-  set setup_margin 0
-}
 
 global_route -congestion_report_file $result_dir/reports/5_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -13,17 +10,17 @@ report_stage_timing 5_global_route_before_repair
 # repair on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 add_timing_modes $test_modes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $names_before]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $global_route_setup_margin
 }
 if {[llength $link_hold_modes] > 0} {
   repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0

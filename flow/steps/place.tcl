@@ -13,7 +13,7 @@ set scan_enable [get_ports -quiet scan_en]
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $placement_setup_margin
 detailed_placement
 check_placement -verbose
 
