@@ -66,7 +66,4 @@ set placement_density 0.55
 # setup margins of the timing repairs, by stage
 set placement_setup_margin 0.0
 set clock_tree_setup_margin 0.0
-# Setup on the global routes is repaired with 200 ps in hand. Without it the fill arbiter's join compare,
-# the top's worst path, fell from +0.426 to +0.108 ns at sign-off when the diodes at the lane pins went,
-# because the repair sized that path differently.
-set global_route_setup_margin 0.2
+set global_route_setup_margin 0.0

@@ -3,6 +3,13 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/setup.tc
 load_routed_stage 5_cts
 source $flow_dir/$design/route.tcl
 
+# The global routes name each wire's layer, so their estimate takes the wire capacitance that extraction
+# gives at the slow corner. Hold at the fast corner keeps the platform's values, with which its margins
+# were set.
+foreach {layer capacitance} [array get estimate_layer_capacitance] {
+  set_layer_rc -layer $layer -capacitance $capacitance -corner slow
+}
+
 global_route -congestion_report_file $result_dir/reports/5_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_before_repair
