@@ -1199,8 +1199,11 @@ scheduler's registers, and they are moved to the south edge between the
 pins (flow/ornel_pf/place.tcl). The top's 1,525 diodes beside the lane pins
 are gone, because the lane's routed abstract carries the gate and diffusion
 areas behind its pins and the top's antenna repair sees them, and setup on
-the top's global routes is repaired with 200 ps in hand, which keeps the fill
-arbiter's join compare at +0.466 ns.
+the top's global routes was repaired with 200 ps in hand, which kept the fill
+arbiter's join compare at +0.466 ns. Release 1.3 legalizes the placement
+before its repair, estimates the global routes with wire capacitances fitted
+to extraction, and keeps 400 ps of setup there at the top
+(``runs/r21_placed_timing.rst``).
 
 Release 1.2's final databases grow from synthesis by 4,113 cells in the lane
 (22.6%) and 5,421 at the top (40.2%), against 21.0% and 52.4% in release 1.1

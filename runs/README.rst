@@ -95,6 +95,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r17_release_rerun: r17_release_rerun.rst
 .. _r18_release_1_2_area: r18_release_1_2_area.rst
 .. _r19_release_1_2: r19_release_1_2.rst
+.. _r21_placed_timing: r21_placed_timing.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),

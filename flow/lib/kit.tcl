@@ -28,7 +28,7 @@ array set corner_capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 # Wire capacitance in pF/um of the estimates on global routes at the slow corner. On the nets that run
 # mostly in one layer, the platform's values gave 1.07 of the extracted wire capacitance in Metal2, 0.82 in
 # Metal3, 0.97 in Metal4 and 0.71 in Metal5, over four final databases of both levels
-# (runs/r21_placed_timing.rst). These values give 0.95 to 1.06 on each layer and 0.98 to 0.99 over all
+# (runs/r21_placed_timing.rst). These values give 0.94 to 1.06 on each layer and 0.98 to 0.99 over all
 # nets. TopMetal1 carries under 2% of the top's wire and keeps its LEF value.
 array set estimate_layer_capacitance {
   Metal2 1.50e-04
