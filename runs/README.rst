@@ -98,6 +98,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r18_release_1_2_area: r18_release_1_2_area.rst
 .. _r19_release_1_2: r19_release_1_2.rst
 .. _r20_parent_timing: r20_parent_timing.rst
+.. _r21_placed_timing: r21_placed_timing.rst
+.. _r22_lane_overflow: r22_lane_overflow.rst
 .. _r23_bench_survivors: r23_bench_survivors.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own

@@ -11,11 +11,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 # Hold into the reorder memories needs 100 ps more than the timer's own estimate at the fast corner.
 set hold_margin 0.1
 
-# Setup on the global routes is repaired with 200 ps in hand. Without it the fill arbiter's join compare,
-# the top's worst path, fell from +0.426 to +0.108 ns at sign-off when the diodes at the lane pins went,
-# because the repair sized that path differently.
-set setup_margin 0.2
-
 # modes whose hold is repaired beside the functional one
 # None at the top. The test clock reaches the multiplexers with over 2 ns of spread, so capture and
 # shift hold misses are beyond repair by delay cells, which cost functional setup slack instead. In
@@ -36,6 +31,9 @@ set own_clock_modes {capture shift}
 # register-to-register links that only the test modes time, such as a scan link between the domains'
 # trees or a memory port that mbist clocks from clk_core, each mended by a delay cell
 set link_hold_modes {mbist capture shift}
+# This session times shift hold into the memories' BIST inputs at the fast corner 0.14 ns better than
+# sign-off, which times one mode and corner alone, so these links keep 150 ps in hand.
+set link_hold_margin 0.15
 
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,8 +2,12 @@ source [file dirname [file dirname [file normalize [info script]]]]/lib/setup.tc
 
 load_routed_stage 5_cts
 source $flow_dir/$design/route.tcl
-if {![info exists setup_margin]} {
-  set setup_margin 0
+
+# The global routes name each wire's layer, so their estimate takes the wire capacitance that extraction
+# gives at the slow corner. Hold at the fast corner keeps the platform's values, with which its margins
+# were set.
+foreach {layer capacitance} [array get estimate_layer_capacitance] {
+  set_layer_rc -layer $layer -capacitance $capacitance -corner slow
 }
 
 # the router writes its report only where overflow is left
@@ -15,20 +19,20 @@ report_stage_timing 5_global_route_before_repair
 # repair on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 add_timing_modes $test_modes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 set names_before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [added_cells $names_before]
 if {[llength $setup_modes] > 0} {
   add_timing_modes $setup_modes 0
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $global_route_setup_margin
 }
 if {[llength $link_hold_modes] > 0} {
-  repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0
+  repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $link_hold_margin 1.0
   set hold_cells [added_cells $names_before]
 }
 
