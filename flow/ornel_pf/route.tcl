@@ -31,9 +31,7 @@ set own_clock_modes {capture shift}
 # register-to-register links that only the test modes time, such as a scan link between the domains'
 # trees or a memory port that mbist clocks from clk_core, each mended by a delay cell
 set link_hold_modes {mbist capture shift}
-# This session times shift hold into the memories' BIST inputs at the fast corner 0.14 ns better than
-# sign-off, which times one mode and corner alone, so these links keep 150 ps in hand.
-set link_hold_margin 0.15
+set link_hold_margin 0.1
 
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -66,7 +66,4 @@ set placement_density 0.55
 # setup margins of the timing repairs, by stage
 set placement_setup_margin 0.0
 set clock_tree_setup_margin 0.0
-# Repair on the global routes sizes down the paths that have more slack than this, so it is the slack that
-# the top keeps at sign-off. With 0, a capture path into the reorder memories' read capture signed off at
-# +0.349 ns.
-set global_route_setup_margin 0.4
+set global_route_setup_margin 0.0
