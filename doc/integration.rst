@@ -9,14 +9,24 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs of release 1.2 on commit a6e57f6
-(runs/README.rst): run 61 for the lane, run 62 for the top and run 63 for
+Figures come from the signed-off runs of release 1.3 on commit dff199a
+(runs/README.rst): run 73 for the lane, run 74 for the top and run 75 for
 the project's own checks and the hand-off views. A figure from another
 source names it. Each figure is given in one place only. The tables of pins,
 supply taps, clock arrival, reference registers and scan chains are
 generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
+
+Changes in release 1.3
+======================
+
+The south pins lie between the two reorder SRAMs, 748.80 to 1,249.44 um
+from the west edge at a pitch of about 1.68 um, in the same order as
+before (table under "Outline and pins"). The outline, the port list, the
+north pins, the supply taps and the protocol of every port are unchanged.
+The top's Liberty views carry the forwarded clk_axil, so a parent times the
+AXI4-Lite port from the views alone (under "Forwarded clk_axil").
 
 Changes in release 1.2
 ======================
@@ -85,42 +95,42 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 63.
+edge (x), read from the abstract of run 75.
 
-South edge, 299 pins at a pitch of about 6.42 um:
+South edge, 299 pins at a pitch of about 1.68 um, between the reorder SRAMs:
 
 ================== ========= ==== ====== ====================
 Port               Direction Bits Layer  Position (um)
 ================== ========= ==== ====== ====================
-fs_req_valid       output    1    Metal4 43.20
-fs_req_ready       input     1    Metal4 49.44
-fs_req_addr[0:31]  output    32   Metal4 56.16 to 254.88
-fs_rsp_valid       input     1    Metal4 261.12
-fs_rsp_ready       output    1    Metal4 267.84
-fs_rsp_data[0:127] input     128  Metal4 274.08 to 1,088.64
-fs_rsp_last        input     1    Metal4 1,095.36
-clk_core           input     1    Metal4 1,101.60
-rst_core_n         input     1    Metal4 1,108.32
-desc_valid         input     1    Metal4 1,114.56
-desc_ready         output    1    Metal4 1,120.80
-desc_u[0:15]       input     16   Metal4 1,127.52 to 1,223.52
-desc_v[0:15]       input     16   Metal4 1,229.76 to 1,326.24
-desc_dudx[0:11]    input     12   Metal4 1,332.48 to 1,403.04
-desc_dvdx[0:11]    input     12   Metal4 1,409.76 to 1,480.32
-desc_dudy[0:11]    input     12   Metal4 1,486.56 to 1,557.12
-desc_dvdy[0:11]    input     12   Metal4 1,563.36 to 1,633.92
-desc_seq[0:11]     input     12   Metal4 1,640.64 to 1,711.20
-desc_sof           input     1    Metal4 1,717.44
-desc_eol           input     1    Metal4 1,724.16
-clk_vid            input     1    Metal4 1,730.40
-rst_vid_n          input     1    Metal4 1,736.64
-vid_valid          output    1    Metal4 1,743.36
-vid_ready          input     1    Metal4 1,749.60
-vid_y[0:9]         output    10   Metal4 1,755.84 to 1,813.92
-vid_cb[0:9]        output    10   Metal4 1,820.16 to 1,877.76
-vid_cr[0:9]        output    10   Metal4 1,884.48 to 1,942.08
-vid_sof            output    1    Metal4 1,948.32
-vid_eol            output    1    Metal4 1,955.04
+fs_req_valid       output    1    Metal4 748.80
+fs_req_ready       input     1    Metal4 750.24
+fs_req_addr[0:31]  output    32   Metal4 752.16 to 804.00
+fs_rsp_valid       input     1    Metal4 805.92
+fs_rsp_ready       output    1    Metal4 807.36
+fs_rsp_data[0:127] input     128  Metal4 809.28 to 1,022.88
+fs_rsp_last        input     1    Metal4 1,024.32
+clk_core           input     1    Metal4 1,026.24
+rst_core_n         input     1    Metal4 1,027.68
+desc_valid         input     1    Metal4 1,029.60
+desc_ready         output    1    Metal4 1,031.04
+desc_u[0:15]       input     16   Metal4 1,032.96 to 1,057.92
+desc_v[0:15]       input     16   Metal4 1,059.84 to 1,084.80
+desc_dudx[0:11]    input     12   Metal4 1,086.72 to 1,104.96
+desc_dvdx[0:11]    input     12   Metal4 1,106.88 to 1,125.12
+desc_dudy[0:11]    input     12   Metal4 1,127.04 to 1,145.28
+desc_dvdy[0:11]    input     12   Metal4 1,147.20 to 1,165.44
+desc_seq[0:11]     input     12   Metal4 1,167.36 to 1,185.60
+desc_sof           input     1    Metal4 1,187.52
+desc_eol           input     1    Metal4 1,188.96
+clk_vid            input     1    Metal4 1,190.88
+rst_vid_n          input     1    Metal4 1,192.32
+vid_valid          output    1    Metal4 1,194.24
+vid_ready          input     1    Metal4 1,195.68
+vid_y[0:9]         output    10   Metal4 1,197.60 to 1,212.48
+vid_cb[0:9]        output    10   Metal4 1,214.40 to 1,229.28
+vid_cr[0:9]        output    10   Metal4 1,231.20 to 1,246.08
+vid_sof            output    1    Metal4 1,248.00
+vid_eol            output    1    Metal4 1,249.44
 ================== ========= ==== ====== ====================
 
 North edge, 179 pins at a pitch of about 1.9 um:
@@ -181,8 +191,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 62
-(159.22 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 74
+(158.76 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -190,24 +200,24 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.51
-VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.46
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.20
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 25.14
-VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.24
-VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 25.14
-VDD total                                           132.68
-VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.15
-VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.94
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.50
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.86
-VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.43
-VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.81
-VSS total                                           132.69
+VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.45
+VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.40
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.24
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 24.97
+VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.28
+VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 24.96
+VDD total                                           132.30
+VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.09
+VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.88
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.53
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.68
+VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.49
+VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.63
+VSS total                                           132.31
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(181 mW, run 63), each net carries 151 mA. With the same split the lower
+(181 mW, run 75), each net carries 151 mA. With the same split the lower
 west and east pins would carry about 38 mA each. The split at that load was
 not solved.
 
@@ -234,7 +244,8 @@ VDD is the outer ring, 2 to 18.5 um from the die edge, and VSS the inner one,
 the die and join the lanes' TopMetal1 supply pins. Each cell rail reaches a
 TopMetal1 strap through a via stack of at most four cuts across the strap,
 which leaves the routing tracks under the rest of the strap free on Metal2
-to Metal5.
+to Metal5. In the lane the stacks are two cuts across, which puts the lane's
+worst drop in its cache channel.
 
 Static IR drop
 --------------
@@ -246,18 +257,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.039%          0.042%          61
-workload, sign-off          ornel_pf      0.361%          0.348%          62
-1.25 x peak, own check      ornel_lane    0.083%          0.090%          63
-1.25 x peak, own check      ornel_pf      0.501%          0.485%          63
-1.25 x peak, own check      levels summed 0.584%          0.575%          63
-shift load, own check       ornel_lane    0.061%          0.090%          63
-shift load, own check       ornel_pf      0.682%          0.678%          63
-shift load, own check       levels summed 0.743%          0.768%          63
+workload, sign-off          ornel_lane    0.194%          0.181%          73
+workload, sign-off          ornel_pf      0.361%          0.365%          74
+1.25 x peak, own check      ornel_lane    0.437%          0.405%          75
+1.25 x peak, own check      ornel_pf      0.509%          0.524%          75
+1.25 x peak, own check      levels summed 0.946%          0.929%          75
+shift load, own check       ornel_lane    0.229%          0.202%          75
+shift load, own check       ornel_pf      0.671%          0.652%          75
+shift load, own check       levels summed 0.900%          0.854%          75
 =========================== ============= =============== =============== =====
 
-The workload power is 159.22 mW for the block with its lanes and 34.57 mW
-for one lane (runs 62 and 61), at the signed-off clock periods.
+The workload power is 158.76 mW for the block with its lanes and 34.31 mW
+for one lane (runs 74 and 73), at the signed-off clock periods.
 
 Clocks
 ======
@@ -299,9 +310,9 @@ top phase. It was timed with the clock arrivals under "Insertion delay".
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 1.83 to 2.03 1.17 to 1.30 0.80 to 0.89
-capture clk_axil_out 2.10 to 2.33 1.33 to 1.48 0.91 to 1.01
-shift   clk_axil_out 2.13 to 2.37 1.35 to 1.51 0.93 to 1.03
+func    clk_axil_out 2.46 to 2.73 1.55 to 1.72 1.03 to 1.14
+capture clk_axil_out 2.63 to 2.93 1.66 to 1.85 1.11 to 1.23
+shift   clk_axil_out 5.33 to 5.91 3.27 to 3.64 2.12 to 2.35
 ======= ============ ============ ============ ============
 
 Each Liberty view of the top carries the forwarded clock. Its clk_axil pin
@@ -357,43 +368,43 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 62),
-from which the port budgets count. The flat design is that of runs 61 and
+brackets is sign-off's mean arrival at the top's own registers (run 74),
+from which the port budgets count. The flat design is that of runs 73 and
 62, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 63.
+ranges equal those of the flat timing of run 75.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
-func    clk_core        16099 0.93 to 2.58 (2.28) 0.61 to 1.62 (1.46) 0.43 to 1.09 (1.00)
-func    clk_axil        173   2.14 to 2.46 (2.29) 1.38 to 1.56 (1.46) 0.94 to 1.06 (1.00)
-func    clk_vid         313   1.96 to 2.29 (2.12) 1.22 to 1.42 (1.32) 0.80 to 0.94 (0.87)
-func    clk_test        5     2.48 to 2.75 (2.62) 1.57 to 1.74 (1.66) 1.06 to 1.17 (1.12)
-capture clk_test        16590 1.20 to 2.91 (2.57) 0.77 to 1.83 (1.64) 0.54 to 1.22 (1.11)
-shift   clk_test        5     2.48 to 2.75 (2.62) 1.57 to 1.74 (1.66) 1.06 to 1.17 (1.12)
-shift   clk_shift_top   3185  1.23 to 3.04 (2.63) 0.79 to 1.91 (1.67) 0.56 to 1.28 (1.14)
-shift   clk_shift_lane0 3350  3.68 to 4.24 (3.95) 2.27 to 2.62 (2.42) 1.50 to 1.72 (1.58)
-shift   clk_shift_lane1 3350  3.14 to 3.67 (3.48) 1.95 to 2.26 (2.14) 1.29 to 1.49 (1.40)
-shift   clk_shift_lane2 3350  2.51 to 2.96 (2.71) 1.57 to 1.85 (1.68) 1.06 to 1.24 (1.12)
-shift   clk_shift_lane3 3350  2.38 to 2.80 (2.62) 1.50 to 1.76 (1.63) 1.01 to 1.19 (1.10)
+func    clk_core        16099 1.19 to 3.08 (2.77) 0.76 to 1.91 (1.76) 0.52 to 1.29 (1.19)
+func    clk_axil        173   2.86 to 3.21 (3.03) 1.80 to 2.02 (1.91) 1.20 to 1.34 (1.27)
+func    clk_vid         313   1.74 to 2.16 (1.94) 1.11 to 1.37 (1.23) 0.75 to 0.93 (0.84)
+func    clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
+capture clk_test        16590 1.35 to 3.17 (2.94) 0.86 to 2.03 (1.87) 0.59 to 1.38 (1.26)
+shift   clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
+shift   clk_shift_top   3185  4.05 to 6.16 (5.78) 2.48 to 3.81 (3.57) 1.60 to 2.50 (2.33)
+shift   clk_shift_lane0 3350  3.77 to 4.41 (4.19) 2.35 to 2.72 (2.58) 1.56 to 1.80 (1.69)
+shift   clk_shift_lane1 3350  3.70 to 4.32 (4.05) 2.27 to 2.64 (2.46) 1.48 to 1.71 (1.58)
+shift   clk_shift_lane2 3350  2.60 to 3.15 (2.98) 1.65 to 1.96 (1.86) 1.13 to 1.32 (1.24)
+shift   clk_shift_lane3 3350  2.58 to 3.07 (2.89) 1.65 to 1.94 (1.81) 1.12 to 1.32 (1.21)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 63 each port budget
+mbist has the func trees. In the hand-off SDC of run 75 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 62:
+the final database of run 74:
 
-======= ============= ===========================================================
+======= ============= ======================================================
 Mode    Clock         Reference pin
-======= ============= ===========================================================
-func    clk_core      ``u_collector.g_lane[2].g_entry[2].seq_q[3]$_DFF_P_/CLK``
-func    clk_vid       ``u_egress.g_entry[2].pixel_q[19]$_DFF_P_/CLK``
-mbist   clk_core      ``u_reorder.g_bank[0].u_sram.b_capture[14]$_DFF_P_/CLK``
-mbist   clk_vid       ``u_egress.g_entry[2].pixel_q[17]$_DFF_P_/CLK``
-mbist   clk_axil      ``u_registers.aw_index_q[9]$_DFFE_PP_/CLK``
-capture clk_test      ``u_collector.g_lane[2].g_entry[2].data_q[21]$_DFF_P_/CLK``
-shift   clk_shift_top ``status_mbist[1]$_DFFE_PN0P_/CLK``
-======= ============= ===========================================================
+======= ============= ======================================================
+func    clk_core      ``u_reorder.written[0][253]$_DFFE_PN1P_/CLK``
+func    clk_vid       ``u_egress.g_entry[2].pixel_q[12]$_DFF_P_/CLK``
+mbist   clk_core      ``u_reorder.written[0][147]$_DFFE_PN1P_/CLK``
+mbist   clk_vid       ``u_reorder.u_commit_sync.sync_meta[5]$_DFF_PP0_/CLK``
+mbist   clk_axil      ``u_registers.frame_base_q[4]$_DFFE_PP_/CLK``
+capture clk_test      ``u_scheduler.u_budget.balance[2]$_DFFE_PN0P_/CLK``
+shift   clk_shift_top ``u_reorder.written[1][202]$_DFFE_PN1P_/CLK``
+======= ============= ======================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
 registers see the clock one mean arrival after the block's clock pin, as the
@@ -501,8 +512,8 @@ Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
 then through a segment of 99 to 100 top flops. The lengths below are those
-of the STIL files of run 63, traced from the final netlists of runs 61 and
-62, and are exact. The floorplan check of run 63 gives the top's chains as
+of the STIL files of run 75, traced from the final netlists of runs 73 and
+74, and are exact. The floorplan check of run 75 gives the top's chains as
 518 to 521 flops, because it adds the longest lane chain (419) to every top
 segment, so its figures bound the lengths from above.
 
@@ -530,8 +541,8 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
 phases. Each corner is timed on its own parasitics. The smallest separation
-measured is 8.434 ns, between the top phase and lane 3 at the slow corner,
-and 9.369 ns at the fast corner (run 63).
+measured is 7.618 ns, between the top phase and lane 0 at the slow corner,
+and 9.064 ns at the fast corner (run 75).
 
 A pattern is applied as follows.
 
@@ -565,7 +576,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 63).
+7.5 ns (run 75).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -650,8 +661,8 @@ files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such
 call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 63 gives sign-off's worst setup and hold slack of every mode and corner
-within 8.7 ps at the lane and 10.3 ps at the top, because the hand-off files
+run 75 gives sign-off's worst setup and hold slack of every mode and corner
+within 10.0 ps at the lane and 18.7 ps at the top, because the hand-off files
 fix each reference register once and sign-off picks it again at each corner.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
@@ -688,9 +699,11 @@ responses are always OKAY, and they are listed as such. ``make
 handoff-faults`` gives the check a model in which the hold of s_axil_wvalid
 is 0.1 ns longer, and the check rejects it.
 
-On the release 1.2 databases of runs 61 and 62 the check passed, with 848
-slacks compared and the largest difference +0.023 ns (runs/r20_parent_timing.rst).
-The table gives the s_axil_* ports of least slack and of largest difference
+In the release run (run 75) the check passed, with 848 slacks compared and
+the largest difference -0.031 ns (s_axil_wvalid hold at the slow corner).
+On the release 1.2 databases of runs 61 and 62 it passed with the largest
+difference +0.023 ns (runs/r20_parent_timing.rst), and the table, from those
+databases, gives the s_axil_* ports of least slack and of largest difference
 and the other ports compared. Slacks are in ns, the model's slack less the
 flat slack is the difference, and setup and hold are the worst of both
 edges.
@@ -888,10 +901,10 @@ Limit                            Figure                                        S
 ================================ ============================================= =================
 1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
                                  read latency of 16 cycles only
-cell count                       107,982 placed (4 x 22,272 + 18,894) against  runs 61, 62
+cell count                       108,901 placed (4 x 22,544 + 18,725) against  runs 73, 74
                                  the requirement's estimate of about 76,500.
                                  In synthesis 18,159 a lane against 16,000,
-                                 and 13,473 for the top's own logic against
+                                 and 13,389 for the top's own logic against
                                  12,500
 sustained 1x1 and 2x1 traffic    4 pixels per 12 cycles a lane (44.4           start_rates run,
                                  Mpixel/s), limited by the 4-entry output      commit 1fd18f8
@@ -905,10 +918,10 @@ load on clk_axil                 the timing model's s_axil_* arcs hold for     r
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
 3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.58 Mpixel/s
-at 1:1 with a frame-store read latency of 8 cycles (run 62). Beyond 16
+at 1:1 with a frame-store read latency of 8 cycles (run 74). Beyond 16
 cycles a 1:1 raster frame may fall below the video rate, and every pixel
 stays correct. The budgeted workload of about 7 subsamples a pixel hits in
-the caches and reaches 76.19 Mpixel/s (run 62).
+the caches and reaches 76.19 Mpixel/s (run 74).
 
 The specification plans each level at its synthesized size
 (doc/specification.rst, "Planned size"). The block's size is set by its
@@ -932,7 +945,7 @@ Regenerating the tables
 The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
 parasitics of both levels. The tables above were rebuilt from the build of
-runs 61 to 63. Each command prints reStructuredText tables.
+runs 73 to 75. Each command prints reStructuredText tables.
 
 ::
 

@@ -1,6 +1,135 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Ornel-PF is commit dff199a, frozen for its release run with the RTL of release 1.2 (commit
+65d3617) unchanged. ``make signoff`` on a clean checkout of that commit, with an empty build folder and 8
+threads, gave ``SIGNOFF PASS ornel_lane`` (28 checks) and ``SIGNOFF PASS ornel_pf`` (29 checks), with every project
+check passing, and ``make handoff`` wrote the hand-off views and read each one back (runs
+73 to 75, ``runs/r24_release_1_3.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.3 is a maintenance release. The function, the outlines and the RTL are those of release 1.2.
+
+=====================================  ================================================================
+Change                                 Reason and gain
+=====================================  ================================================================
+lane memory strips (9ee87ee)           the inner strip is mirrored (MXR90), so the nets that facing
+                                       banks share cross the cache channel, and the rails' via stacks
+                                       to the TopMetal1 straps are two cuts wide, so they no longer
+                                       close the Metal2 and Metal4 tracks under the channel's straps:
+                                       the lane's global routes end without overflow (12 and 15
+                                       tracks in 1.2, ``runs/r22_lane_overflow.rst``)
+top south ports (3a17679)              the frame-store, descriptor and video pins lie between the two
+                                       reorder SRAMs, in the same order, so their buses no longer run
+                                       along the register strip under the SRAMs: the top's global
+                                       routes end without overflow (1 track in 1.2) on 5.5% less
+                                       routing demand
+placement repair (e6743b3)             the repair after global placement runs on a legal placement;
+                                       the top placed at -1.474 ns in 1.2 because legalization moved
+                                       the cells that the repair had timed (``runs/r21_placed_timing.rst``)
+wire estimate on global routes         the global routes' estimate takes Metal2 to Metal5
+(2a2ebf7)                              capacitances fitted to extraction at the slow corner (the
+                                       platform's values gave 0.71 of it on Metal5), so the repair
+                                       there needs no setup margin
+setup margins (7649e94, bc79def)       each level names the setup margin of each repair stage; all
+                                       are 0
+top timing model (79c40ec)             the top's Liberty views carry the forwarded clk_axil: the
+                                       s_axil_* arcs are referred to the clk_axil pin, with a
+                                       clk_core to clk_axil arc, so a parent needs one generated
+                                       clock and no hand-set latency (``runs/r20_parent_timing.rst``)
+parent timing check (c726379)          ``make handoff`` times a small parent with the hand-off views
+                                       alone and compares every s_axil_* path and one path of each
+                                       other interface with the block's flat timing, within 50 ps
+testbench                              port tests of the unit-bench survivors (shared tiles in the
+                                       hazards run, reset pulses in capture mode), the start_rates
+                                       and bank_bursts runs, their planted faults and a probe of
+                                       the result path (``runs/r23_bench_survivors.rst``)
+tag stage proof (d9d58e9)              ``make formal`` proves that the tag stage's demand claim never
+                                       meets a release, with a planted fault
+views step (6c194f2)                   every lane view is timed from the constraints without driving
+                                       cells, and the routed abstract's antenna guard has a planted
+                                       fault
+overflow target (6fd4dab)              ``make targets`` fails a level whose global routes leave
+                                       overflow, with a planted fault
+landing script (d66173b, 66a476e)      four groups side by side at pinned thread counts
+=====================================  ================================================================
+
+Figures
+~~~~~~~
+
+Release 1.2 figures are those of runs 61 to 63, release 1.3 figures those of runs 73 to 75. Overflow is
+in tracks over the adjusted capacity, by layer, after the first global route and after the route behind
+repair.
+
+============================================  ==================  ===================  ===================
+Figure                                        Target              Release 1.2          Release 1.3
+============================================  ==================  ===================  ===================
+global-route overflow, lane, first route      none                12 (Metal2 8,        0
+                                                                  Metal4 4)
+global-route overflow, lane, after repair     none                15                   0
+global-route overflow, top                    none                1 (Metal3)           0
+setup, routed, lane and top                   slack >= 0          +0.515, +0.466 ns    +0.639, +0.409 ns
+hold, routed, lane and top                    slack >= 0          +0.050, +0.071 ns    +0.051, +0.061 ns
+setup at placement, lane and top              >= -0.375 ns        +0.647, -1.474 ns    +0.639, +0.770 ns
+cells in synthesis, lane and top              planned size        18,159 and 13,473    18,159 and 13,389
+cells in the final databases, lane and top                        22,272 and 18,894    22,544 and 18,725
+placed cells, block                           about 76,500        107,982              108,901
+die area, lane and top                        1.20, 6.80 mm2      1.200, 6.773 mm2     1.200, 6.773 mm2
+lane utilization, final database              52.0 to 53.0%       52.8%                52.9%
+power, workload at the signed-off periods     no limit            159.2 mW, 34.6 a     158.8 mW, 34.3 a
+                                                                  lane                 lane
+static IR, workload (sign-off)                <= 0.8% a level     0.042%, 0.361%       0.194%, 0.365%
+static IR, 1.25 x peak and shift load (own)   <= 0.8% a level     lane 0.090, 0.090;   lane 0.437, 0.229;
+                                                                  top 0.501, 0.682     top 0.524, 0.671
+coverage, lines and branches                  >= 90%              lane 99.5/99.2,      lane 99.5/99.2,
+                                                                  top 99.4/97.8        top 99.4/97.8
+mutants caught, all and control               >= 26/30, >= 14/20  lane 26/30, 15/20;   lane 26/30, 17/20;
+                                                                  top 28/30, 17/20     top 28/30, 19/20
+parent timing, s_axil_* against flat          within 50 ps        up to 3.2 ns         848 slacks, largest
+                                                                                       -0.031 ns
+landing script                                about 20 minutes    30 minutes           14.7 minutes
+============================================  ==================  ===================  ===================
+
+The throughput, hit latency, raster and fill-beat figures of the testbench are unchanged (76.19 Mpixel/s
+at a mean of 7.001 subsamples, 20 cycles, 88.58 and 76.30 Mpixel/s, 0.751 and 3.401 beats a pixel). The
+start_rates run measures 0.3333, 0.3333, 0.3077 and 0.2500 pixels a cycle for one lane of 1x1, 2x1, 3x1
+and 2x2 pixels, and 1.0000 a cycle for the block. The lane's static drop under the workload rose because
+each rail now reaches its TopMetal1 strap through two cuts a via layer instead of eight. The landing
+script of release 1.2 ran its checks one after another; its time in release 1.3 was taken beside the
+release run (run 72).
+
+Open in 1.3
+~~~~~~~~~~~
+
+=====================================  ========================================================
+Item                                   Figure and reason
+=====================================  ========================================================
+lane mutant margin                     26 of 30 over all modules, met only with the step vector
+                                       mutant that changes no output proved under a CPU-time
+                                       limit (proved in run 73); the other survivors change no
+                                       specified behaviour at the ports (specification, Mutant
+                                       survivors), so no port test can add the margin
+output FIFO full at the top            no top-level run fills a lane's output FIFO; three lanes
+                                       on one reorder bank leave at most one result in a FIFO
+                                       (``make bench-result-path``); the full case stays with
+                                       the lane's own bench
+raster latency                         the 1:1 raster rate is shown up to a frame-store
+                                       latency of 16 cycles (76.30 Mpixel/s)
+cell count                             108,901 placed cells against the requirements' estimate
+                                       of about 76,500; the planned size follows synthesis
+whole-unit proofs                      the normalizer and bilinear stage are proved against
+                                       1.1 with their products cut
+flow's port-path timing                the flow's final report reads port paths about 0.3 ns
+                                       below sign-off (launch and capture derates of the
+                                       reference register's latency)
+shift phase offsets                    set by the flow after the clock tree from that build
+=====================================  ========================================================
+
 Release 1.2
 -----------
 

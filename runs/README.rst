@@ -16,7 +16,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 3    9ddd506    ornel_lane placement       +0.621    0       not judged   not run    not run  446,117 um2  `r02_chain_length`_
 4    94a538e    ornel_lane placement       +0.895    0       -0.424       not run    not run  401,256 um2  `r03_placed_timing`_
 5    94a538e    ornel_pf   placement       +0.537    0       +0.202       not run    not run  314,755 um2  `r03_placed_timing`_
-6    c05123c    ornel_pf   bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r04_first_mutants`_
+6    c05123c    ornel_pf   bench, mutants   n/a       n/a     n/a          n/a        n/a      n/a          `r04_first_mutants`_
 7    17d7039    ornel_pf   scan shift      n/a       n/a     n/a          n/a        n/a      n/a          `r05_scan_shift`_
 8    bc8898f    ornel_pf   scan shift      n/a       n/a     n/a          n/a        n/a      n/a          `r05_scan_shift`_
 9    f039afa    ornel_lane routed, own      +0.803    0       +0.090       0          0        421,576 um2  `r06_target_scripts`_
@@ -74,8 +74,18 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 61   a6e57f6    ornel_lane sign-off, whole  +0.515    0       +0.050       15         0        400,251 um2  `r19_release_1_2`_
 62   a6e57f6    ornel_pf   sign-off, whole  +0.466    0       +0.071       1          0        351,446 um2  `r19_release_1_2`_
 63   a6e57f6    both       own checks       n/a       n/a     n/a          n/a        n/a      n/a          `r19_release_1_2`_
-64   89ec792    ornel_lane bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
-65   89ec792    ornel_pf   bench, mutants  n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
+64   89ec792    ornel_lane bench, mutants   n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
+65   89ec792    ornel_pf   bench, mutants   n/a       n/a     n/a          n/a        n/a      n/a          `r23_bench_survivors`_
+66   75fc157    ornel_lane global route    +0.517    0       +0.120       15         not run  400,251 um2  `r22_lane_overflow`_
+67   9ee87ee    ornel_lane sign-off, part  +0.533    0       +0.057       0          0        400,988 um2  `r22_lane_overflow`_
+68   d66173b    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
+69   31e3c05    ornel_pf   sign-off, slack +0.397    0       +0.065       0          not run  n/a          `r21_placed_timing`_
+70   bc79def    ornel_pf   sign-off, slack +0.409    0       +0.061       0          not run  357,821 um2  `r21_placed_timing`_
+71   37d0e3b    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
+72   dff199a    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
+73   dff199a    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r24_release_1_3`_
+74   dff199a    ornel_pf   sign-off, whole +0.409    0       +0.061       0          0        357,821 um2  `r24_release_1_3`_
+75   dff199a    both       own checks      n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -101,6 +111,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r21_placed_timing: r21_placed_timing.rst
 .. _r22_lane_overflow: r22_lane_overflow.rst
 .. _r23_bench_survivors: r23_bench_survivors.rst
+.. _r24_release_1_3: r24_release_1_3.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -116,6 +127,12 @@ lane's report of run 58 failed its record check. Runs 61 to 63 are the release r
 record `r20_parent_timing`_ has no run of its own: it times the top's Liberty views in a parent on the
 databases of runs 61 and 62. Runs 64
 and 65 ran the function checks of the testbench with its port tests of the unit-bench survivors.
+Run 66 is the lane of commit 75fc157 rebuilt to its global routes, whose overflow equals that of run 61,
+and run 67 the lane with the mirrored strip and the two-cut rail stacks, judged by sign-off's layout,
+timing and deck checks without the function checks. Runs 69 and 70 timed the top with and without the
+repair margins of commit f6ab07f, on the lane and south ports of release 1.3. Runs 68, 71 and 72 are the
+landing script with its four groups side by side, all passed. Runs 73 to 75 are the release run of release
+1.3.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

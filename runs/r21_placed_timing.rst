@@ -162,3 +162,25 @@ Open
 * The top's results move by up to 0.15 ns with its synthesized netlist (E against F0 on one flow), so one
   build per setting was compared. TopMetal1 carries under 2% of the top's wire and keeps its LEF
   capacitance. No whole sign-off, gate-level bench, hand-off or target script was run on F.
+
+With the lane's overflow fix and the top's south ports
+-------------------------------------------------------
+
+Build F was made before the lane's inner strip was mirrored and before the top's south ports were placed
+between the reorder memories (``runs/r22_lane_overflow.rst``). On main with both (commit 31e3c05, run 69)
+the top's global routes ended without overflow, and sign-off's slack check gave +0.397 ns setup and +0.065
+ns hold with F's 400 ps setup margin and 150 ps link hold margin. Without them (commit bc79def, run 70) it
+gave +0.409 ns and +0.061 ns with 378 cells fewer, so both margins went back to the general values:
+
+========== ======= ======= ======= ======== ======== ======== ========
+Build      Placed  Global  Final   Sign-off Sign-off Cells    Overflow
+                   routes  (flow)  setup    hold
+========== ======= ======= ======= ======== ======== ======== ========
+run 69     +0.770  +0.066  +0.122  +0.397   +0.065   19,103   0
+run 70     +0.770  +0.068  +0.132  +0.409   +0.061   18,725   0
+========== ======= ======= ======= ======== ======== ======== ========
+
+Both builds used the lane of commit 31e3c05, placed at +0.639 ns with no overflow. The flow's final report
+of run 70 reads -0.008 ns of hold in shift at the fast corner, on the AXI4-Lite read data outputs and a
+frame-store input, which sign-off, timing the port budgets without the launch and capture derates, reads
+as met. The release run (``runs/r24_release_1_3.rst``) gives the figures of the released commit.

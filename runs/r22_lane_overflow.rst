@@ -7,7 +7,7 @@ Cause
 Release 1.2's lane ends its first global route with 12 tracks over the adjusted capacity (Metal2 8,
 Metal4 4) and its incremental route after repair with 15, all on vertical gcell edges of the cache
 channel between x = 151 and 166 um, beside both strips' address and data pins. The build below is
-commit 75fc157 rebuilt from its floorplan, whose routes equal those of runs 61 and 62:
+commit 75fc157 rebuilt from its floorplan (run 66), whose overflow equals that of runs 61 and 62:
 
 .. image:: r22_lane_channel_before.png
    :width: 480
@@ -58,18 +58,27 @@ Mirrored, the inner strip puts each pin at the same height as its twin on the ou
 nets cross the channel. Two cuts a via layer under each TopMetal1 strap (``add_pdn_connect -max_columns
 2``) leave most of the strap's width open to vertical wires: the router's Metal2 capacity rose from
 128,715 to 149,319 tracks and Metal4's from 168,949 to 190,642. The current in a rail's stack is about
-12 uA on average (34.6 mW a lane at 1.2 V over about 2,300 stacks a net), far under the 0.4 mA a cut that the technology LEF allows. Both are kept (commit 9ee87ee), and the
-make target ``route-overflow`` now fails a level whose global route leaves overflow.
+12 uA on average (34.6 mW a lane at 1.2 V over about 2,300 stacks a net), far under the 0.4 mA a cut that the technology LEF allows. Both are kept (commit 9ee87ee), and sign-off's layout, timing and deck checks passed on that lane
+(run 67). The make target ``route-overflow`` now fails a level whose global route leaves overflow.
 
-The lane with both changes, built to its final database (the release 1.3 run is the one that counts):
+The release run of release 1.3 (runs 73 to 75, commit dff199a) builds the lane with both changes and with
+the placed-timing changes of ``runs/r21_placed_timing.rst``:
+
+.. image:: r22_lane_channel_after.png
+   :width: 480
+   :alt: cache channel of the lane at global route, release 1.3, no overflowing gcell edge
 
 =============================== ================== ==================
-Figure                          release 1.2         both changes
+Figure                          release 1.2 (61)   release 1.3 (73)
 =============================== ================== ==================
 overflow, first and after       12, 15              0, 0
-final cells                     22,272              22,445
-utilization (flow's figure)     52.5%               52.6%
-setup, final report (ns)        +0.515              +0.533
-hold, final report (ns)         +0.050              +0.057
-detailed-route violations       0                   0
+final cells                     22,272              22,544
+utilization (floorplan check)   52.8%               52.9%
+setup, sign-off (ns)            +0.515              +0.639
+hold, sign-off (ns)             +0.050              +0.051
+static IR, workload             0.042%              0.194%
+DRC markers                     0                   0
 =============================== ================== ==================
+
+The lane's static drop under the workload rose more than fourfold, because each rail now reaches its
+TopMetal1 strap through two cuts a via layer instead of eight. It stays within the lane's 0.8% share.

@@ -9,18 +9,18 @@ ornel_lane,bench_raster_mpix_s_1_to_1,88.58
 ornel_lane,bench_raster_mpix_s_1_to_1_latency_16,76.3
 ornel_lane,bench_raster_port_limit_mpix_s_1_to_1,177.7
 ornel_lane,bench_raster_port_limit_mpix_s_2_6_to_1,39.2
-ornel_lane,cell_area_um2,400251
+ornel_lane,cell_area_um2,401017
 ornel_lane,core_area_um2,1.17503e+06
 ornel_lane,die_area_um2,1.19972e+06
 ornel_lane,excepted_endpoints,0
 ornel_lane,exceptions,6
-ornel_lane,hold_slack_ns,0.04997
+ornel_lane,hold_slack_ns,0.050789
 ornel_lane,period_ns,7.5
-ornel_lane,power_mw,34.5718
-ornel_lane,setup_slack_ns,0.515067
+ornel_lane,power_mw,34.3082
+ornel_lane,setup_slack_ns,0.639262
 ornel_lane,synth_cells,18159
 ornel_lane,timed_endpoints,38216
-ornel_lane,wire_length_um,1.32509e+06
+ornel_lane,wire_length_um,1.29272e+06
 ornel_pf,bench_hit_latency_cycles,20
 ornel_pf,bench_mean_subsamples,7.001
 ornel_pf,bench_output_mpix_s,76.19
@@ -31,16 +31,16 @@ ornel_pf,bench_raster_mpix_s_1_to_1,88.58
 ornel_pf,bench_raster_mpix_s_1_to_1_latency_16,76.3
 ornel_pf,bench_raster_port_limit_mpix_s_1_to_1,177.7
 ornel_pf,bench_raster_port_limit_mpix_s_2_6_to_1,39.2
-ornel_pf,cell_area_um2,351446
+ornel_pf,cell_area_um2,357821
 ornel_pf,core_area_um2,6.44576e+06
 ornel_pf,die_area_um2,6.77349e+06
-ornel_pf,excepted_endpoints,3202
+ornel_pf,excepted_endpoints,3190
 ornel_pf,exceptions,28
-ornel_pf,hold_slack_ns,0.0709
+ornel_pf,hold_slack_ns,0.061478
 ornel_pf,max_delays_ns,17.5
 ornel_pf,period_ns,7.5
-ornel_pf,power_mw,159.223
-ornel_pf,setup_slack_ns,0.465672
-ornel_pf,synth_cells,13473
+ornel_pf,power_mw,158.763
+ornel_pf,setup_slack_ns,0.408584
+ornel_pf,synth_cells,13389
 ornel_pf,timed_endpoints,34518
-ornel_pf,wire_length_um,2.50793e+06
+ornel_pf,wire_length_um,2.3823e+06
