@@ -92,7 +92,7 @@ mutants caught, all and control               >= 26/30, >= 14/20  lane 26/30, 15
                                                                   top 28/30, 17/20     top 28/30, 19/20
 parent timing, s_axil_* against flat          within 50 ps        up to 3.2 ns         848 slacks, largest
                                                                                        -0.031 ns
-landing script                                about 20 minutes    30 minutes           14.7 minutes
+landing script                                about 20 minutes    30 minutes           12.2 minutes
 ============================================  ==================  ===================  ===================
 
 The throughput, hit latency, raster and fill-beat figures of the testbench are unchanged (76.19 Mpixel/s
@@ -100,8 +100,8 @@ at a mean of 7.001 subsamples, 20 cycles, 88.58 and 76.30 Mpixel/s, 0.751 and 3.
 start_rates run measures 0.3333, 0.3333, 0.3077 and 0.2500 pixels a cycle for one lane of 1x1, 2x1, 3x1
 and 2x2 pixels, and 1.0000 a cycle for the block. The lane's static drop under the workload rose because
 each rail now reaches its TopMetal1 strap through two cuts a via layer instead of eight. The landing
-script of release 1.2 ran its checks one after another; its time in release 1.3 was taken beside the
-release run (run 72).
+script of release 1.2 ran its checks one after another; in release 1.3 its longest group took 12.2 minutes
+with nothing else running (run 76) and 14.7 minutes beside the release run (run 72).
 
 Open in 1.3
 ~~~~~~~~~~~

@@ -86,6 +86,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 73   dff199a    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r24_release_1_3`_
 74   dff199a    ornel_pf   sign-off, whole +0.409    0       +0.061       0          0        357,821 um2  `r24_release_1_3`_
 75   dff199a    both       own checks      n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
+76   15c101c    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -132,7 +133,7 @@ and run 67 the lane with the mirrored strip and the two-cut rail stacks, judged 
 timing and deck checks without the function checks. Runs 69 and 70 timed the top with and without the
 repair margins of commit f6ab07f, on the lane and south ports of release 1.3. Runs 68, 71 and 72 are the
 landing script with its four groups side by side, all passed. Runs 73 to 75 are the release run of release
-1.3.
+1.3, and run 76 the landing script on the commit that records it.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

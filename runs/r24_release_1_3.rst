@@ -102,5 +102,6 @@ Landing script
 The landing script runs its four groups side by side (commit d66173b). On clean clones it passed in runs
 68 (commit d66173b, longest group 1,190 s, the unit group), 71 (commit 37d0e3b, 784 s, the layout group,
 after the bench's planted faults moved behind the layout checks) and 72 (commit dff199a, 881 s, beside the
-release run). The lane's mutants were 26/30 and 15/20 in run 68, before the port tests of the survivors
+release run), and run 76 on commit 15c101c, which records this run, in 729 s (the layout group) with
+nothing else running. The lane's mutants were 26/30 and 15/20 in run 68, before the port tests of the survivors
 were merged, and 26/30 and 17/20 in runs 71 and 72.
