@@ -1553,22 +1553,7 @@ module ornel_tb;
             $sformatf("%0d of 120 pixels left the video port in test mode", output_count - output_before));
     end
 
-    // back to the functional mode through every reset
-    @(negedge clk_test);
-    rst_core_n = 1'b0;
-    rst_vid_n = 1'b0;
-    rst_axil_n = 1'b0;
-    core_reset_time = $realtime;
-    discard_expected();
-    mirror_axil_reset();
-    repeat (2) @(negedge clk_test);
-    test_mode = 1'b0;
-    follow_test_clock = 1'b0;
-    check_values = 1'b1;
-    release_resets();
-    current_frame = register_frame();
-    send_traffic(100, 4, 60, 200, 1000);
-    wait_idle();
+    back_to_functional();
     run_capture_reset_pulses();
   endtask
 
@@ -2136,6 +2121,25 @@ module ornel_tb;
     axil_write(ADDR_BUDGET, 32'd56);
   endtask
 
+  // back to the functional mode through every reset, then traffic that is checked again
+  task automatic back_to_functional();
+    @(negedge clk_test);
+    rst_core_n = 1'b0;
+    rst_vid_n = 1'b0;
+    rst_axil_n = 1'b0;
+    core_reset_time = $realtime;
+    discard_expected();
+    mirror_axil_reset();
+    repeat (2) @(negedge clk_test);
+    test_mode = 1'b0;
+    follow_test_clock = 1'b0;
+    check_values = 1'b1;
+    release_resets();
+    current_frame = register_frame();
+    send_traffic(100, 4, 60, 200, 1000);
+    wait_idle();
+  endtask
+
   // Core reset pulses in capture mode. Every reset synchronizer passes rst_core_n in test mode, so a
   // pulse that falls and rises between two clk_test edges clears the core with no clock edge. The
   // pulses come zero to three cycles after a frame-store request, while the fill arbiter issues reads,
@@ -2190,21 +2194,7 @@ module ornel_tb;
     send_traffic(100, 4, 120, 200, 1000, 0, 1'b1);
     wait_idle();
 
-    @(negedge clk_test);
-    rst_core_n = 1'b0;
-    rst_vid_n = 1'b0;
-    rst_axil_n = 1'b0;
-    core_reset_time = $realtime;
-    discard_expected();
-    mirror_axil_reset();
-    repeat (2) @(negedge clk_test);
-    test_mode = 1'b0;
-    follow_test_clock = 1'b0;
-    check_values = 1'b1;
-    release_resets();
-    current_frame = register_frame();
-    send_traffic(100, 4, 60, 200, 1000);
-    wait_idle();
+    back_to_functional();
   endtask
 
   // watchdog
