@@ -69,19 +69,7 @@ puts [format "parasitics read in %d s, %d lane instances" [expr {[clock seconds]
 # Every driven net must carry extracted parasitics. A lane file read under the wrong instance path, or
 # a netlist that does not match its parasitics, leaves nets without wire load and the slack too good.
 # Unused input ports (the low AXI4-Lite address bits) drive nothing and have no wire to extract.
-proc has_loads {pin} {
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        $edges finish
-        return 1
-      }
-    }
-    $edges finish
-  }
-  return 0
-}
+source [file join [file dirname [file normalize [info script]]] pin_loads.tcl]
 
 proc check_annotation {} {
   sta::redirect_string_begin

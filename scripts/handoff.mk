@@ -156,13 +156,13 @@ parent_comparison = python3 scripts/parent_timing.py $(PARENT_TOLERANCE) '$(PARE
   $(foreach corner,$(2),$(corner) $(PARENT)/block_$(corner).tsv $(PARENT)/parent_$(corner).tsv)
 
 $(PARENT)/block_%.tsv: $(addprefix $(HANDOFF)/ornel_pf/ornel_pf,.v _%.spef _func.sdc) \
-  $(addprefix $(HANDOFF)/ornel_lane/ornel_lane,.v _%.spef) scripts/parent_timing.tcl flow/lib/kit.tcl
+  $(addprefix $(HANDOFF)/ornel_lane/ornel_lane,.v _%.spef) scripts/parent_timing.tcl scripts/pin_loads.tcl flow/lib/kit.tcl
 	$(call logged,$(@:.tsv=.log),$(call parent_timing,block,$*,$@,NETLIST=$(HANDOFF)/ornel_pf/ornel_pf.v \
 	  LANE_NETLIST=$(HANDOFF)/ornel_lane/ornel_lane.v SPEF=$(HANDOFF)/ornel_pf/ornel_pf_$*.spef \
 	  LANE_SPEF=$(HANDOFF)/ornel_lane/ornel_lane_$*.spef SDC=$(HANDOFF)/ornel_pf/ornel_pf_func.sdc))
 
 $(PARENT)/parent_%.tsv: $(HANDOFF)/ornel_pf/ornel_pf_%.lib $(PARENT)/block_%.tsv $(PARENT_CASE)/ornel_parent.v \
-  $(PARENT_CASE)/ornel_parent.sdc scripts/parent_timing.tcl flow/lib/kit.tcl
+  $(PARENT_CASE)/ornel_parent.sdc scripts/parent_timing.tcl scripts/pin_loads.tcl flow/lib/kit.tcl
 	$(call logged,$(@:.tsv=.log),$(call parent_model,$*,$(HANDOFF)/ornel_pf/ornel_pf_$*.lib,$@))
 
 # the comparison of every port in comparison.txt, and the summary and verdict in comparison.log

@@ -40,19 +40,7 @@ proc quiet {what command} {
 
 # A driver without parasitics is allowed only where no wire is loaded, as at the unused AXI4-Lite
 # address bits. Elsewhere it would leave a lane read under the wrong path too fast.
-proc has_loads {pin} {
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        $edges finish
-        return 1
-      }
-    }
-    $edges finish
-  }
-  return 0
-}
+source [file join [file dirname [file normalize [info script]]] pin_loads.tcl]
 
 proc check_annotation {} {
   sta::redirect_string_begin
