@@ -206,7 +206,7 @@ doc/layout/%.png: $(BUILD)/%/6_final.odb scripts/picture.tcl
 
 # the lane's cache channel at global route, with the router's overflowing gcell edges outlined
 CHANNEL_AREA = 110 1040 350 1200
-CHANNEL_IMAGE ?= doc/layout/ornel_lane_channel.png
+CHANNEL_IMAGE ?= runs/r22_lane_channel_after.png
 channel-picture: $(LANE)/5_global_route.odb scripts/picture.tcl scripts/overflow_boxes.py
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(LANE)/5_global_route.def IMAGE_FILE=$(CHANNEL_IMAGE) AREA="$(CHANNEL_AREA)" \
 	  openroad -exit scripts/picture.tcl > $(LANE)/logs/channel_picture.log 2>&1

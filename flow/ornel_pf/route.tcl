@@ -31,7 +31,6 @@ set own_clock_modes {capture shift}
 # register-to-register links that only the test modes time, such as a scan link between the domains'
 # trees or a memory port that mbist clocks from clk_core, each mended by a delay cell
 set link_hold_modes {mbist capture shift}
-set link_hold_margin 0.1
 
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
