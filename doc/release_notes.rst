@@ -8,7 +8,10 @@ Release 1.3 of Ornel-PF is commit dff199a, frozen for its release run with the R
 65d3617) unchanged. ``make signoff`` on a clean checkout of that commit, with an empty build folder and 8
 threads, gave ``SIGNOFF PASS ornel_lane`` (28 checks) and ``SIGNOFF PASS ornel_pf`` (29 checks), with every project
 check passing, and ``make handoff`` wrote the hand-off views and read each one back (runs
-73 to 75, ``runs/r24_release_1_3.rst``).
+73 to 75, ``runs/r24_release_1_3.rst``). Three later commits change no result: the testbench's return to the functional
+mode is one task (the resets run checks the same pixels), the flat and parent timing scripts share one
+procedure (their tables on the release build are unchanged), and the top's link hold repair takes the
+general 100 ps margin by name instead of a second variable of that value.
 
 What changed
 ~~~~~~~~~~~~
