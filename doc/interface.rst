@@ -197,7 +197,8 @@ OKAY response. Unmapped offsets read 0 and ignore writes. Reserved bits read 0.
 ====== =========== ====== ============ =================================================
 Offset Name        Access Reset        Fields
 ====== =========== ====== ============ =================================================
-0x000  ID          RO     0x4F50_0100  Block identification.
+0x000  ID          RO     0x4F50_0101  [31:16] block (0x4F50), [15:8] design
+                                       version (0x01), [7:0] revision (0x01).
 0x004  CONTROL     RW     0x0000_0000  No field in this revision. Reads 0, and
                                        writes are ignored.
 0x008  BUDGET      RW     0x0000_0038  [7:0] subsamples per pixel in 1/8 units. Below 8
@@ -211,8 +212,9 @@ Offset Name        Access Reset        Fields
                                        committed, or a fill in flight), [1] mbist
                                        mode active.
 0x01C  ERROR       RW1C   0x0000_0000  [0] SEQ, sticky sequence mismatch.
-0x020  UNDERRUN    RO     0x0000_0000  [15:0] video underrun count, saturating at
-                                       0xFFFF.
+0x020  UNDERRUN    RW1C   0x0000_0000  [15:0] video underrun count, saturating at
+                                       0xFFFF. A write of 1 to bit 0 clears
+                                       the count.
 0x024  MBIST       RO     0x0000_0000  [0] done, [1] fail, [2] top fail, [6:3] fail of
                                        lanes 0 to 3.
 ====== =========== ====== ============ =================================================
@@ -231,7 +233,32 @@ the values that the core held in the clk_core cycle before the one that ends
 with the read address transfer. ERROR.SEQ is cleared by a write of 1 and by
 an AXI reset. UNDERRUN is carried from clk_vid in Gray code through a
 synchronizer, so a read shows a count that is up to three clk_axil cycles old.
-The count is cleared by a core reset and by a video reset.
+The count is cleared by a core reset, by a video reset and by software.
+
+The revision field of ID is 0x00 in releases 1.0 to 1.3 and 0x01 from
+release 1.4, which adds the UNDERRUN clear.
+
+Underrun clear
+--------------
+
+A write to UNDERRUN with wstrb[0] and wdata[0] high requests a clear. Other
+bits of the write are ignored, and a write with wdata[0] low has no effect.
+The request is taken at the clk_axil edge that completes the write response
+transfer (bvalid and bready high) and is carried to clk_vid as a four-phase
+handshake: a request level through a two-stage synchronizer in clk_vid and an
+acknowledge level back through a two-stage synchronizer in clk_axil. The
+count becomes 0 at the third clk_vid edge after the request is raised, once
+for each request.
+
+With clk_vid at 13.468 ns, a read whose address transfer completes eight or
+more clk_axil cycles after the write response transfer returns a count that
+the clear has reached, that is 0 plus any underrun counted since. A read
+between the two may still return the old count. The handshake returns to idle
+about 13 clk_axil cycles after the write response.
+
+A clear written while an earlier one is still in its handshake waits and is
+carried out after it, so no clear is lost. Further clears written while one
+waits are joined with it, since none of them has acted yet.
 
 
 Requests that meet
@@ -251,6 +278,14 @@ Requests that meet
        that follows the write. A mismatch accepted at the edge that ends
        that clk_core cycle, or in the next one, leaves the bit set, so no
        mismatch is lost to a clear.
+   * - UNDERRUN cleared in the clk_vid cycle of an underrun
+     - The clear acts and the underrun is counted, so the count becomes 1.
+       An underrun one cycle later counts on from there.
+   * - UNDERRUN cleared while an earlier clear is in its handshake
+     - The second clear waits until the first has been acknowledged and the
+       request and acknowledge have fallen, and then acts as a clear of its
+       own. A third clear written in that time is joined with the waiting
+       one.
    * - BUDGET or RUN written while pixels are dealt
      - The core reads both registers directly, as synchronous paths. A
        pixel budgeted and dealt at the edge that writes the register uses
@@ -337,7 +372,9 @@ rst_vid_n   vid_valid stays low until the release has passed the synchronizer,
             that was not transferred before the reset.
 rst_axil_n  awready, wready and arready stay low until two clk_axil edges after
             rst_axil_n rises. Every register holds its reset value from the
-            first clk_axil edge after the assertion.
+            first clk_axil edge after the assertion. An UNDERRUN clear written
+            in the first cycle that the port accepts it is carried out, after
+            the video side has dropped any acknowledge that it still held.
 =========== =====================================================================
 
 

@@ -471,7 +471,68 @@ video reset the reads start again from it, so a video reset loses no
 committed pixel. The egress counts underruns (clk_vid cycles with vid_ready
 high and vid_valid low) from the first transferred pixel with sof until the
 next reset of the read side or the video side. The count saturates at
-0xFFFF, and a video reset or a core reset clears it.
+0xFFFF, and a video reset, a core reset or a clear from the register block
+clears it.
+
+Underrun clear
+--------------
+
+A clear written to UNDERRUN raises a request level (clear_req_q) in clk_axil
+at the edge that completes the write response. The egress passes it through
+a two-stage synchronizer (u_clear_sync) and acts on the cycle in which the
+synchronized request is high and its acknowledge register (clear_ack_q) is
+still low. In that cycle the count and its Gray copy load 1 if the cycle is an
+underrun and 0 if not. clear_ack_q follows the synchronized request, and the
+register block takes it back through a synchronizer of its own
+(u_clear_ack_sync). The request falls once the acknowledge is seen, and a new
+request starts only when both levels are low. A clear written while the
+handshake is busy sets clear_pend_q and is raised once the handshake is idle.
+
+============== ================================= ========================
+Step           Edge                              Domain
+============== ================================= ========================
+request high   write response transfer           clk_axil
+first stage    next clk_vid edge                 clk_vid
+request seen   second clk_vid edge               clk_vid
+count 0        third clk_vid edge                clk_vid
+count in sync  second clk_axil edge after it     clk_axil
+read shows 0   read address transfer after that  clk_axil
+============== ================================= ========================
+
+At 15 ns and 13.468 ns, and allowing one more cycle in each synchronizer for a
+sample taken as the level changes, this is at most 4 x 13.468 + 4 x 15 = 113.9
+ns, within eight clk_axil cycles of the write response. The bench run
+``underrun_clear`` measures it.
+
+The crossing from clk_axil to clk_vid carries only the request level, and the
+one from clk_vid to clk_axil carries the acknowledge beside the Gray count. Both
+are constrained as the other crossings, with a maximum delay of 7.5 ns and no
+hold check, in the func and mbist modes. In capture and shift both registers and
+their synchronizers run on the test clocks, and the paths are timed as any
+other.
+
+A reset of one domain alone changes a clear in flight as follows.
+
+========== ===================================================================
+Reset      Clear in flight
+========== ===================================================================
+rst_axil_n Clears clear_req_q and clear_pend_q at the first clk_axil edge of the
+           reset. A request that a clk_vid edge has sampled before that edge is
+           carried out. One that no clk_vid edge has sampled is dropped, and one
+           sampled only within the synchronizer's resolution window of that edge
+           may go either way. A clear waiting behind another is dropped. No clear
+           is raised by the reset, because the egress acts only on a rising
+           request.
+rst_vid_n  Clears the count, u_clear_sync and clear_ack_q. The count stays 0
+           until the first transferred pixel with sof, so the clear has had its
+           effect. A request still high after the release is acted on again
+           within three clk_vid edges, on a count that is 0 and not yet
+           counting, and the handshake then completes. No clear is lost, and
+           none acts on a counted underrun.
+rst_core_n The same as rst_vid_n through the read side's reset copy in clk_vid.
+           clk_axil stops during the reset, so the register block holds its
+           request and its waiting clear and goes on after the release.
+========== ===================================================================
 
 Frame start
 -----------

@@ -1,0 +1,94 @@
+ECO 1: underrun clear and ID revision
+=====================================
+
+Release 1.4 changes the top only, as an ECO on the routed top of release 1.3,
+so that the signed-off layout is kept. Software can clear the video underrun
+count by a write of 1 to bit 0 of UNDERRUN (0x020), and ID reads 0x4F50_0101.
+The lane is the lane of release 1.3. The interface and the specification
+describe the behaviour (doc/interface.rst, registers and underrun clear;
+doc/specification.rst, underrun clear and the reset table).
+
+The sources of release 1.3 stay as they are, so that make still builds the
+1.3 databases. The change is kept as patches, which make applies to a copy of
+the sources under ``build/eco/src``.
+
+================== ===========================================================
+File               Contents
+================== ===========================================================
+rtl.patch          Register block, egress and the wiring between them.
+constraints.patch  The new crossing in the functional modes, and its reason in
+                   the test modes.
+tb.patch           Testbench runs of the clear and the ID.
+================== ===========================================================
+
+Logic change
+------------
+
+The new logic is built by hand from library cells and joins the 1.3 netlist
+at register outputs, buffered ports and register D pins, because synthesis
+keeps no names for the combinational nets of 1.3. Equivalence of the ECO
+netlist with a synthesis of the patched RTL proves the hand-built cells.
+
+================== ===== ======================================================
+Group              Cells Function
+================== ===== ======================================================
+AXI registers      4     clear_req_q, clear_pend_q and the two stages of
+                         u_clear_ack_sync, scan flops on clk_axil
+AXI tie            1     tie-high for the reset pins of those four, whose reset
+                         is synchronous
+write decode       5     response accepted, held index 0x008, wstrb[0] and
+                         wdata[0] held
+handshake          6     next request and next waiting clear
+ID                 5     sets bit 0 of the read data register on a read of
+                         index 0
+video registers    3     the two stages of u_clear_sync and clear_ack_q, scan
+                         flops on clk_vid with the egress reset
+clear              4     four copies of the clear pulse, eight loads each,
+                         within the library's fanout limit of 8
+underrun           2     underrun of this cycle
+count bit 0        2     count and Gray bit 0 load the underrun on a clear
+count bits 1-15    30    count and Gray bits 1 to 15 load 0 on a clear
+================== ===== ======================================================
+
+That is 62 cells. Delay cells may be added on the new scan links where hold
+needs them (at most four), so the plan allows 70 cells added. No cell is
+removed, resized or moved. Filler cells are the exception: those in the free
+sites that the new cells take are removed, and the gaps are filled again at
+the end, as the flow fills a layout.
+
+Each new net and each net that gains or loses a pin is routed again, from its
+global route: 62 new nets and about 70 changed ones (the 33 D-pin nets, the
+inputs of the new logic, two clock leaves, the scan links and enables). The
+plan allows 150.
+
+Placement, clocks and scan
+--------------------------
+
+Every cell is placed in free sites of the routed top, found by a search of
+the rows nearest to the registers that it connects to. A free site is one that
+holds no cell but filler. The clock pin of a new register joins the clock
+tree leaf of a register that it talks to, or the nearest leaf of that clock
+with fewer than eight sinks. The ECO builds no clock buffers, so the clock
+tree of 1.3 changes by those pins alone.
+
+Every new register is a scan flop. The four AXI registers are stitched into
+one top chain, and the three video registers into another, each between two
+registers of its own clock domain that lie nearest to it. The shift phase of
+the chain stays that of the top. The chains stay within 600 flops and within
+5% of each other, and the chain description is written again. No chain ends
+on a synchronizer's first stage.
+
+Checks
+------
+
+The ECO has its own sign-off configuration (``signoff/ornel_pf_eco.toml``),
+which includes the locked limits of the top. Its ``frozen`` check starts from
+the 1.3 routed top as make builds it, and keeps the ports, pin shapes, pin
+order, outline and placement. The clock tree is not kept, because new
+registers join its leaves. Its goals bound the cells added (70), removed (0,
+filler aside), resized (0) and moved (0), and the nets routed again (150).
+
+The project's own checks run on the ECO database as on the 1.3 top: shift
+edge separation at each corner, scan shift through every chain, hold buffers,
+flat timing with the lane, static drop under both loads, global-route
+overflow, MBIST on the netlist and the four-state check after reset.
