@@ -55,6 +55,7 @@ include scripts/unit_equivalence.mk
 include scripts/formal.mk
 include scripts/signoff.mk
 include scripts/growth.mk
+include scripts/eco.mk
 include model/Makefile.model
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane equivalence-lane \
