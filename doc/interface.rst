@@ -279,8 +279,8 @@ Requests that meet
        that clk_core cycle, or in the next one, leaves the bit set, so no
        mismatch is lost to a clear.
    * - UNDERRUN cleared in the clk_vid cycle of an underrun
-     - The clear acts and the underrun is counted, so the count becomes 1.
-       An underrun one cycle later counts on from there.
+     - The clear wins. The count becomes 0 and that underrun is not counted.
+       An underrun in the next cycle counts as the first after the clear.
    * - UNDERRUN cleared while an earlier clear is in its handshake
      - The second clear waits until the first has been acknowledged and the
        request and acknowledge have fallen, and then acts as a clear of its

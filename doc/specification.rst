@@ -481,8 +481,10 @@ A clear written to UNDERRUN raises a request level (clear_req_q) in clk_axil
 at the edge that completes the write response. The egress passes it through
 a two-stage synchronizer (u_clear_sync) and acts on the cycle in which the
 synchronized request is high and its acknowledge register (clear_ack_q) is
-still low. In that cycle the count and its Gray copy load 1 if the cycle is an
-underrun and 0 if not. clear_ack_q follows the synchronized request, and the
+still low. In that cycle the count and its Gray copy load 0, and an underrun in
+the same cycle is not counted. Every other bit of the count, and so the egress's
+view of an underrun, is taken as it was in release 1.3, which keeps the change
+to gates at the count registers' inputs. clear_ack_q follows the synchronized request, and the
 register block takes it back through a synchronizer of its own
 (u_clear_ack_sync). The request falls once the acknowledge is seen, and a new
 request starts only when both levels are low. A clear written while the

@@ -45,19 +45,19 @@ video registers    3     the two stages of u_clear_sync and clear_ack_q, scan
                          flops on clk_vid with the egress reset
 clear              4     four copies of the clear pulse, eight loads each,
                          within the library's fanout limit of 8
-underrun           2     underrun of this cycle
-count bit 0        2     count and Gray bit 0 load the underrun on a clear
-count bits 1-15    30    count and Gray bits 1 to 15 load 0 on a clear
+count              32    count and Gray bits load 0 on a clear
 ================== ===== ======================================================
 
-That is 62 cells. Delay cells may be added on the new scan links where hold
+That is 60 cells. The underrun of the clear's own cycle is not counted, so the
+count registers, which sit beside the AXI synchronizer at the north edge, need
+no signal from the egress at the south edge. Delay cells may be added on the new scan links where hold
 needs them (at most four), so the plan allows 70 cells added. No cell is
 removed, resized or moved. Filler cells are the exception: those in the free
 sites that the new cells take are removed, and the gaps are filled again at
 the end, as the flow fills a layout.
 
 Each new net and each net that gains or loses a pin is routed again, from its
-global route: 62 new nets and about 70 changed ones (the 33 D-pin nets, the
+global route: 60 new nets and about 70 changed ones (the 33 D-pin nets, the
 inputs of the new logic, two clock leaves, the scan links and enables). The
 plan allows 150.
 

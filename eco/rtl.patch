@@ -1,5 +1,5 @@
 diff --git a/rtl/top/ornel_egress.sv b/rtl/top/ornel_egress.sv
-index 09045a7..714f9ad 100644
+index 09045a7..068ebbf 100644
 --- a/rtl/top/ornel_egress.sv
 +++ b/rtl/top/ornel_egress.sv
 @@ -22,6 +22,8 @@ module ornel_egress (
@@ -11,22 +11,20 @@ index 09045a7..714f9ad 100644
    input  logic             read_hold,
    output logic             read_idle
  );
-@@ -46,6 +48,10 @@ module ornel_egress (
+@@ -46,6 +48,9 @@ module ornel_egress (
    logic             armed;
    logic [15:0]      underruns;
    logic [15:0]      underruns_next;
-+  logic             underrun;
 +  logic             clear_req;
 +  logic             clear_ack_q;
 +  logic             clear;
    logic [31:0]      head;
  
    // a core reset clears everything, a video reset all but the pointers
-@@ -158,7 +164,31 @@ module ornel_egress (
+@@ -158,6 +163,28 @@ module ornel_egress (
    assign vid_sof = head[30];
    assign vid_eol = head[31];
  
--  // underruns after the first pixel of a frame, saturating
 +  // underrun clear from the AXI clock
 +  // the request is acted on in the cycle in which it has passed the synchronizer, once for each request,
 +  // and acknowledged as a level until the request falls. A core or video reset clears the count and the
@@ -49,21 +47,19 @@ index 09045a7..714f9ad 100644
 +  assign clear = clear_req & ~clear_ack_q;
 +  assign underrun_clear_ack = clear_ack_q;
 +
-+  // underruns after the first pixel of a frame, saturating; an underrun in the cycle of a clear is the
-+  // first one counted after it
-+  assign underrun = armed & vid_ready & ~vid_valid;
+   // underruns after the first pixel of a frame, saturating
    assign underruns_next = underruns + 1'b1;
  
-   always_ff @(posedge clk_vid or negedge rst_out_n) begin
-@@ -170,7 +200,10 @@ module ornel_egress (
+@@ -170,7 +197,11 @@ module ornel_egress (
        if (pop && vid_sof) begin
          armed <= 1'b1;
        end
 -      if (armed && vid_ready && !vid_valid && underruns != 16'hffff) begin
++      // the clear wins over an underrun in the same cycle, which is not counted
 +      if (clear) begin
-+        underruns <= {15'd0, underrun};
-+        underrun_gray <= {15'd0, underrun};
-+      end else if (underrun && underruns != 16'hffff) begin
++        underruns <= '0;
++        underrun_gray <= '0;
++      end else if (armed && vid_ready && !vid_valid && underruns != 16'hffff) begin
          underruns <= underruns_next;
          underrun_gray <= underruns_next ^ (underruns_next >> 1);
        end
