@@ -472,3 +472,265 @@ results over three seeds.
        lane's hold margin into the memories is 120 ps.
      - sign-off slack of the lane: setup +0.515 ns, hold +0.050 ns
        (runs/r18_release_1_2_area.rst)
+
+
+Review of release 1.4
+=====================
+
+Release 1.4 adds the software clear of the video underrun count and the ID
+revision 0x01 as an ECO of the routed 1.3 top (eco/README.rst). Its review
+read the requirements (README.rst, doc/interface.rst, doc/specification.rst),
+the ECO plan with its RTL and constraint patches, the RTL files that the
+patches change, the record of the 1.3 floorplan changes
+(runs/r22_lane_overflow.rst) and the floorplan scripts of both levels with
+their last three commits (the lane's inner strip mirrored MXR90, the lane's
+rail via stacks two cuts wide, and the top's south ports between the reorder
+memories). The testbench was not read, and the earlier cases above were
+read only for their format, after the cases below had been worked out.
+
+No layout, synthesis, timing or sign-off tool was run. Two cases (R35 and
+R36) were confirmed by a small simulation outside the repository: the patched
+ornel_registers and ornel_egress with their synchronizers, a behavioural
+clock gate, 15 ns for clk_axil, a one-pixel frame whose sink then keeps
+vid_ready high, so that the count rises by one every clk_vid cycle, and
+reset synchronizers modelled as in ornel_reset_sync. It has no metastability
+model. Each bit of the Gray count was given its own delay (0, 2.4, 4.8 or
+7.2 ns) where the case needs it, which the 7.5 ns bound of the crossing
+allows.
+
+Not checked: the 1.3 netlist and database themselves (how the count
+register and the read data register take their enables, the fanout of the
+nets that the ECO joins, free sites near the egress and the register block,
+the wire length of the crossings), gate-level behaviour of the hand-built
+cells, the sign-off configuration of the ECO, the kit's documentation of the
+SRAM macro's orientations, electromigration per via and dynamic drop, and
+the hand-off views.
+
+Checked and found sound: the write decode takes the held index, data and
+strobes at the response transfer, and they cannot change before it, because
+awready and wready stay low from their transfers until then. Writes with
+wdata[0] or wstrb[0] low, either order of the address and data transfers, a
+response held off by bready, a clear at a saturated count and a clear with
+the sink stalled all behave as the interface states. With every reset
+high, the four-phase handshake does not depend on the ratio of the two
+clocks. A reset of the video side alone (rst_vid_n, or rst_core_n through
+the read side's copy) at any step of the handshake either leaves the
+acknowledge to be raised again for a request that is still high, on a
+count that is already 0 and not counting, or lets the register block see
+the handshake idle. After a video reset the clear acts at the third clk_vid
+edge after the release of the synchronized reset, and the first sof pixel
+can pop at the seventh at the earliest, so no counted underrun is cleared.
+The acknowledge synchronizer without a reset is known before it is used:
+the synchronized AXI reset stays low for two clk_axil edges after clk_axil
+starts, and clear_ack_q is reset asynchronously by either video-side
+reset, so in the power-up orders that assert the resets together or one
+after another no X reaches clear_req_q or clear_pend_q. The test-mode
+bypass gives every new register rst_core_n, as for the registers around
+them. MBIST mode changes neither clock of the handshake. A clear that finds
+the handshake idle is visible to a read at the seventh clk_axil edge after
+its response at the latest, even with both crossings at their 7.5 ns bound
+(7.5 + 3 x 13.468 ns to the count's edge, 7.5 ns more to the first stage
+before the fourth clk_axil edge, or the fifth within the resolution window),
+so the bound of eight cycles holds. The plan's cell table adds up to 62
+cells. The chains stay within 600 flops and within 5% with four and three
+flops added (518 to 525). The mirrored inner strip gives every shared bank
+net the same length to both banks, and the south ports now lie beside the
+spine logic that takes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R34
+     - high
+     - The register block lies at the north end of the spine and the egress
+       at the south end, so the request (clear_req_q to u_clear_sync) and
+       the acknowledge (clear_ack_q to u_clear_ack_sync) are each a single
+       net of about 3 mm, beside the Gray count that 1.3's repair buffered.
+       The plan adds no repeater and no antenna diode, and each net is
+       driven by one scan flop. A wire of that length on the thin metals
+       holds roughly 0.6 pF (an estimate, not an extraction), so the
+       transition and capacitance limits and the antenna ratio at the
+       synchronizer's input are likely to fail, and the repair that they
+       need takes the ECO past its goals of 70 cells and 150 nets.
+     - Plan repeaters on both nets in free sites along the spine (about
+       one every 500 um), with a diode or a layer change at the far gate,
+       and raise the goals to match before the ECO starts. The same holds
+       for any other new net longer than a few hundred micrometres.
+     - the ECO's electrical, antenna and timing checks on the ECO database
+       (func and mbist at 7.5 ns, capture at 10 ns), and the goal count of
+       its sign-off configuration
+   * - R35
+     - medium
+     - An AXI reset alone while the video side has sampled a request
+       leaves an acknowledge in flight that the cleared register block
+       cannot see. A clear written as soon as the port accepts it raises a
+       new request, the old acknowledge then arrives and drops it one
+       clk_axil cycle (15 ns) later, and the register block counts its
+       clear as done. With clk_vid slower than 15 ns no clk_vid edge may
+       fall in that cycle and the clear is lost. In the simulation, with a
+       1 ns AXI reset pulse 0 to 58.5 ns after a clear's response and a
+       clear at once after the release, 2 or 3 of 40 clears were lost at
+       20 ns and 6 to 9 of 40 at 37.037 ns (27 MHz), over three clock
+       phases. At 13.468 ns none was lost, but in 5 to 8 of the 40 offsets
+       the new request lasted one clk_axil cycle, 1.53 ns longer than the
+       video period. The interface's promise for the first clear after an
+       AXI reset does not hold in general.
+     - Reset the video side of the handshake (u_clear_sync and
+       clear_ack_q) also from the synchronized AXI reset, through a reset
+       synchronizer in clk_vid that asserts at once, and clear clear_req_q
+       with the same assertion. No acknowledge then survives an AXI reset
+       and the next request is paired with its own. The specification's
+       reset table changes to say that a clear in flight at an AXI reset
+       is dropped unless it has acted. Otherwise state a minimum clk_vid
+       frequency and hold new requests for a fixed time after an AXI
+       reset.
+     - pending: a bench run with an AXI reset alone at each step of the
+       handshake and a clear at once after the release, at 13.468 ns and
+       at a slower clk_vid, checking that every clear written after the
+       release acts
+   * - R36
+     - medium
+     - A clear moves the Gray count from any value to 0 or 1 at one edge,
+       so several bits change together and the clk_axil synchronizer can
+       take a mixture. A read in that window returns a count that is
+       neither the old one nor the cleared one. In the simulation, with
+       the bit delays above and a count of about 1,117, clk_axil took 1,921 or
+       1,090 in 4 of 20 clock phases. The interface says that such a read
+       may return the old count. A core or video reset gives the same jump,
+       as in release 1.3.
+     - In the register block, read UNDERRUN as 0 while clear_req_q or the
+       synchronized acknowledge is high (16 gates on the synchronizer's
+       outputs and copies of the enable), which covers the jump, since the
+       acknowledge rises at the same clk_vid edge and falls a round trip
+       later. Otherwise the interface must say that a read within eight
+       cycles of a clear, or during a video or core reset, returns an
+       undefined count.
+     - pending: a bench run or unit bench with per-bit delays on the count
+       crossing, reading UNDERRUN in every cycle around a clear
+   * - R37
+     - medium
+     - The plan keeps to the fanout limit of 8 only for the clear pulse and
+       the clock leaves. The new cells also join the synchronized AXI reset,
+       the egress reset tree, scan_en, s_axil_araddr, s_axil_bready,
+       vid_ready, vid_valid, armed and the held write registers, and a
+       leaf that already drives eight loads fails the limit. The clock
+       rule itself, a leaf with fewer than eight sinks for each register,
+       does not fit the plan's two clock leaves for four AXI registers
+       unless that leaf holds four sinks or fewer.
+     - Apply the rule of the clock leaves to every joined net (a leaf or
+       buffered copy with room for the new pins), count the clock leaves
+       that result, and budget a buffer where none has room.
+     - the ECO's electrical check (fanout) and its goal counts
+   * - R38
+     - low
+     - The plan clears the count by gating the D pins of the 32 count and
+       Gray registers. If synthesis built their enable with a clock gate
+       rather than a multiplexer, a clear in a cycle without an underrun
+       finds the gate closed and the count keeps its value. The same holds
+       for the read data register's bit 0 and the ID value.
+     - Confirm from the 1.3 netlist that these registers have no gated
+       clock, or open the gate with the clear (one more OR gate on its
+       enable).
+     - the ECO's equivalence check against the patched RTL
+   * - R39
+     - low
+     - The bound of eight cycles is stated for every clear, but a clear
+       written while another is in its handshake waits about 13 clk_axil
+       cycles before its request rises. Written two cycles after the first,
+       its read eight cycles later returns the underruns counted since the
+       first clear. The specification's sum (4 x 13.468 + 4 x 15 ns) also
+       leaves out the two crossings' 7.5 ns, which the worst case needs.
+     - State the bound for a clear that finds the handshake idle, and for a
+       waiting clear eight cycles after the handshake's return to idle.
+       Derive the bound from the edges, with the crossing delays, as in
+       the paragraph above.
+     - pending: the underrun_clear run (R40) with back-to-back clears
+   * - R40
+     - low
+     - The plan lists tb.patch with the testbench runs of the clear and the
+       ID, and the specification names the run underrun_clear, but eco/
+       holds only rtl.patch and constraints.patch. Nothing yet tests the
+       clear, the ID value or R35, R36 and R39.
+     - Add tb.patch with underrun_clear (latency, back-to-back and waiting
+       clears, wdata[0] and wstrb[0] low, bready held low, each reset alone
+       at each step) and an ID read.
+     - pending: underrun_clear
+   * - R41
+     - low
+     - The frozen check keeps ports, pins, outline and placement, but not
+       the routing of unchanged nets, the clock tree or the power grid.
+       The detailed router can move wires of neighbouring nets to clear its
+       own violations, and a count of nets routed again taken from the
+       ECO's own list of nets would not see that. The global-route overflow
+       check reads the router's log, which an incremental route writes in
+       its own way.
+     - Count the nets routed again by comparing every net's wires with
+       the 1.3 database, and compare the clock nets and the supply wires
+       the same way. Point the overflow check at the ECO's own route log,
+       so that it fails if that log is missing.
+     - the ECO's sign-off configuration (frozen check and goals), and a
+       planted fault of a rerouted neighbour net
+   * - R42
+     - low
+     - The ECO changes the hand-off views: the netlist and SPEF, the SDC of
+       the functional modes (the new exception), the STIL chain
+       descriptions (two chains four and three flops longer) and possibly
+       the Liberty arcs from s_axil_araddr. The plan's checks do not
+       include the hand-off views or the parent timing with the top's
+       views, which the integration of 1.3 uses.
+     - Run make handoff and the parent timing check on the ECO database,
+       and list the changed views in the release notes for integration.
+     - make handoff, make handoff-faults, parent timing check (within 50 ps)
+   * - R43
+     - note
+     - In shift, delay cells set from the 1.3 clock tree bring the mean
+       arrival of the AXI and video trees 0.3 ns beyond the core tree,
+       within 0.15 ns. New sinks on two leaves move those leaves slightly,
+       and the s_axil and vid outputs' shift hold counts from that mean.
+     - Report the mean arrival of both trees again at each corner. No
+       change is expected.
+     - shift edge separation check and shift timing of the ECO database
+   * - R44
+     - low
+     - The lane's two-cut rail stacks are judged for electromigration from
+       the lane's average (about 12 uA a stack, 34.6 mW over about 2,300
+       stacks a net) against 0.4 mA a cut. The busiest stacks, in the cache
+       channel with its clock buffers and read capture registers at 87% of
+       its rows, and the shift load, are not shown, and the limit is not
+       given per via layer. Only the static drop was checked (0.437% at
+       1.25 times the peak, 4.6 times the 1.2 figure at the workload), and
+       the dynamic drop at a shift edge is unchecked.
+     - Report the current of the worst via of each layer under 1.25 times
+       the peak and the shift load against the kit's limit per layer, and
+       record it in the run record.
+     - pending: per-via current report of the lane's power grid
+   * - R45
+     - note
+     - In the lane, the Metal5 straps over the banks connect only to
+       TopMetal1, and run parallel to the banks' Metal4 supply pins, which
+       are turned east to west. They appear to carry no bank current while
+       they take Metal5 tracks over the inner strip, which the 300 nets
+       from the cache channel must cross. The MXR90 orientation was not
+       checked against the kit's documentation of the SRAM macro, though
+       the layout and deck checks passed on it.
+     - Confirm the banks' supply pin layers. If they are Metal4 only, drop
+       the Metal5 straps in a later lane release. Record the orientations
+       that the macro allows.
+     - the lane's static drop and DRC and LVS of its sign-off
+   * - R46
+     - note
+     - The 299 south ports now share about 502 um between the reorder
+       memories, 1.68 um apart on Metal4, with clk_core and clk_vid
+       beside data pins and no spacing or shield. Every south pin moved
+       between releases 1.2 and 1.3. The specification's floorplan still
+       gives only their order, not the stretch that they take.
+     - The specification gives the stretch and the pitch. The integration
+       notes say that the parent must take the 1.3 abstract and bring 299
+       wires into that stretch, and note the unshielded clock pins.
+     - the integration notes' pin table from the hand-off views
