@@ -27,7 +27,7 @@ constraint_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$
 # top's stages from the clock tree on.
 LANE = $(BUILD)/ornel_lane
 LANE_VIEWS_FROM ?= 4_place
-ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures eco-%,$(MAKECMDGOALS)),)
 LANE_VIEWS_FROM = 6_final
 endif
 LANE_VIEWS = $(LANE)/views/ornel_lane.lef $(LANE)/views/ornel_lane_slow.lib $(LANE)/views/ornel_lane_typical.lib \
@@ -55,7 +55,6 @@ include scripts/unit_equivalence.mk
 include scripts/formal.mk
 include scripts/signoff.mk
 include scripts/growth.mk
-include scripts/eco.mk
 include model/Makefile.model
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane equivalence-lane \
@@ -215,3 +214,6 @@ channel-picture: $(LANE)/5_global_route.odb scripts/picture.tcl scripts/overflow
 	magick $(CHANNEL_IMAGE) -colors 32 $(CHANNEL_IMAGE)
 
 FORCE:
+
+# the ECO of release 1.4 reads the definitions above
+include scripts/eco.mk

@@ -250,11 +250,13 @@ acknowledge level back through a two-stage synchronizer in clk_axil. The
 count becomes 0 at the third clk_vid edge after the request is raised, once
 for each request.
 
-With clk_vid at 13.468 ns, a read whose address transfer completes eight or
+With clk_vid at 13.468 ns, a read whose address transfer completes nine or
 more clk_axil cycles after the write response transfer returns a count that
-the clear has reached, that is 0 plus any underrun counted since. A read
-between the two may still return the old count. The handshake returns to idle
-about 13 clk_axil cycles after the write response.
+the clear has reached, that is 0 plus any underrun counted since. This holds
+for a clear that does not wait behind another. A read in between can return
+any value, because the clear changes several bits of the Gray-coded count at
+once, as a core or video reset does. The handshake returns to idle about 13
+clk_axil cycles after the write response.
 
 A clear written while an earlier one is still in its handshake waits and is
 carried out after it, so no clear is lost. Further clears written while one
@@ -372,9 +374,9 @@ rst_vid_n   vid_valid stays low until the release has passed the synchronizer,
             that was not transferred before the reset.
 rst_axil_n  awready, wready and arready stay low until two clk_axil edges after
             rst_axil_n rises. Every register holds its reset value from the
-            first clk_axil edge after the assertion. An UNDERRUN clear written
-            in the first cycle that the port accepts it is carried out, after
-            the video side has dropped any acknowledge that it still held.
+            first clk_axil edge after the assertion. rst_axil_n must be held low
+            for at least four clk_axil cycles. An UNDERRUN clear written in the
+            first cycle that the port accepts it is then carried out.
 =========== =====================================================================
 
 

@@ -501,10 +501,12 @@ count in sync  second clk_axil edge after it     clk_axil
 read shows 0   read address transfer after that  clk_axil
 ============== ================================= ========================
 
-At 15 ns and 13.468 ns, and allowing one more cycle in each synchronizer for a
-sample taken as the level changes, this is at most 4 x 13.468 + 4 x 15 = 113.9
-ns, within eight clk_axil cycles of the write response. The bench run
-``underrun_clear`` measures it.
+At 15 ns and 13.468 ns, allowing one more cycle in each synchronizer for a
+sample taken as the level changes and the 7.5 ns that the constraints allow on
+each crossing, this is at most 4 x 13.468 + 4 x 15 + 2 x 7.5 = 128.9 ns. A read
+address transfer at the ninth clk_axil edge after the write response or later
+therefore sees the cleared count. Without wire delay, as in the RTL, the bound
+is the eighth edge. The bench run ``underrun_clear`` measures it.
 
 The crossing from clk_axil to clk_vid carries only the request level, and the
 one from clk_vid to clk_axil carries the acknowledge beside the Gray count. Both
@@ -524,7 +526,12 @@ rst_axil_n Clears clear_req_q and clear_pend_q at the first clk_axil edge of the
            sampled only within the synchronizer's resolution window of that edge
            may go either way. A clear waiting behind another is dropped. No clear
            is raised by the reset, because the egress acts only on a rising
-           request.
+           request. The acknowledge of a clear that was carried out can still
+           rise for up to 3 clk_vid and 3 clk_axil periods (85 ns) after that
+           edge, and a new request raised in that time could be taken as
+           acknowledged and dropped. The reset's minimum of four clk_axil cycles
+           low, the two-edge release and the write itself put the first new
+           request at least eight clk_axil cycles (120 ns) after that edge.
 rst_vid_n  Clears the count, u_clear_sync and clear_ack_q. The count stays 0
            until the first transferred pixel with sof, so the clear has had its
            effect. A request still high after the release is acted on again

@@ -46,9 +46,10 @@ video registers    3     the two stages of u_clear_sync and clear_ack_q, scan
 clear              4     four copies of the clear pulse, eight loads each,
                          within the library's fanout limit of 8
 count              32    count and Gray bits load 0 on a clear
+clock leaves       2     one leaf buffer for each domain's new registers
 ================== ===== ======================================================
 
-That is 60 cells. The underrun of the clear's own cycle is not counted, so the
+That is 62 cells. The underrun of the clear's own cycle is not counted, so the
 count registers, which sit beside the AXI synchronizer at the north edge, need
 no signal from the egress at the south edge. Delay cells may be added on the new scan links where hold
 needs them (at most four), so the plan allows 70 cells added. No cell is
@@ -57,19 +58,23 @@ sites that the new cells take are removed, and the gaps are filled again at
 the end, as the flow fills a layout.
 
 Each new net and each net that gains or loses a pin is routed again, from its
-global route: 60 new nets and about 70 changed ones (the 33 D-pin nets, the
-inputs of the new logic, two clock leaves, the scan links and enables). The
+global route: 62 new nets and about 70 changed ones (the 33 D-pin nets, the
+inputs of the new logic, two clock branches, the scan links and enables). The
 plan allows 150.
 
 Placement, clocks and scan
 --------------------------
 
 Every cell is placed in free sites of the routed top, found by a search of
-the rows nearest to the registers that it connects to. A free site is one that
-holds no cell but filler. The clock pin of a new register joins the clock
-tree leaf of a register that it talks to, or the nearest leaf of that clock
-with fewer than eight sinks. The ECO builds no clock buffers, so the clock
-tree of 1.3 changes by those pins alone.
+the rows nearest to the cells that it connects to. A free site is one that
+holds no cell but filler.
+
+Every clk_vid leaf near the count registers drives eight sinks, the
+library's fanout limit, and the clk_axil leaves near the register block have
+room for three sinks, not four. Each domain's new registers therefore get a
+leaf buffer of their own, of the same cell as the leaf beside it and on the
+same branch, so that they are clocked at that leaf's level of the tree and
+no existing leaf changes its load. The ECO builds no other clock buffer.
 
 Every new register is a scan flop. The four AXI registers are stitched into
 one top chain, and the three video registers into another, each between two

@@ -17,3 +17,39 @@ $(ECO_SRC)/sources.sha: FORCE
 	rsync -rc --delete --exclude sources.sha $(ECO)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO)/src.new
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),eco sources)
+
+# synthesis of the patched RTL, which equivalence compares the ECO netlist with
+$(ECO)/synth/inputs.sha: FORCE $(ECO_SRC)/sources.sha $(LANE_VIEWS)
+	$(call stamp,$(addprefix $(ECO_SRC)/,$(RTL_ornel_pf)) tools/synth.tcl $(wildcard $(ECO_SRC)/constraints/ornel_pf/*) $(SYNTH_LIBS_ornel_pf) $(SYNTH_LEFS_ornel_pf),$(DONT_USE) $(BLACKBOXES_ornel_pf))
+
+$(ECO)/synth/synth.v: $(ECO)/synth/inputs.sha
+	$(call run_synthesis,ornel_pf,$(@D),$(addprefix $(ECO_SRC)/,$(RTL_ornel_pf)),$(ECO_SRC)/$(SDC_ornel_pf),$(SYNTH_LIBS_ornel_pf),$(SYNTH_LEFS_ornel_pf),$(BLACKBOXES_ornel_pf))
+
+# The ECO stage edits the routed 1.3 top and routes what changed. Its results carry the flow's names, so
+# that extraction, the final report, the GDS merge and the project's checks take them as they take the
+# 1.3 top's.
+ECO_TOP = $(ECO)/ornel_pf
+ECO_START = $(BUILD)/ornel_pf
+eco_env = $(call flow_env,ornel_pf) RESULT_DIR=$(abspath $(ECO_TOP)) \
+  SDC_FILE=$(abspath $(ECO_SRC)/$(SDC_ornel_pf)) ECO_START=$(abspath $(ECO_START))
+
+.PHONY: eco-final
+
+eco-final: $(ECO_TOP)/6_final.gds $(ECO_TOP)/reports/6_final.figures $(ECO)/synth/synth.v
+
+$(ECO_TOP)/eco.sha: FORCE $(ECO_START)/6_final.odb $(ECO_SRC)/sources.sha $(LANE_VIEWS)
+	$(call stamp,$(ECO_START)/6_final.odb $(ECO_START)/reports/scan_chains.txt flow/steps/eco.tcl flow/eco/edits.tcl flow/eco/ornel_pf.tcl $(FLOW_LIB) flow/ornel_pf/setup.tcl flow/ornel_pf/route.tcl $(wildcard $(ECO_SRC)/constraints/ornel_pf/*) $(LANE_VIEWS))
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/eco.sha
+	$(call run_layout,flow/steps/eco.tcl,$(ECO_TOP)/logs/eco.log,$(eco_env))
+
+$(addprefix $(ECO_TOP)/,$(PARASITICS)) &: $(ECO_TOP)/6_final.odb flow/steps/extract.tcl flow/lib/kit.tcl $(LANE_VIEWS)
+	$(call run_extraction,flow/steps/extract.tcl,$(ECO_TOP)/logs/6_final_extract.log,$(eco_env))
+
+$(ECO_TOP)/reports/6_final.figures: $(ECO_TOP)/6_final.spef flow/steps/final_report.tcl
+	$(call run_layout,flow/steps/final_report.tcl,$(ECO_TOP)/logs/6_final_report.log,$(eco_env))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb flow/steps/gds.py $(GDS_ornel_pf)
+	klayout -zz -r flow/steps/gds.py -rd design=ornel_pf -rd def_file=$(ECO_TOP)/6_final.def -rd gds_file=$@ \
+	  -rd lef_files="$(abspath $(LEFS_ornel_pf))" -rd cell_gds_files="$(abspath $(GDS_ornel_pf))" \
+	  > $(ECO_TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
