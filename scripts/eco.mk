@@ -53,3 +53,12 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb flow/steps/gds.py $(GDS_ornel_pf)
 	klayout -zz -r flow/steps/gds.py -rd design=ornel_pf -rd def_file=$(ECO_TOP)/6_final.def -rd gds_file=$@ \
 	  -rd lef_files="$(abspath $(LEFS_ornel_pf))" -rd cell_gds_files="$(abspath $(GDS_ornel_pf))" \
 	  > $(ECO_TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
+
+# where the ECO's cells went, for its run record
+ECO_PICTURE ?= runs/r26_eco_cells.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_TOP)/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_cells.txt $(ECO_TOP)/eco_cells.svg $(CELL_LEF)
+	magick $(ECO_TOP)/eco_cells.svg -colors 32 $(ECO_PICTURE)

@@ -210,14 +210,13 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are word aligned, so the two low address bits are not decoded"
 
-# The start is the routed 1.3 top as make builds it. The clock tree is not kept, because the new
-# registers join leaves of the clk_axil and clk_vid trees, and nor is the netlist or its logic, which
-# the ECO changes.
+# The start is the routed 1.3 top as make builds it. The clock tree is not kept, because a leaf buffer
+# for each domain's new registers joins a branch of the clk_axil and clk_vid trees, and nor is the
+# netlist or its logic, which the ECO changes. Filler in the free sites that the new cells take is
+# removed and the gaps are filled again; the check leaves fill aside by itself.
 [frozen]
 start = "$build/ornel_pf/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "filler cells in the free sites that the new cells take are removed, and the gaps are filled again"
 
 [[goal]]
 figure = "cells_added"

@@ -39,6 +39,9 @@ detailed_route -output_drc $result_dir/reports/eco_route.drc.rpt -verbose 1
 check_antennas -report_file $result_dir/reports/eco_route.antenna.rpt
 
 puts "ECO: cells added [llength $eco_new_cells], fillers removed $eco_removed_fill, nets routed again [dict size $eco_touched_nets]"
+set channel [open $result_dir/reports/eco_cells.txt w]
+puts $channel [join [lmap cell $eco_new_cells {$cell getName}] \n]
+close $channel
 set channel [open $result_dir/reports/eco_nets.txt w]
 puts $channel [join [lsort [dict keys $eco_touched_nets]] \n]
 close $channel
