@@ -41,8 +41,26 @@ SYNTH_LEFS_ornel_lane = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 SYNTH_LEFS_ornel_pf = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/views/ornel_lane.lef
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
-flow_env = DESIGN=$(1) RESULT_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) SDC_FILE=$(abspath $(SDC_$(1))) \
+# $(call level_env,LEVEL,RESULT_DIR,SDC)
+level_env = DESIGN=$(1) RESULT_DIR=$(abspath $(2)) THREADS=$(THREADS) SDC_FILE=$(abspath $(3)) \
   BLOCK_VIEWS="$(abspath $(BLOCK_VIEWS_$(1)))" DONT_USE="$(DONT_USE)"
+flow_env = $(call level_env,$(1),$(BUILD)/$(1),$(SDC_$(1)))
+
+# The routed top that the project's checks, the gate-level benches and the hand-off read, with its
+# constraints and the sources of those benches: the flow's top and the repository's sources unless
+# scripts/eco_checks.mk points them at the ECO's.
+TOP_RESULTS ?= $(BUILD)/ornel_pf
+TOP_CONSTRAINTS ?= constraints/ornel_pf
+TOP_STAMP ?=
+BENCH_SOURCES ?=
+RESULTS_ornel_lane = $(LANE)
+RESULTS_ornel_pf = $(TOP_RESULTS)
+CONSTRAINTS_ornel_lane = constraints/ornel_lane
+CONSTRAINTS_ornel_pf = $(TOP_CONSTRAINTS)
+STAMP_ornel_lane =
+STAMP_ornel_pf = $(TOP_STAMP)
+result_env = $(call level_env,$(1),$(RESULTS_$(1)),$(CONSTRAINTS_$(1))/func.sdc)
+result_constraints = $(CONSTRAINTS_$(1))/func.sdc $(filter-out $(CONSTRAINTS_$(1))/func.sdc,$(wildcard $(CONSTRAINTS_$(1))/*))
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -56,6 +74,7 @@ include scripts/formal.mk
 include scripts/signoff.mk
 include scripts/growth.mk
 include scripts/eco.mk
+include scripts/eco_checks.mk
 include model/Makefile.model
 
 .PHONY: all synth-lane floorplan-lane global-place-lane place-lane views-lane check-lane equivalence-lane \

@@ -1,7 +1,8 @@
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl
 # environment: the flow's DESIGN, RESULT_DIR, THREADS, SDC_FILE and BLOCK_VIEWS, and CHECK_DEF, the DEF to
 # judge; CHECK_STAGE (place or final) selects the lane's utilization window; CHECK_LANE_CHAINS names the
-# lane's chain report when DESIGN is ornel_pf. With PLANT_FAULT_DEF set, the script writes a copy of CHECK_DEF
+# lane's chain report when DESIGN is ornel_pf; CHECK_CONFIG names the sign-off configuration whose crossings
+# count, signoff/DESIGN.toml if unset. With PLANT_FAULT_DEF set, the script writes a copy of CHECK_DEF
 # with two faulty scan links to that file instead of judging it.
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/setup.tcl
@@ -58,6 +59,9 @@ proc crossing_sources {file} {
 set chain_end_clock(ornel_lane) clk_lane
 set chain_end_clock(ornel_pf) clk_core
 set toml [file dirname $flow_dir]/signoff/$design.toml
+if {[info exists ::env(CHECK_CONFIG)] && $::env(CHECK_CONFIG) ne ""} {
+  set toml $::env(CHECK_CONFIG)
+}
 set sources [concat *sync_meta [crossing_sources $toml]]
 set scan_outputs [scan_output_ports]
 

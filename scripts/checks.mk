@@ -12,11 +12,17 @@ check-floorplan-lane: $(LANE)/4_place.odb
 	  || { grep -v '^\[INFO' $(LANE)/logs/check_floorplan.log | tail -30; exit 1; }
 	grep -E '^(ok|FAIL|FLOORPLAN)' $(LANE)/logs/check_floorplan.log
 
-check-floorplan-top: $(BUILD)/ornel_pf/4_place.odb
-	$(call flow_env,ornel_pf) CHECK_DEF=$(BUILD)/ornel_pf/4_place.def CHECK_LANE_CHAINS=$(LANE)/reports/scan_chains.txt \
-	  $(FLOORPLAN_CHECK) > $(BUILD)/ornel_pf/logs/check_floorplan.log 2>&1 \
-	  || { grep -v '^\[INFO' $(BUILD)/ornel_pf/logs/check_floorplan.log | tail -30; exit 1; }
-	grep -E '^(ok|FAIL|FLOORPLAN)' $(BUILD)/ornel_pf/logs/check_floorplan.log
+# the top at placement, or the ECO's top at its final database, with the crossings of its sign-off
+# configuration
+TOP_FLOORPLAN_STAGE ?= 4_place
+TOP_SIGNOFF_CONFIG ?= signoff/ornel_pf.toml
+top_floorplan_env = $(call result_env,ornel_pf) CHECK_CONFIG=$(TOP_SIGNOFF_CONFIG)
+
+check-floorplan-top: $(TOP_RESULTS)/$(TOP_FLOORPLAN_STAGE).odb
+	$(top_floorplan_env) CHECK_DEF=$(TOP_RESULTS)/$(TOP_FLOORPLAN_STAGE).def CHECK_LANE_CHAINS=$(LANE)/reports/scan_chains.txt \
+	  $(FLOORPLAN_CHECK) > $(TOP_RESULTS)/logs/check_floorplan.log 2>&1 \
+	  || { grep -v '^\[INFO' $(TOP_RESULTS)/logs/check_floorplan.log | tail -30; exit 1; }
+	grep -E '^(ok|FAIL|FLOORPLAN)' $(TOP_RESULTS)/logs/check_floorplan.log
 
 # the specification sets the lane's utilization on its final database, fill aside
 check-floorplan-lane-final: $(LANE)/6_final.odb check-floorplan-final-fault
@@ -63,17 +69,17 @@ check-floorplan-final-fault: $(LANE)/6_final.odb
 
 # the check must fail on a top whose last chain ends on a synchronizer's first stage and in which a clk_axil
 # flop feeds a clk_vid flop's scan input
-check-floorplan-chain-fault: $(BUILD)/ornel_pf/4_place.odb
-	$(call flow_env,ornel_pf) CHECK_DEF=$(BUILD)/ornel_pf/4_place.def PLANT_FAULT_DEF=$(BUILD)/ornel_pf/fault_scan_links.def \
-	  $(FLOORPLAN_CHECK) > $(BUILD)/ornel_pf/logs/plant_scan_links.log 2>&1 \
-	  || { grep -v '^\[INFO' $(BUILD)/ornel_pf/logs/plant_scan_links.log | tail -30; exit 1; }
-	grep '^planted' $(BUILD)/ornel_pf/logs/plant_scan_links.log
-	if $(call flow_env,ornel_pf) CHECK_DEF=$(BUILD)/ornel_pf/fault_scan_links.def CHECK_LANE_CHAINS=$(LANE)/reports/scan_chains.txt \
-	  $(FLOORPLAN_CHECK) > $(BUILD)/ornel_pf/logs/check_floorplan_chain_fault.log 2>&1; then \
+check-floorplan-chain-fault: $(TOP_RESULTS)/$(TOP_FLOORPLAN_STAGE).odb
+	$(top_floorplan_env) CHECK_DEF=$(TOP_RESULTS)/$(TOP_FLOORPLAN_STAGE).def PLANT_FAULT_DEF=$(TOP_RESULTS)/fault_scan_links.def \
+	  $(FLOORPLAN_CHECK) > $(TOP_RESULTS)/logs/plant_scan_links.log 2>&1 \
+	  || { grep -v '^\[INFO' $(TOP_RESULTS)/logs/plant_scan_links.log | tail -30; exit 1; }
+	grep '^planted' $(TOP_RESULTS)/logs/plant_scan_links.log
+	if $(top_floorplan_env) CHECK_DEF=$(TOP_RESULTS)/fault_scan_links.def CHECK_LANE_CHAINS=$(LANE)/reports/scan_chains.txt \
+	  $(FLOORPLAN_CHECK) > $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log 2>&1; then \
 	  echo "the floorplan check passed a top with faulty scan links"; exit 1; fi
-	grep -E '^FAIL' $(BUILD)/ornel_pf/logs/check_floorplan_chain_fault.log
-	grep -q '^FAIL .* scan links from clk_axil to clk_vid' $(BUILD)/ornel_pf/logs/check_floorplan_chain_fault.log
-	grep -q '^FAIL 1 chains end on a synchronizer' $(BUILD)/ornel_pf/logs/check_floorplan_chain_fault.log
+	grep -E '^FAIL' $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log
+	grep -q '^FAIL .* scan links from clk_axil to clk_vid' $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log
+	grep -q '^FAIL 1 chains end on a synchronizer' $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log
 
 # memory test against a stuck bit in one memory of each kind; the bench checks the flags it expects
 MBIST_FAULT_DIR = $(BUILD)/bench/mbist_fault

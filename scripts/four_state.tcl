@@ -1,16 +1,20 @@
 # usage: tclsh scripts/four_state.tcl check|fault WORK_DIR
 # environment: SIMULATOR, and FOUR_STATE_STARTS, a list of simulator options, one entry per run, where an
-# empty entry is a run from X and any other gives a random start
+# empty entry is a run from X and any other gives a random start; optionally BENCH_LISTS, the folder of the
+# bench's file list, BENCH_SOURCES, the folder that holds the rtl/ it reads, and FOUR_STATE_PLUSARGS, given
+# to every run
 
 set mode [lindex $argv 0]
 set work [file normalize [lindex $argv 1]]
-set bench tests/gate/ornel_pf_four_state_tb.f
+set bench [expr {[info exists ::env(BENCH_LISTS)] ? $::env(BENCH_LISTS) : "tests/gate"}]/ornel_pf_four_state_tb.f
+set egress [expr {[info exists ::env(BENCH_SOURCES)] ? $::env(BENCH_SOURCES) : "."}]/rtl/top/ornel_egress.sv
+set plusargs [expr {[info exists ::env(FOUR_STATE_PLUSARGS)] ? $::env(FOUR_STATE_PLUSARGS) : ""}]
 file mkdir $work
 
 # returns {status verdict state-lines}
 proc run_bench {name options extra} {
   set log $::work/$name.log
-  set status [catch {exec {*}$::env(SIMULATOR) {*}$options -f $::bench {*}$extra >& $log}]
+  set status [catch {exec {*}$::env(SIMULATOR) {*}$options -f $::bench {*}$extra {*}$::plusargs >& $log}]
   set verdict "no verdict line"
   set states {}
   set shown 0
@@ -81,12 +85,12 @@ if {$mode eq "check"} {
 
 if {$mode eq "fault"} {
   # drop the reset of vid_valid in a copy of the video egress, which the bench reads ahead of rtl/top
-  set channel [open rtl/top/ornel_egress.sv]
+  set channel [open $egress]
   set text [read $channel]
   close $channel
   set count [regsub {\n\s*vid_valid <= 1'b0;} $text {} text]
   if {$count != 1} {
-    puts "FOUR STATE FAULT FAIL: the reset of vid_valid was not found in rtl/top/ornel_egress.sv"
+    puts "FOUR STATE FAULT FAIL: the reset of vid_valid was not found in $egress"
     exit 1
   }
   file mkdir $work/fault

@@ -4,9 +4,21 @@ include tools/simulation.mk
 
 # stage of the simulated netlists
 GATE_STAGE ?= 4_place
-GATE_DIR = $(BUILD)/gate
-GATE_NETLISTS = $(LANE)/$(GATE_STAGE).v $(BUILD)/ornel_pf/$(GATE_STAGE).v
-SCAN_SHIFT = env NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' tclsh scripts/scan_shift.tcl
+GATE_DIR ?= $(BUILD)/gate
+GATE_NETLISTS = $(LANE)/$(GATE_STAGE).v $(TOP_RESULTS)/$(GATE_STAGE).v
+
+# File lists of the benches. With BENCH_SOURCES set, each list is copied with its rtl/ and tb/ files taken
+# from that folder.
+BENCH_LISTS = $(if $(BENCH_SOURCES),$(GATE_DIR)/lists,tests/gate)
+bench_list = $(BENCH_LISTS)/$(1).f
+bench_env = BENCH_LISTS=$(BENCH_LISTS) BENCH_SOURCES=$(or $(BENCH_SOURCES),.)
+
+$(GATE_DIR)/lists/%.f: tests/gate/%.f
+	mkdir -p $(@D)
+	sed -E 's#^((-y|-v) +)?(rtl|tb)/#\1$(BENCH_SOURCES)/\3/#' $< > $@
+	! grep -En '^((-y|-v) +)?(rtl|tb)/' $@
+
+SCAN_SHIFT = env NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' $(bench_env) tclsh scripts/scan_shift.tcl
 
 .PHONY: gate-tests gate-faults scan-shift scan-shift-lane scan-shift-top scan-shift-fault four-state \
   four-state-fault mbist-gate mbist-gate-fault
@@ -17,25 +29,29 @@ gate-faults: scan-shift-fault four-state-fault mbist-gate-fault
 # scan shift through every chain
 scan-shift: scan-shift-lane scan-shift-top
 
-scan-shift-lane: $(LANE)/$(GATE_STAGE).odb
-	$(SCAN_SHIFT) lane $(BUILD) $(GATE_STAGE) $(GATE_DIR)/scan_shift
+scan-shift-lane: $(LANE)/$(GATE_STAGE).odb | $(call bench_list,ornel_lane_scan_tb)
+	$(SCAN_SHIFT) lane $(LANE) $(TOP_RESULTS) $(GATE_STAGE) $(GATE_DIR)/scan_shift
 
-scan-shift-top: $(LANE)/$(GATE_STAGE).odb $(BUILD)/ornel_pf/$(GATE_STAGE).odb
-	$(SCAN_SHIFT) top $(BUILD) $(GATE_STAGE) $(GATE_DIR)/scan_shift
+scan-shift-top: $(LANE)/$(GATE_STAGE).odb $(TOP_RESULTS)/$(GATE_STAGE).odb | $(call bench_list,ornel_pf_scan_tb)
+	$(SCAN_SHIFT) top $(LANE) $(TOP_RESULTS) $(GATE_STAGE) $(GATE_DIR)/scan_shift
 
 # must fail on a lane netlist with two SCD pins swapped
-scan-shift-fault: $(LANE)/$(GATE_STAGE).odb $(BUILD)/ornel_pf/$(GATE_STAGE).odb
-	$(SCAN_SHIFT) fault $(BUILD) $(GATE_STAGE) $(GATE_DIR)/scan_shift
+scan-shift-fault: $(LANE)/$(GATE_STAGE).odb $(TOP_RESULTS)/$(GATE_STAGE).odb | $(call bench_list,ornel_lane_scan_tb) \
+  $(call bench_list,ornel_pf_scan_tb)
+	$(SCAN_SHIFT) fault $(LANE) $(TOP_RESULTS) $(GATE_STAGE) $(GATE_DIR)/scan_shift
 
 # outputs after reset, from X and from two random start states
 FOUR_STATE_STARTS = {} {$(call random_start,1,ornel_pf)} {$(call random_start,2,ornel_pf)}
+# the ID register's value in hexadecimal where it is not the bench's own
+FOUR_STATE_ID ?=
+four_state_env = SIMULATOR='$(SIMULATOR)' $(bench_env) FOUR_STATE_PLUSARGS='$(if $(FOUR_STATE_ID),+id=$(FOUR_STATE_ID))'
 
-four-state:
-	env SIMULATOR='$(SIMULATOR)' FOUR_STATE_STARTS='$(FOUR_STATE_STARTS)' tclsh scripts/four_state.tcl check $(GATE_DIR)/four_state
+four-state: | $(call bench_list,ornel_pf_four_state_tb)
+	env $(four_state_env) FOUR_STATE_STARTS='$(FOUR_STATE_STARTS)' tclsh scripts/four_state.tcl check $(GATE_DIR)/four_state
 
 # must fail on a video egress whose vid_valid has no reset
-four-state-fault:
-	env SIMULATOR='$(SIMULATOR)' tclsh scripts/four_state.tcl fault $(GATE_DIR)/four_state
+four-state-fault: | $(call bench_list,ornel_pf_four_state_tb)
+	env $(four_state_env) tclsh scripts/four_state.tcl fault $(GATE_DIR)/four_state
 
 # the bench's MBIST runs on the netlists with the kit's SRAM models
 # its exit status stays 0 on a failure, so the verdict is read from its last line
@@ -51,9 +67,9 @@ define gate_bench
 	  fi
 endef
 
-mbist-gate: $(LANE)/$(GATE_STAGE).odb $(BUILD)/ornel_pf/$(GATE_STAGE).odb
-	$(call gate_bench,mbist,tests/gate/ornel_pf_gate_mbist.f,+test=mbist,MBIST GATE)
+mbist-gate: $(LANE)/$(GATE_STAGE).odb $(TOP_RESULTS)/$(GATE_STAGE).odb | $(call bench_list,ornel_pf_gate_mbist)
+	$(call gate_bench,mbist,$(call bench_list,ornel_pf_gate_mbist),+test=mbist,MBIST GATE)
 
 # a stuck bit in bank 1 of every memory, which all five engines must report
-mbist-gate-fault: $(LANE)/$(GATE_STAGE).odb $(BUILD)/ornel_pf/$(GATE_STAGE).odb
-	$(call gate_bench,mbist_fault,tests/gate/ornel_pf_gate_mbist_fault.f,+test=mbist_fault '+sram_fault=g_bank[1]',MBIST GATE FAULT)
+mbist-gate-fault: $(LANE)/$(GATE_STAGE).odb $(TOP_RESULTS)/$(GATE_STAGE).odb | $(call bench_list,ornel_pf_gate_mbist_fault)
+	$(call gate_bench,mbist_fault,$(call bench_list,ornel_pf_gate_mbist_fault),+test=mbist_fault '+sram_fault=g_bank[1]',MBIST GATE FAULT)

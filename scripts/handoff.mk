@@ -1,6 +1,6 @@
 # hand-off views of both levels from their final databases, each read back by the tool that consumes it
 
-HANDOFF = $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LEVELS = ornel_lane ornel_pf
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func mbist capture shift
@@ -10,37 +10,41 @@ PARASITICS_slow = parasitics/slow_1p08V_125C.spef
 PARASITICS_typical = parasitics/typ_1p20V_25C.spef
 PARASITICS_fast = parasitics/fast_1p32V_m40C.spef
 
-handoff_env = $(call flow_env,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF)/$(1))
+handoff_env = $(call result_env,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF)/$(1))
 
 # views that the flow already writes for the top's use of the lane, and the top's own from its final
 # database, one corner a session, with the forwarded clock added to each Liberty view
-TOP_VIEWS_INPUTS = $(BUILD)/ornel_pf/6_final.odb flow/steps/views.tcl scripts/forwarded_clock.tcl \
-  scripts/forwarded_clock.py $(call constraint_files,ornel_pf) $(LANE_VIEWS)
+TOP_VIEWS_INPUTS = $(TOP_RESULTS)/6_final.odb flow/steps/views.tcl scripts/forwarded_clock.tcl \
+  scripts/forwarded_clock.py $(call result_constraints,ornel_pf) $(LANE_VIEWS) $(TOP_STAMP)
 
 # $(call top_views,CORNER)
 define top_views
-	$(call run_layout,scripts/forwarded_clock.tcl,$(BUILD)/ornel_pf/logs/views_$(1).log,$(call flow_env,ornel_pf) CORNER=$(1) STAGE=6_final)
-	python3 scripts/forwarded_clock.py $(BUILD)/ornel_pf/views/ornel_pf_$(1).lib $(BUILD)/ornel_pf/views/forwarded_$(1).tsv \
-	  $(BUILD)/ornel_pf/views/forwarded_$(1).lib $(BUILD)/ornel_pf/views/ornel_pf_$(1).lib
+	$(call run_layout,scripts/forwarded_clock.tcl,$(TOP_RESULTS)/logs/views_$(1).log,$(call result_env,ornel_pf) CORNER=$(1) STAGE=6_final)
+	python3 scripts/forwarded_clock.py $(TOP_RESULTS)/views/ornel_pf_$(1).lib $(TOP_RESULTS)/views/forwarded_$(1).tsv \
+	  $(TOP_RESULTS)/views/forwarded_$(1).lib $(TOP_RESULTS)/views/ornel_pf_$(1).lib
 endef
 
-$(BUILD)/ornel_pf/views/ornel_pf.lef $(BUILD)/ornel_pf/views/ornel_pf_slow.lib &: $(TOP_VIEWS_INPUTS) \
-  $(BUILD)/ornel_pf/$(PARASITICS_slow)
+$(TOP_RESULTS)/views/ornel_pf.lef $(TOP_RESULTS)/views/ornel_pf_slow.lib &: $(TOP_VIEWS_INPUTS) \
+  $(TOP_RESULTS)/$(PARASITICS_slow)
 	$(call top_views,slow)
 
-$(BUILD)/ornel_pf/views/ornel_pf_%.lib: $(TOP_VIEWS_INPUTS)
+$(TOP_RESULTS)/views/ornel_pf_%.lib: $(TOP_VIEWS_INPUTS)
 	$(call top_views,$*)
 
-$(BUILD)/ornel_pf/views/ornel_pf_typical.lib: $(BUILD)/ornel_pf/$(PARASITICS_typical)
-$(BUILD)/ornel_pf/views/ornel_pf_fast.lib: $(BUILD)/ornel_pf/$(PARASITICS_fast)
+$(TOP_RESULTS)/views/ornel_pf_typical.lib: $(TOP_RESULTS)/$(PARASITICS_typical)
+$(TOP_RESULTS)/views/ornel_pf_fast.lib: $(TOP_RESULTS)/$(PARASITICS_fast)
 
 VIEWS_ornel_lane = $(LANE_VIEWS)
-VIEWS_ornel_pf = $(addprefix $(BUILD)/ornel_pf/views/,ornel_pf.lef $(foreach corner,$(HANDOFF_CORNERS),ornel_pf_$(corner).lib))
+VIEWS_ornel_pf = $(addprefix $(TOP_RESULTS)/views/,ornel_pf.lef $(foreach corner,$(HANDOFF_CORNERS),ornel_pf_$(corner).lib))
+
+# sign-off's figures that the read-back is printed beside
+SIGNOFF_REPORT_ornel_lane ?= $(BUILD)/signoff/ornel_lane/report.json
+SIGNOFF_REPORT_ornel_pf ?= $(BUILD)/signoff/ornel_pf/report.json
 
 # read-back tools: the timer that integration uses, KLayout for the layout and the gate-level shift bench
 TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VIEWER = klayout -b -r
-CHAIN_CHECK = env NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' CELL_LEFS='$(abspath $(CELL_LEF) $(SRAM_LEF))' python3 scripts/handoff_chains.py
+CHAIN_CHECK = env NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' $(bench_env) CELL_LEFS='$(abspath $(CELL_LEF) $(SRAM_LEF))' python3 scripts/handoff_chains.py
 HANDOFF_BLOCK_LIBS_ornel_lane =
 HANDOFF_BLOCK_LIBS_ornel_pf = $(HANDOFF)/ornel_lane/ornel_lane_$(1).lib
 
@@ -64,7 +68,7 @@ endef
 
 # $(call handoff_spef,LEVEL,CORNER)
 define handoff_spef
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(PARASITICS_$(2))
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(RESULTS_$(1))/$(PARASITICS_$(2)) $(STAMP_$(1))
 	mkdir -p $$(@D) && cp $$< $$@
 endef
 
@@ -75,18 +79,19 @@ HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef .stil \
 HANDOFF_TIMING_$(1) = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/readback/timing_$(corner)_$(mode).tsv))
 HANDOFF_READBACK_$(1) = $(HANDOFF)/$(1)/readback_timing.tsv $(HANDOFF)/$(1)/readback/layout.log $(HANDOFF)/$(1)/readback/chains.log
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(RESULTS_$(1))/6_final.gds $(STAMP_$(1))
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/6_final.v $$@
+$(HANDOFF)/$(1)/$(1).v: $(RESULTS_$(1))/6_final.odb $(STAMP_$(1))
+	mkdir -p $$(@D) && cp $(RESULTS_$(1))/6_final.v $$@
 
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $$(VIEWS_$(1))
 	mkdir -p $$(@D) && cp $$(VIEWS_$(1)) $$(@D)/
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(corner))))
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef scripts/handoff.tcl $$(call constraint_files,$(1))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(RESULTS_$(1))/6_final.odb $(RESULTS_$(1))/6_final.spef $(STAMP_$(1)) scripts/handoff.tcl \
+  $$(call result_constraints,$(1))
 	$$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/$(1)/logs/sdc_$$*.log,$$(call handoff_env,$(1)) HANDOFF_STEP=sdc MODE=$$*)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(1),$(corner),$(mode)))))
@@ -103,7 +108,7 @@ $(HANDOFF)/$(1)/SHA256SUMS: $$(HANDOFF_FILES_$(1)) $$(HANDOFF_READBACK_$(1))
 	cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))) > SHA256SUMS
 
 handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
-	@python3 scripts/handoff_table.py print $(HANDOFF)/$(1)/readback_timing.tsv $(BUILD)/signoff/$(1)/report.json
+	@python3 scripts/handoff_table.py print $(HANDOFF)/$(1)/readback_timing.tsv $(SIGNOFF_REPORT_$(1))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -111,21 +116,21 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(HANDOFF)/ornel_lane/ornel_lane.stil: $(LANE)/6_final.odb scripts/handoff.tcl scripts/scan_trace.tcl
 	$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/ornel_lane/logs/chains.log,$(call handoff_env,ornel_lane) HANDOFF_STEP=chains)
 
-$(HANDOFF)/ornel_pf/ornel_pf.stil: $(BUILD)/ornel_pf/6_final.odb $(HANDOFF)/ornel_lane/ornel_lane.stil scripts/handoff.tcl scripts/scan_trace.tcl
+$(HANDOFF)/ornel_pf/ornel_pf.stil: $(TOP_RESULTS)/6_final.odb $(TOP_STAMP) $(HANDOFF)/ornel_lane/ornel_lane.stil scripts/handoff.tcl scripts/scan_trace.tcl
 	$(call run_layout,scripts/handoff.tcl,$(HANDOFF)/ornel_pf/logs/chains.log,$(call handoff_env,ornel_pf) HANDOFF_STEP=chains \
 	  LANE_CHAINS=$(abspath $(HANDOFF)/ornel_lane/ornel_lane.stil))
 
 # chains traced in the hand-off netlists and shifted on the simulator as the STIL describes them
 HANDOFF_CHAIN_INPUTS = $(addprefix $(HANDOFF)/ornel_lane/ornel_lane,.v .lef) scripts/handoff_chains.py \
-  tests/gate/ornel_scan_pkg.sv rtl/ornel_pkg.sv
+  tests/gate/ornel_scan_pkg.sv $(if $(BENCH_SOURCES),$(BENCH_SOURCES)/)rtl/ornel_pkg.sv
 
 $(HANDOFF)/ornel_lane/readback/chains.log: $(HANDOFF_CHAIN_INPUTS) $(HANDOFF)/ornel_lane/ornel_lane.stil \
-  tests/gate/ornel_lane_scan_tb.sv tests/gate/ornel_lane_scan_tb.f
+  tests/gate/ornel_lane_scan_tb.sv $(call bench_list,ornel_lane_scan_tb)
 	$(call logged,$@.run,$(CHAIN_CHECK) lane $(HANDOFF) $(HANDOFF)/ornel_lane/readback/chains)
 	mv $@.run $@
 
 $(HANDOFF)/ornel_pf/readback/chains.log: $(HANDOFF_CHAIN_INPUTS) $(addprefix $(HANDOFF)/ornel_pf/ornel_pf,.v .stil) \
-  tests/gate/ornel_pf_scan_tb.sv tests/gate/ornel_pf_scan_tb.f
+  tests/gate/ornel_pf_scan_tb.sv $(call bench_list,ornel_pf_scan_tb)
 	$(call logged,$@.run,$(CHAIN_CHECK) top $(HANDOFF) $(HANDOFF)/ornel_pf/readback/chains)
 	mv $@.run $@
 
@@ -220,7 +225,7 @@ handoff-faults: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS
 # Planted faults of the guards in the views step, each run on the routed lane in a folder of its own: an
 # abstract without antenna values must stop the view, and so must a driving cell that the filter of the
 # constraints' copy keeps.
-VIEW_FAULTS = $(BUILD)/view_faults
+VIEW_FAULTS ?= $(BUILD)/view_faults
 
 # $(call view_fault,NAME,ENVIRONMENT): the lane's views step on the final lane, in a folder of its own
 view_fault = mkdir -p $(VIEW_FAULTS)/$(1) && ln -sfn $(abspath $(LANE)/6_final.odb) $(VIEW_FAULTS)/$(1)/6_final.odb && \

@@ -1,6 +1,6 @@
 # usage: python3 scripts/handoff_chains.py lane|top HANDOFF_DIR WORK_DIR [--stil FILE]
-# environment: NETLIST_SIMULATOR, the simulator command for netlists with the kit's cell models, and CELL_LEFS,
-# whose pin directions give each cell's outputs
+# environment: NETLIST_SIMULATOR, the simulator command for netlists with the kit's cell models, CELL_LEFS,
+# whose pin directions give each cell's outputs, and optionally BENCH_LISTS, the folder of the benches' file lists
 
 import argparse
 import os
@@ -325,7 +325,8 @@ def bench(level, stil, netlists, work):
         for port in sorted(stil, key=port_index):
             chain = stil[port]
             handle.write(f"{port_index(chain['in'])[1]} {port_index(port)[1]} {chain['length']}\n")
-    files = "tests/gate/ornel_lane_scan_tb.f" if level == LANE else "tests/gate/ornel_pf_scan_tb.f"
+    bench_name = "ornel_lane_scan_tb.f" if level == LANE else "ornel_pf_scan_tb.f"
+    files = os.path.join(os.environ.get("BENCH_LISTS", "tests/gate"), bench_name)
     log = os.path.join(work, f"{level}_shift.log")
     command = os.environ["NETLIST_SIMULATOR"].split() + ["-f", files] + netlists + [f"+chains={table}"]
     with open(log, "w") as handle:

@@ -1,14 +1,18 @@
-# usage: tclsh scripts/scan_shift.tcl lane|top|fault BUILD_DIR STAGE WORK_DIR
-# environment: NETLIST_SIMULATOR, the simulator command for netlists with the kit's cell models
+# usage: tclsh scripts/scan_shift.tcl lane|top|fault LANE_DIR TOP_DIR STAGE WORK_DIR
+# environment: NETLIST_SIMULATOR, the simulator command for netlists with the kit's cell models, and
+# optionally BENCH_LISTS, the folder of the benches' file lists, and BENCH_SOURCES, the folder that holds
+# the rtl/ they read
 
-lassign $argv mode build stage work
+lassign $argv mode lane_dir top_dir stage work
 set work [file normalize $work]
 file mkdir $work
 
-set lane_netlist $build/ornel_lane/$stage.v
-set top_netlist $build/ornel_pf/$stage.v
-set lane_report $build/ornel_lane/reports/scan_chains.txt
-set top_report $build/ornel_pf/reports/scan_chains.txt
+set lists [expr {[info exists ::env(BENCH_LISTS)] ? $::env(BENCH_LISTS) : "tests/gate"}]
+set package [expr {[info exists ::env(BENCH_SOURCES)] ? $::env(BENCH_SOURCES) : "."}]/rtl/ornel_pkg.sv
+set lane_netlist $lane_dir/$stage.v
+set top_netlist $top_dir/$stage.v
+set lane_report $lane_dir/reports/scan_chains.txt
+set top_report $top_dir/reports/scan_chains.txt
 
 proc give_up {message} {
   puts "SCAN SHIFT FAIL: $message"
@@ -49,8 +53,8 @@ proc read_report {path} {
 }
 
 proc package_value {name} {
-  if {![regexp "localparam int $name = (\\d+);" [read_file rtl/ornel_pkg.sv] -> value]} {
-    give_up "no $name in rtl/ornel_pkg.sv"
+  if {![regexp "localparam int $name = (\\d+);" [read_file $::package] -> value]} {
+    give_up "no $name in $::package"
   }
   return $value
 }
@@ -132,13 +136,13 @@ proc simulate {name files netlists chain_file} {
 proc lane_flush {netlist name} {
   set table [lane_chain_table [read_report $::lane_report]]
   write_lane_chains $table $::work/lane_chains.txt
-  return [simulate $name tests/gate/ornel_lane_scan_tb.f [list $netlist] $::work/lane_chains.txt]
+  return [simulate $name $::lists/ornel_lane_scan_tb.f [list $netlist] $::work/lane_chains.txt]
 }
 
 proc top_shift {lane_netlist name} {
   set table [lane_chain_table [read_report $::lane_report]]
   write_top_chains $table [read_report $::top_report] $::work/top_chains.txt
-  return [simulate $name tests/gate/ornel_pf_scan_tb.f [list $lane_netlist $::top_netlist] $::work/top_chains.txt]
+  return [simulate $name $::lists/ornel_pf_scan_tb.f [list $lane_netlist $::top_netlist] $::work/top_chains.txt]
 }
 
 proc verdict {result} {
@@ -158,7 +162,7 @@ if {$mode eq "top"} {
 }
 
 if {$mode ne "fault"} {
-  puts "usage: tclsh scripts/scan_shift.tcl lane|top|fault BUILD_DIR STAGE WORK_DIR"
+  puts "usage: tclsh scripts/scan_shift.tcl lane|top|fault LANE_DIR TOP_DIR STAGE WORK_DIR"
   exit 2
 }
 

@@ -5,11 +5,11 @@ ifneq ($(filter targets targets-faults shift-edges% hold-buffers% flat-timing% i
 LANE_VIEWS_FROM = 6_final
 endif
 
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 TARGET_STA = sta -no_init -exit
 TARGET_OPENROAD = openroad -no_init -exit
 LANE_FINAL = $(LANE)/6_final.odb $(LANE)/6_final.spef
-TOP_FINAL = $(BUILD)/ornel_pf/6_final.odb $(BUILD)/ornel_pf/6_final.spef
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_STAMP)
 FLAT_MODES = func mbist capture shift
 
 .PHONY: targets targets-faults shift-edges shift-edges-lane shift-edges-top shift-edges-fault hold-buffers \
@@ -36,14 +36,14 @@ define expect_failure
 endef
 
 # the flow's parasitics, one file a corner; sign-off's parasitics/ folder can stand in for either
-FLAT_TOP_NETLIST ?= $(BUILD)/ornel_pf/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/ornel_pf/parasitics
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/parasitics
 FLAT_LANE_NETLIST ?= $(LANE)/6_final.v
 FLAT_LANE_SPEF ?= $(LANE)/parasitics
 flat_lane_env = DESIGN=ornel_lane NETLIST=$(FLAT_LANE_NETLIST) SPEF=$(FLAT_LANE_SPEF) LANE_NETLIST= LANE_SPEF= \
   SDC_DIR=constraints/ornel_lane
 flat_top_env = DESIGN=ornel_pf NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) \
-  LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) SDC_DIR=constraints/ornel_pf
+  LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) SDC_DIR=$(TOP_CONSTRAINTS)
 
 # shift clock edges
 SHIFT_SEPARATION_NS = 7.0
@@ -67,22 +67,27 @@ shift-edges-top: $(LANE_FINAL) $(TOP_FINAL)
 # must fail on a top whose first AXI register is clocked from the test clock net
 shift-edges-fault: $(LANE_FINAL) $(TOP_FINAL)
 	mkdir -p $(CHECKS)/fault
-	tclsh scripts/damage.tcl moved_clock $(BUILD)/ornel_pf/6_final.v $(CHECKS)/fault/moved_clock.v
+	tclsh scripts/damage.tcl moved_clock $(TOP_RESULTS)/6_final.v $(CHECKS)/fault/moved_clock.v
 	$(call expect_failure,$(TARGET_STA) scripts/shift_edges.tcl,$(CHECKS)/shift_edges_fault.log,$(flat_top_env) \
 	  NETLIST=$(CHECKS)/fault/moved_clock.v MODES=shift WORK_DIR=$(CHECKS)/shift_edges_fault $(shift_env) SHIFT_SPREAD_NS= \
 	  SHIFT_CLOCKS=5,^clock insertion,SHIFT EDGES FAIL)
 
 # global-route overflow, after the first route, the incremental route behind repair and antenna repair
-ROUTE_LOGS = $(LANE)/logs/5_global_route.log $(BUILD)/ornel_pf/logs/5_global_route.log
+# the ECO's log holds its own routes, and the planted fault then goes into a copy of it
+TOP_ROUTE_DATABASE ?= $(TOP_RESULTS)/5_global_route.odb
+TOP_ROUTE_LOG ?= $(TOP_RESULTS)/logs/5_global_route.log
+ROUTE_FAULT_DATABASE ?= $(LANE)/5_global_route.odb
+ROUTE_FAULT_LOG ?= $(LANE)/logs/5_global_route.log
+ROUTE_LOGS = $(LANE)/logs/5_global_route.log $(TOP_ROUTE_LOG)
 route_env = ROUTE_DONE_LINE='$(ROUTE_DONE_LINE)' ROUTE_OVERFLOW_LINE='$(ROUTE_OVERFLOW_LINE)'
 
-route-overflow: $(LANE)/5_global_route.odb $(BUILD)/ornel_pf/5_global_route.odb
+route-overflow: $(LANE)/5_global_route.odb $(TOP_ROUTE_DATABASE)
 	env $(route_env) scripts/route_overflow.sh $(ROUTE_LOGS)
 
 # must fail on the lane's log with one overflow line added
-route-overflow-fault: $(LANE)/5_global_route.odb
+route-overflow-fault: $(ROUTE_FAULT_DATABASE)
 	mkdir -p $(CHECKS)/fault
-	cp $(LANE)/logs/5_global_route.log $(CHECKS)/fault/overflow_route.log
+	cp $(ROUTE_FAULT_LOG) $(CHECKS)/fault/overflow_route.log
 	echo '$(ROUTE_OVERFLOW_LINE) 1 gcell edges exceed the adjusted capacity by 1 tracks' >> $(CHECKS)/fault/overflow_route.log
 	if env $(route_env) scripts/route_overflow.sh $(CHECKS)/fault/overflow_route.log; then echo "passed a damaged input"; exit 1; fi
 
@@ -98,7 +103,7 @@ hold-buffers-lane: $(LANE_FINAL)
 
 hold-buffers-top: $(LANE_FINAL) $(TOP_FINAL)
 	$(call run_target,$(TARGET_OPENROAD) scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_top.log,$(hold_env) \
-	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/views/ornel_lane.lef" DEF_FILE=$(BUILD)/ornel_pf/6_final.def,^hold cells of)
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE)/views/ornel_lane.lef" DEF_FILE=$(TOP_RESULTS)/6_final.def,^hold cells of)
 
 # must fail on a lane with 3,000 more delay cells named as the hold repair names them
 hold-buffers-fault: $(LANE_FINAL)
@@ -136,8 +141,8 @@ ir_env = RESULT_DIR=$(CHECKS)/ir IR_TOTAL_PCT=$(IR_TOTAL_PCT) ACTIVITY_FILE=$(IR
 ir_lane_env = $(ir_env) DESIGN=ornel_lane DEF_FILE=$(LANE)/6_final.def SPEF_FILE=$(LANE)/6_final.spef \
   SDC_DIR=constraints/ornel_lane ACTIVITY_SCOPE='ornel_tb/dut/g_lane[0].u_lane' BLOCK_LEFS= BLOCK_LIBS= LANE_FIGURES= \
   IR_LIMIT_PCT=$(shell sed -n 's/^ir_drop_pct = //p' signoff/ornel_lane.limits.toml)
-ir_top_env = $(ir_env) DESIGN=ornel_pf DEF_FILE=$(BUILD)/ornel_pf/6_final.def SPEF_FILE=$(BUILD)/ornel_pf/6_final.spef \
-  SDC_DIR=constraints/ornel_pf ACTIVITY_SCOPE=ornel_tb/dut BLOCK_LEFS=$(LANE)/views/ornel_lane.lef \
+ir_top_env = $(ir_env) DESIGN=ornel_pf DEF_FILE=$(TOP_RESULTS)/6_final.def SPEF_FILE=$(TOP_RESULTS)/6_final.spef \
+  SDC_DIR=$(TOP_CONSTRAINTS) ACTIVITY_SCOPE=ornel_tb/dut BLOCK_LEFS=$(LANE)/views/ornel_lane.lef \
   BLOCK_LIBS=$(LANE)/views/ornel_lane_typical.lib \
   IR_LIMIT_PCT=$(shell sed -n 's/^ir_drop_pct = //p' signoff/ornel_pf.limits.toml)
 
@@ -149,10 +154,10 @@ ir-drop-top: ir-drop-top-peak ir-drop-top-shift
 
 # The testbench's peak run on both final netlists gives the toggles of every net. The lanes share the work
 # evenly under this load, so lane 0 stands for all four.
-$(IR_ACTIVITY): $(LANE_FINAL) $(TOP_FINAL)
+$(IR_ACTIVITY): $(LANE_FINAL) $(TOP_FINAL) | $(call bench_list,ornel_pf_gate_mbist)
 	mkdir -p $(dir $@)
 	rm -f $(CHECKS)/ir/peak_run.saif
-	$(NETLIST_SIMULATOR) -f tests/gate/ornel_pf_gate_mbist.f $(LANE)/6_final.v $(BUILD)/ornel_pf/6_final.v +test=peak \
+	$(NETLIST_SIMULATOR) -f $(call bench_list,ornel_pf_gate_mbist) $(LANE)/6_final.v $(TOP_RESULTS)/6_final.v +test=peak \
 	  $(call write_activity,$(CHECKS)/ir/peak_run.saif,$(THREADS)) > $(CHECKS)/ir/peak_run.log 2>&1; \
 	  grep '^BENCH' $(CHECKS)/ir/peak_run.log; grep -q '^BENCH PASS' $(CHECKS)/ir/peak_run.log
 	mv $(CHECKS)/ir/peak_run.saif $@

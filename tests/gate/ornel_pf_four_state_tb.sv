@@ -7,7 +7,6 @@ module ornel_pf_four_state_tb;
   localparam realtime RESET_LENGTH = 225ns;
   localparam realtime SETTLE = 75ns;
   localparam realtime WINDOW = 300ns;
-  localparam logic [31:0] ID_VALUE = 32'h4F50_0100;
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b1;
@@ -80,6 +79,7 @@ module ornel_pf_four_state_tb;
   int errors = 0;
   int phase_errors = 0;
   bit all_known = 1'b0;
+  logic [31:0] id_value = 32'h4F50_0100;
   bit checking = 1'b0;
   int samples = 0;
   string phase = "before the power-on reset";
@@ -159,7 +159,7 @@ module ornel_pf_four_state_tb;
     end while (s_axil_rvalid !== 1'b1 && waited < 80);
     if (s_axil_rvalid !== 1'b1) begin
       fail("no read response for the ID register");
-    end else if (s_axil_rdata !== ID_VALUE || s_axil_rresp !== 2'b00) begin
+    end else if (s_axil_rdata !== id_value || s_axil_rresp !== 2'b00) begin
       fail($sformatf("ID read gave %h with response %b", s_axil_rdata, s_axil_rresp));
     end
     #1ns;
@@ -202,6 +202,8 @@ module ornel_pf_four_state_tb;
 
   initial begin
     all_known = $test$plusargs("all_known");
+    // +id=HEX for a release with another ID
+    if ($value$plusargs("id=%h", id_value)) $display("ID expected %h", id_value);
 
     #1ns;
     rst_core_n = 1'b0;
