@@ -1,7 +1,8 @@
-# Whole sign-off: both levels to GDS, the lane first because the top reads its routed views, the sign-off
-# command at each level, the hand-off views, whose timing read-back is printed beside sign-off's figures,
-# and then the project's own checks. Every step runs even when
-# an earlier one fails, and the summary lists each step's result. The goal fails at the end if any did.
+# Whole sign-off of release 1.4: both levels of release 1.3 to GDS, the lane first because the top reads
+# its routed views, the ECO of the top, the sign-off command on the lane and on the ECO'd top, the hand-off
+# views of both, whose timing read-back is printed beside sign-off's figures, and then the project's own
+# checks. Every step runs even when an earlier one fails, and the summary lists each step's result. The
+# goal fails at the end if any did.
 
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
@@ -14,31 +15,49 @@ SIGNOFF_ARGS =
 # no check rebuilds a level from its placed lane.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) LANE_VIEWS_FROM=6_final GATE_STAGE=6_final
 
+# the lane's own target checks; its static drop and route overflow run with the ECO'd top's
+LANE_TARGETS = shift-edges-lane hold-buffers-lane flat-timing-lane
+
+# $(call signoff_command,NAME,COMMAND): runs one step and writes its summary line to $(SIGNOFF_DIR)/steps/NAME
+signoff_command = start=$$(date +%s); status=0; \
+  $(2) > $(SIGNOFF_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+  if [ $$status -eq 0 ]; then result=pass; else result="FAIL($$status)"; fi; \
+  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_DIR)/logs/$(1).log | tail -1); \
+  printf '%-16s %-9s %6ss  %s\n' '$(1)' "$$result" $$(( $$(date +%s) - start )) "$${verdict:-logs/$(1).log}" \
+    > $(SIGNOFF_DIR)/steps/$(1)
+
 # $(call signoff_step,NAME,COMMAND)
 define signoff_step
 	@echo "signoff step $(1)"
-	@start=$$(date +%s); status=0; \
-	  $(2) > $(SIGNOFF_DIR)/logs/$(1).log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ]; then result=pass; else result="FAIL($$status)"; fi; \
-	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_DIR)/logs/$(1).log | tail -1); \
-	  printf '%-16s %-9s %6ss  %s\n' '$(1)' "$$result" $$(( $$(date +%s) - start )) "$${verdict:-logs/$(1).log}" \
-	    | tee -a $(SIGNOFF_SUMMARY)
+	@$(call signoff_command,$(1),$(2)); cat $(SIGNOFF_DIR)/steps/$(1) | tee -a $(SIGNOFF_SUMMARY)
 endef
+
+SIGNOFF_LANE = signoff run signoff/ornel_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_lane
+SIGNOFF_TOP = signoff run signoff/ornel_pf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_pf_eco
 
 .PHONY: signoff
 
+# The lane's sign-off reads only the routed lane, so it runs beside the top's build and ECO, at
+# SIGNOFF_JOBS beside THREADS. Their summary lines follow in step order once both are done.
 signoff:
-	rm -rf $(SIGNOFF_DIR)/logs $(SIGNOFF_SUMMARY)
-	mkdir -p $(SIGNOFF_DIR)/logs
+	rm -rf $(SIGNOFF_DIR)/logs $(SIGNOFF_DIR)/steps $(SIGNOFF_SUMMARY)
+	mkdir -p $(SIGNOFF_DIR)/logs $(SIGNOFF_DIR)/steps
 	@printf '%-16s %-9s %7s  %s\n' step result time 'verdict or log' > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build-lane,$(SIGNOFF_MAKE) final-lane)
-	$(call signoff_step,build-top,$(SIGNOFF_MAKE) final-top)
-	$(call signoff_step,signoff-lane,signoff run signoff/ornel_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_lane)
-	$(call signoff_step,signoff-top,signoff run signoff/ornel_pf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/ornel_pf)
-	$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff)
+	@echo "signoff steps build-top and eco, with signoff-lane beside them"
+	@{ $(call signoff_command,signoff-lane,$(SIGNOFF_LANE)); } & beside=$$!; \
+	  $(call signoff_command,build-top,$(SIGNOFF_MAKE) final-top); \
+	  $(call signoff_command,eco,$(SIGNOFF_MAKE) eco-final); \
+	  wait $$beside; \
+	  cat $(addprefix $(SIGNOFF_DIR)/steps/,build-top eco signoff-lane) | tee -a $(SIGNOFF_SUMMARY)
+	$(call signoff_step,signoff-top,$(SIGNOFF_TOP))
+	$(call signoff_step,handoff,$(SIGNOFF_MAKE) eco-handoff)
 	$(call signoff_step,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
 	$(call signoff_step,check-lane-final,$(SIGNOFF_MAKE) check-floorplan-lane-final)
-	$(call signoff_step,gate-tests,$(SIGNOFF_MAKE) gate-tests)
-	$(call signoff_step,targets,$(SIGNOFF_MAKE) targets)
+	$(call signoff_step,check-top-final,$(SIGNOFF_MAKE) eco-check-floorplan)
+	$(call signoff_step,gate-lane,$(SIGNOFF_MAKE) scan-shift-lane)
+	$(call signoff_step,gate-top,$(SIGNOFF_MAKE) eco-gate-tests)
+	$(call signoff_step,targets-lane,$(SIGNOFF_MAKE) $(LANE_TARGETS))
+	$(call signoff_step,targets-top,$(SIGNOFF_MAKE) eco-targets)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY) || { echo "signoff: failed steps in $(SIGNOFF_SUMMARY)"; exit 1; }
 	@echo "signoff: every step passed, summary in $(SIGNOFF_SUMMARY)"
