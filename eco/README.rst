@@ -92,3 +92,29 @@ The project's own checks run on the ECO database as on the 1.3 top: shift
 edge separation at each corner, scan shift through every chain, hold buffers,
 flat timing with the lane, static drop under both loads, global-route
 overflow, MBIST on the netlist and the four-state check after reset.
+
+They read the ECO'd top from ``build/eco/ornel_pf``, the patched constraints
+and, for the benches, the patched RTL and testbench from ``build/eco/src``. The
+four-state bench expects the ID 0x4F50_0101. The global-route overflow is read
+from the ECO's log (``logs/eco.log``). The floorplan check judges the chains
+and ports of the final database, with the crossings of the ECO's sign-off
+configuration.
+
+=================== ============================================ =====================
+Goal                Checks                                       Results
+=================== ============================================ =====================
+eco-targets         shift edges, hold buffers and flat timing    build/eco/checks
+                    of the top, static drop of both levels under
+                    both loads, global-route overflow
+eco-gate-tests      scan shift through the top's chains, MBIST   build/eco/gate
+                    on the netlists, four states after reset
+eco-check-floorplan floorplan and chain check of the final       build/eco/ornel_pf/logs
+                    database, and its planted chain faults
+eco-handoff         hand-off views of the lane and the ECO'd     build/eco/handoff
+                    top, their read-back and the parent timing
+=================== ============================================ =====================
+
+``eco-targets-faults``, ``eco-gate-faults`` and ``eco-handoff-faults`` run the
+planted faults of those checks that read the top. The files of the ECO'd top are
+taken as they are: these goals never build them, and ``make eco-final`` must
+have written them first.
