@@ -10,12 +10,12 @@ ECO_SOURCES = $(shell find rtl tb constraints -type f)
 
 eco-src: $(ECO_SRC)/sources.sha
 
+# Two goals may bring the copy up to date at once, so each patches a folder of its own.
 $(ECO_SRC)/sources.sha: FORCE
-	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO_SRC)
-	cp -r rtl tb constraints $(ECO)/src.new/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src.new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	rsync -rc --delete --exclude sources.sha $(ECO)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO)/src.new
+	mkdir -p $(ECO_SRC)
+	new=$$(mktemp -d $(ECO)/src.XXXXXX) && cp -r rtl tb constraints $$new/ && \
+	  for patch in $(ECO_PATCHES); do patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	  rsync -rc --delete --exclude sources.sha $$new/ $(ECO_SRC)/ && rm -rf $$new
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),eco sources)
 
 # synthesis of the patched RTL, which equivalence compares the ECO netlist with
@@ -62,3 +62,22 @@ ECO_PICTURE ?= runs/r26_eco_cells.png
 eco-picture: $(ECO_TOP)/6_final.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_cells.txt $(ECO_TOP)/eco_cells.svg $(CELL_LEF)
 	magick $(ECO_TOP)/eco_cells.svg -colors 32 $(ECO_PICTURE)
+
+# clock skew of the new registers to the registers that they talk to, one corner a session
+ECO_SKEW = $(ECO)/checks/skew
+eco_skew_env = DESIGN=ornel_pf NETLIST=$(ECO_TOP)/6_final.v SPEF=$(ECO_TOP)/parasitics LANE_NETLIST=$(LANE)/6_final.v \
+  LANE_SPEF=$(LANE)/parasitics SDC_DIR=$(ECO_SRC)/constraints/ornel_pf MODES=func
+
+.PHONY: eco-skew
+
+eco-skew: $(ECO_TOP)/6_final.spef $(LANE)/6_final.spef scripts/eco_skew.tcl
+	mkdir -p $(ECO_SKEW)
+	for corner in slow fast; do \
+	  env $(eco_skew_env) CORNERS=$$corner WORK_DIR=$(abspath $(ECO_SKEW))/$$corner $(TARGET_STA) scripts/eco_skew.tcl \
+	    > $(ECO_SKEW)/$$corner.log 2>&1 || { tail -20 $(ECO_SKEW)/$$corner.log; exit 1; }; \
+	  sed -n '/^clock skew of the new/,$$p' $(ECO_SKEW)/$$corner.log; \
+	done
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO)/synth/synth.v
