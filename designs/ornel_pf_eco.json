@@ -85,7 +85,7 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +then=underrun_clear",
       "+test=random",
       "+test=workload",
       "+test=peak +then=start_rates,bank_bursts",
@@ -96,8 +96,7 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_reorder.g_bank[1] +sram_fault_a=g_lane[1]*g_bank[2] +sram_fault_b=g_lane[2]*g_bank[0]",
       "+test=frames",
-      "+test=hazards",
-      "+test=underrun_clear"
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",
