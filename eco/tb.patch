@@ -8,7 +8,7 @@ index 84a70b0..90439c8 100644
  
 +  // underrun clear
 +  // The bench predicts the act of a clear written while the handshake is idle: at the third clk_vid
-+  // edge after its write response the count becomes 1 if that edge ends an underrun cycle, else 0.
++  // edge after its write response the count becomes 0, and an underrun in the cycle that ends there is lost.
 +  // Clears that wait behind another, or meet a reset, are judged from reads and from the underruns
 +  // that the port showed before and after the times between which they may act.
 +  localparam real CLEAR_GUARD_NS = 0.001;
@@ -86,7 +86,7 @@ index 84a70b0..90439c8 100644
 +          clear_edges++;
 +          if (clear_edges == 1) clear_phase = $realtime - clear_response_time;
 +          if (clear_edges == 3 && clear_acting) begin
-+            underrun_cycles = underrun ? 1 : 0;
++            underrun_cycles = 0;
 +            clear_acting = 1'b0;
 +          end
 +        end
@@ -306,11 +306,11 @@ index 84a70b0..90439c8 100644
 +
 +  // Underruns at chosen clk_vid edges after the write response (bit n for the nth edge; the first
 +  // edge's cycle begins before the response, so it is left out). The bench relies on the act at the
-+  // third edge: one at the second edge is cleared, one at the third is the first counted after the
-+  // clear, and one at the fourth counts on from there.
++  // third edge: one at the second edge is cleared, one at the third is lost to the clear, which wins,
++  // and one at the fourth is the first counted after it.
 +  task automatic clear_meets_underrun();
 +    logic [15:0] plans[5] = '{16'h0008, 16'h0004, 16'h0010, 16'h0018, 16'h000C};
-+    int wants[5] = '{1, 0, 1, 2, 1};
++    int wants[5] = '{0, 0, 1, 1, 0};
 +    realtime phase_low;
 +    realtime phase_high;
 +    int clears;
