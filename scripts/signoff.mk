@@ -15,6 +15,9 @@ SIGNOFF_ARGS =
 # no check rebuilds a level from its placed lane.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) LANE_VIEWS_FROM=6_final GATE_STAGE=6_final
 
+# the project's checks beside the top's sign-off, at half the threads
+SIGNOFF_CHECKS = $(SIGNOFF_MAKE) THREADS=4
+
 # the lane's own target checks; its static drop and route overflow run with the ECO'd top's
 LANE_TARGETS = shift-edges-lane hold-buffers-lane flat-timing-lane
 
@@ -50,14 +53,19 @@ signoff:
 	  $(call signoff_command,eco,$(SIGNOFF_MAKE) eco-final); \
 	  wait $$beside; \
 	  cat $(addprefix $(SIGNOFF_DIR)/steps/,build-top eco signoff-lane) | tee -a $(SIGNOFF_SUMMARY)
-	$(call signoff_step,signoff-top,$(SIGNOFF_TOP))
+	@echo "signoff step signoff-top, with the project's checks beside it"
+	@{ $(call signoff_command,signoff-top,$(SIGNOFF_TOP)); } & beside=$$!; \
+	  $(call signoff_command,check-floorplan,$(SIGNOFF_CHECKS) check-floorplan); \
+	  $(call signoff_command,check-lane-final,$(SIGNOFF_CHECKS) check-floorplan-lane-final); \
+	  $(call signoff_command,check-top-final,$(SIGNOFF_CHECKS) eco-check-floorplan); \
+	  $(call signoff_command,gate-lane,$(SIGNOFF_CHECKS) scan-shift-lane); \
+	  $(call signoff_command,gate-top,$(SIGNOFF_CHECKS) eco-gate-tests); \
+	  $(call signoff_command,targets-lane,$(SIGNOFF_CHECKS) $(LANE_TARGETS)); \
+	  $(call signoff_command,targets-top,$(SIGNOFF_CHECKS) eco-targets); \
+	  $(call signoff_command,eco-skew,$(SIGNOFF_CHECKS) eco-skew); \
+	  wait $$beside; \
+	  cat $(addprefix $(SIGNOFF_DIR)/steps/,signoff-top check-floorplan check-lane-final check-top-final gate-lane \
+	    gate-top targets-lane targets-top eco-skew) | tee -a $(SIGNOFF_SUMMARY)
 	$(call signoff_step,handoff,$(SIGNOFF_MAKE) eco-handoff)
-	$(call signoff_step,check-floorplan,$(SIGNOFF_MAKE) check-floorplan)
-	$(call signoff_step,check-lane-final,$(SIGNOFF_MAKE) check-floorplan-lane-final)
-	$(call signoff_step,check-top-final,$(SIGNOFF_MAKE) eco-check-floorplan)
-	$(call signoff_step,gate-lane,$(SIGNOFF_MAKE) scan-shift-lane)
-	$(call signoff_step,gate-top,$(SIGNOFF_MAKE) eco-gate-tests)
-	$(call signoff_step,targets-lane,$(SIGNOFF_MAKE) $(LANE_TARGETS))
-	$(call signoff_step,targets-top,$(SIGNOFF_MAKE) eco-targets)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY) || { echo "signoff: failed steps in $(SIGNOFF_SUMMARY)"; exit 1; }
 	@echo "signoff: every step passed, summary in $(SIGNOFF_SUMMARY)"
