@@ -8,13 +8,17 @@ ECO_ID = 4F500101
 
 # The ECO's files are given to the sub-make with -o, so that the flow's pattern rules never build them
 # from the 1.3 sources. A file given so counts as older than everything, so the files made from it
-# depend on this stamp too, which changes with their content.
+# depend on this stamp too, which changes with their content. The stamp is written ahead of the sub-make,
+# which takes it as a plain file, because a stamp remade within it made every file that depends on it
+# again.
 ECO_TOP_STAMP = $(ECO)/ornel_pf.sha
 
+ifeq ($(TOP_STAMP),)
 $(ECO_TOP_STAMP): FORCE
 	@missing=$$(for file in $(ECO_TOP_FILES); do [ -e $$file ] || echo " $$file"; done); \
 	  if [ -n "$$missing" ]; then echo "the ECO'd top lacks$$missing"; exit 1; fi
 	$(call stamp,$(ECO_TOP_FILES),eco top)
+endif
 
 ECO_CHECKS = --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) LANE_VIEWS_FROM=6_final \
   GATE_STAGE=6_final TOP_RESULTS=$(ECO_TOP) TOP_CONSTRAINTS=$(ECO_SRC)/constraints/ornel_pf \
@@ -34,24 +38,24 @@ ECO_FLOORPLAN = check-floorplan-top check-floorplan-chain-fault
 
 .PHONY: eco-targets eco-targets-faults eco-gate-tests eco-gate-faults eco-handoff eco-handoff-faults eco-check-floorplan
 
-eco-targets: eco-src
+eco-targets: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) $(ECO_TARGETS)
 
-eco-targets-faults: eco-src
+eco-targets-faults: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) $(ECO_TARGET_FAULTS)
 
-eco-gate-tests: eco-src
+eco-gate-tests: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) $(ECO_GATE_TESTS)
 
-eco-gate-faults: eco-src
+eco-gate-faults: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) $(ECO_GATE_FAULTS)
 
-eco-handoff: eco-src
+eco-handoff: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) handoff
 
-eco-handoff-faults: eco-src
+eco-handoff-faults: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) handoff-faults
 
 # chains, crossings and layout rules of the floorplan check on the ECO's final database
-eco-check-floorplan: eco-src
+eco-check-floorplan: eco-src $(ECO_TOP_STAMP)
 	$(MAKE) $(ECO_CHECKS) $(ECO_FLOORPLAN)
