@@ -1,5 +1,5 @@
 diff --git a/tb/ornel_tb.sv b/tb/ornel_tb.sv
-index 84a70b0..90439c8 100644
+index 84a70b0..8dc13ad 100644
 --- a/tb/ornel_tb.sv
 +++ b/tb/ornel_tb.sv
 @@ -529,8 +529,56 @@ module ornel_tb;
@@ -176,12 +176,14 @@ index 84a70b0..90439c8 100644
    endtask
  
    // fill requests of one lane against its pixels' footprints
-@@ -2197,6 +2288,589 @@ module ornel_tb;
+@@ -2197,6 +2288,603 @@ module ornel_tb;
      back_to_functional();
    endtask
  
 +  // Underrun clear and ID of release 1.4. The port is held with vid_ready low while no pixel is in
-+  // flight, so that each underrun is one that the bench makes, except in the traffic stretch.
++  // flight, so that each underrun is one that the bench makes, except in the traffic stretch. A stretch
++  // that repeats a clear stops at its first failure, so that each stretch's messages stay within the
++  // bench's first 25.
 +  localparam int CLEAR_IDLE_CYCLES = 40;
 +  localparam int CLEAR_READ_CYCLES = 8;
 +  localparam real SLOW_VID_PERIOD = 100.0;
@@ -315,11 +317,13 @@ index 84a70b0..90439c8 100644
 +    realtime phase_high;
 +    int clears;
 +    int count;
++    int first_error;
 +    phase_low = 1000.0;
 +    phase_high = 0.0;
 +    clears = 0;
-+    for (int round = 0; round < 4; round++) begin
-+      for (int p = 0; p < 5; p++) begin
++    first_error = errors;
++    for (int round = 0; round < 4 && errors == first_error; round++) begin
++      for (int p = 0; p < 5 && errors == first_error; p++) begin
 +        underruns(3 + p);
 +        settle_count();
 +        repeat (round + p) @(posedge clk_axil);
@@ -351,12 +355,14 @@ index 84a70b0..90439c8 100644
 +    realtime phase_high;
 +    int worst;
 +    int exact;
++    int first_error;
++    first_error = errors;
 +    next_response = 0.0;
 +    phase_low = 1000.0;
 +    phase_high = 0.0;
 +    worst = 0;
 +    exact = 0;
-+    for (int pair = 0; pair < PAIRS; pair++) begin
++    for (int pair = 0; pair < PAIRS && errors == first_error; pair++) begin
 +      int stale_last;
 +      int cleared_first;
 +      stale_last = 0;
@@ -494,13 +500,15 @@ index 84a70b0..90439c8 100644
 +    int count_after;
 +    int counted;
 +    int base;
++    int first_error;
 +    vid_plan_on = 1'b0;
 +    vid_ready_percent = 100;
 +    new_frame(32'h0A80_0000, 8, 4);
 +    base = accepted_count;
 +    send_traffic(800, 4, 60, 200, 1100, 40, 1'b1);
 +    counted = 0;
-+    for (int k = 0; k < 4; k++) begin
++    first_error = errors;
++    for (int k = 0; k < 4 && errors == first_error; k++) begin
 +      wait_accepted(base + 200 * k + 100);
 +      expect_count($sformatf("clear in traffic, before clear %0d", k), -1, count_before);
 +      check(count_before > 0, $sformatf("clear in traffic: no underrun before clear %0d", k));
@@ -526,6 +534,7 @@ index 84a70b0..90439c8 100644
 +    int old_count;
 +    int dropped;
 +    int carried;
++    int first_error;
 +    real run_vid_period;
 +
 +    underruns(5);
@@ -547,7 +556,8 @@ index 84a70b0..90439c8 100644
 +    repeat (3) @(posedge clk_vid);
 +    dropped = 0;
 +    carried = 0;
-+    for (int trial = 0; trial < 6; trial++) begin
++    first_error = errors;
++    for (int trial = 0; trial < 6 && errors == first_error; trial++) begin
 +      underruns(2 + trial);
 +      settle_count();
 +      old_count = underrun_cycles;
@@ -575,7 +585,7 @@ index 84a70b0..90439c8 100644
 +      end
 +      clear_counting = 1'b0;
 +    end
-+    check(dropped == 3 && carried == 3,
++    check(errors > first_error || dropped == 3 && carried == 3,
 +          $sformatf("AXI reset with a clear in flight: %0d clears dropped and %0d carried out, want 3 of each", dropped, carried));
 +    vid_period = run_vid_period;
 +    repeat (3) @(posedge clk_vid);
@@ -668,7 +678,9 @@ index 84a70b0..90439c8 100644
 +
 +  // video reset at several clk_vid edges after a clear's response, then with a clear waiting
 +  task automatic video_reset_in_clear();
-+    for (int delay = 0; delay < 7; delay++) begin
++    int first_error;
++    first_error = errors;
++    for (int delay = 0; delay < 7 && errors == first_error; delay++) begin
 +      underruns(4 + delay);
 +      settle_count();
 +      clear_write(1'b1);
@@ -699,7 +711,9 @@ index 84a70b0..90439c8 100644
 +  // core reset at several clk_axil cycles after a clear's response, then with a clear waiting. clk_axil
 +  // stops in the reset, and the register block goes on with its request after it.
 +  task automatic core_reset_in_clear();
-+    for (int delay = 0; delay < 4; delay++) begin
++    int first_error;
++    first_error = errors;
++    for (int delay = 0; delay < 4 && errors == first_error; delay++) begin
 +      underruns(4 + delay);
 +      settle_count();
 +      clear_write(1'b1);
@@ -766,7 +780,7 @@ index 84a70b0..90439c8 100644
    // watchdog
  
    initial begin
-@@ -2244,6 +2918,7 @@ module ornel_tb;
+@@ -2244,6 +2932,7 @@ module ornel_tb;
        "hazards": run_hazards();
        "start_rates": run_start_rates();
        "bank_bursts": run_bank_bursts();

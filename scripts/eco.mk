@@ -17,3 +17,104 @@ $(ECO_SRC)/sources.sha: FORCE
 	rsync -rc --delete --exclude sources.sha $(ECO)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO)/src.new
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),eco sources)
+
+# Planted faults of the clear and ID runs. Each edits one line of a copy of one patched source, and the
+# named run must fail on the copy with every message named here.
+ECO_BENCH_FAULT_DIR = $(ECO)/bench/faults
+ECO_BENCH_FAULTS = clear_data clear_wins clear_level clear_late clear_dropped request_kept waiting_kept \
+  ack_sync_reset video_reset_ignored core_reset_ignored armed_kept id_revision
+
+# a write with wdata[0] low clears the count
+clear_data_FILE = rtl/top/ornel_registers.sv
+clear_data_EDIT = s/ & w_strobe_q\[0\] & w_data_q\[0\];/ \& w_strobe_q[0];/
+clear_data_RUN = +test=underrun_clear
+clear_data_MESSAGES = clear decode: writes without wdata
+
+# the clear wins over an underrun in its cycle
+clear_wins_FILE = rtl/top/ornel_egress.sv
+clear_wins_EDIT = s/underrun_gray <= {15'\''d0, underrun};/underrun_gray <= 16'\''d0;/
+clear_wins_RUN = +test=underrun_clear
+clear_wins_MESSAGES = clear meeting an underrun, underruns at edges 00001000 after the response: UNDERRUN reads 0, want 1
+
+# the count is held at 0 for as long as the synchronized request is high
+clear_level_FILE = rtl/top/ornel_egress.sv
+clear_level_EDIT = s/assign clear = clear_req & ~clear_ack_q;/assign clear = clear_req;/
+clear_level_RUN = +test=underrun_clear
+clear_level_MESSAGES = clear in traffic, after clear
+
+# the clear acts when the request falls, after the acknowledge
+clear_late_FILE = rtl/top/ornel_egress.sv
+clear_late_EDIT = s/assign clear = clear_req & ~clear_ack_q;/assign clear = clear_ack_q \& ~clear_req;/
+clear_late_RUN = +test=underrun_clear
+clear_late_MESSAGES = clear latency: read
+
+# a clear written while the handshake is busy is lost
+clear_dropped_FILE = rtl/top/ornel_registers.sv
+clear_dropped_EDIT = s/clear_pend_q <= clear_busy & (clear_write | clear_pend_q);/clear_pend_q <= 1'\''b0;/
+clear_dropped_RUN = +test=underrun_clear
+clear_dropped_MESSAGES = back-to-back clears: the count fell 1 times
+
+# the AXI reset keeps the request
+request_kept_FILE = rtl/top/ornel_registers.sv
+request_kept_EDIT = s/clear_req_q <= 1'\''b0;/clear_req_q <= clear_req_q;/
+request_kept_RUN = +test=underrun_clear
+request_kept_MESSAGES = AXI reset with a clear in flight, no clk_vid edge before the reset
+
+# the AXI reset keeps a waiting clear
+waiting_kept_FILE = rtl/top/ornel_registers.sv
+waiting_kept_EDIT = s/clear_pend_q <= 1'\''b0;/clear_pend_q <= clear_pend_q;/
+waiting_kept_RUN = +test=underrun_clear
+waiting_kept_MESSAGES = AXI reset with a waiting clear
+
+# the acknowledge synchronizer is cleared by the AXI reset, so a clear written after it is raised while
+# the video side still acknowledges the one before
+ack_sync_reset_FILE = rtl/top/ornel_registers.sv
+ack_sync_reset_EDIT = /u_clear_ack_sync/,/rst_n/s/\.rst_n(1'\''b1)/.rst_n(rst_n)/
+ack_sync_reset_RUN = +test=underrun_clear
+ack_sync_reset_MESSAGES = clear after the AXI reset, acknowledge held, clk_vid 100.000 ns
+
+# the egress ignores the video reset, and the core reset
+video_reset_ignored_FILE = rtl/top/ornel_egress.sv
+video_reset_ignored_EDIT = s/assign rst_out_n = rst_vid_n & rst_read_n;/assign rst_out_n = rst_read_n;/
+video_reset_ignored_RUN = +test=underrun_clear
+video_reset_ignored_MESSAGES = video reset with a clear in flight
+
+core_reset_ignored_FILE = rtl/top/ornel_egress.sv
+core_reset_ignored_EDIT = s/assign rst_out_n = rst_vid_n & rst_read_n;/assign rst_out_n = rst_vid_n;/
+core_reset_ignored_RUN = +test=underrun_clear
+core_reset_ignored_MESSAGES = core reset with a clear in flight
+
+# a reset of the video side keeps the count armed
+armed_kept_FILE = rtl/top/ornel_egress.sv
+armed_kept_EDIT = s/armed <= 1'\''b0;/armed <= armed;/
+armed_kept_RUN = +test=underrun_clear
+armed_kept_MESSAGES = clear after the video reset, before the first pixel with sof;clear after the core reset, before the first pixel with sof
+
+# ID keeps the revision of release 1.3
+id_revision_FILE = rtl/top/ornel_registers.sv
+id_revision_EDIT = s/ID_VALUE = 32'\''h4F50_0101;/ID_VALUE = 32'\''h4F50_0100;/
+id_revision_RUN = +test=smoke +then=underrun_clear
+id_revision_MESSAGES = register 000 reads 4f500100, want 4f500101;ID reads 4f500100, want 4f500101
+
+ECO_BENCH_FAULT_TARGETS = $(addprefix eco-bench-fault-,$(ECO_BENCH_FAULTS))
+
+.PHONY: eco-bench-faults $(ECO_BENCH_FAULT_TARGETS)
+
+eco-bench-faults: $(ECO_BENCH_FAULT_TARGETS)
+
+$(ECO_BENCH_FAULT_TARGETS): eco-bench-fault-%: $(ECO_SRC)/sources.sha
+	rm -rf $(ECO_BENCH_FAULT_DIR)/$* && mkdir -p $(ECO_BENCH_FAULT_DIR)/$*
+	sed '$($*_EDIT)' $(ECO_SRC)/$($*_FILE) > $(ECO_BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE))
+	test "$$(diff $(ECO_SRC)/$($*_FILE) $(ECO_BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
+	sed -e 's#^-y rtl/#-y $(ECO_SRC)/rtl/#' -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tb/#$(ECO_SRC)/tb/#' tests/cases/mbist_fault.f \
+	  | grep -vx '$(ECO_SRC)/$($*_FILE)' > $(ECO_BENCH_FAULT_DIR)/$*/bench.f
+	echo $(ECO_BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)) >> $(ECO_BENCH_FAULT_DIR)/$*/bench.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
+	  -Mdir $(ECO_BENCH_FAULT_DIR)/$*/obj -f $(ECO_BENCH_FAULT_DIR)/$*/bench.f > $(ECO_BENCH_FAULT_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(ECO_BENCH_FAULT_DIR)/$*/build.log; exit 1; }
+	$(ECO_BENCH_FAULT_DIR)/$*/obj/Vornel_tb $($*_RUN) > $(ECO_BENCH_FAULT_DIR)/$*/run.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(ECO_BENCH_FAULT_DIR)/$*/run.log; then echo "run $($*_RUN) passed the planted fault $*"; exit 1; fi
+	echo '$($*_MESSAGES)' | tr ';' '\n' | while read -r message; do \
+	  grep -m 2 -F "$$message" $(ECO_BENCH_FAULT_DIR)/$*/run.log || { echo "planted fault $*: no message '$$message'"; exit 1; }; \
+	done
+	echo "planted fault $*: caught by run $($*_RUN)"
