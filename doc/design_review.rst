@@ -558,13 +558,14 @@ spine logic that takes them.
        transition and capacitance limits and the antenna ratio at the
        synchronizer's input are likely to fail, and the repair that they
        need takes the ECO past its goals of 70 cells and 150 nets.
-     - Plan repeaters on both nets in free sites along the spine (about
-       one every 500 um), with a diode or a layer change at the far gate,
-       and raise the goals to match before the ECO starts. The same holds
-       for any other new net longer than a few hundred micrometres.
-     - the ECO's electrical, antenna and timing checks on the ECO database
-       (func and mbist at 7.5 ns, capture at 10 ns), and the goal count of
-       its sign-off configuration
+     - Taken another way: the count registers lie beside the AXI
+       synchronizer at the north edge, not in the egress, so the video
+       side of the handshake is placed beside them. The request net is
+       522 um and the acknowledge 565 um, each from one scan flop, and no
+       repeater is needed. The clear wins over an underrun in its own
+       cycle, so no signal comes from the egress at the south edge.
+     - ECO sign-off (electrical, antenna, slack, 62 cells, 147 nets), runs
+       77 and 80
    * - R35
      - medium
      - An AXI reset alone while the video side has sampled a request
@@ -590,10 +591,14 @@ spine logic that takes them.
        is dropped unless it has acted. Otherwise state a minimum clk_vid
        frequency and hold new requests for a fixed time after an AXI
        reset.
-     - pending: a bench run with an AXI reset alone at each step of the
-       handshake and a clear at once after the release, at 13.468 ns and
-       at a slower clk_vid, checking that every clear written after the
-       release acts
+     - underrun_clear run (AXI reset at each step, clear at the first
+       accepted cycle after the release, at 13.468 ns), its planted
+       faults request_kept, waiting_kept and ack_sync_reset
+       (``make eco-bench-faults``). The interface now asks rst_axil_n to
+       stay low for four clk_axil cycles, which puts the first new request
+       eight cycles after the reset's first edge, past the 85 ns in which
+       a stale acknowledge can arrive. A clk_vid slower than the specified
+       13.468 ns is outside the specification and stays untested
    * - R36
      - medium
      - A clear moves the Gray count from any value to 0 or 1 at one edge,
@@ -604,15 +609,12 @@ spine logic that takes them.
        1,090 in 4 of 20 clock phases. The interface says that such a read
        may return the old count. A core or video reset gives the same jump,
        as in release 1.3.
-     - In the register block, read UNDERRUN as 0 while clear_req_q or the
-       synchronized acknowledge is high (16 gates on the synchronizer's
-       outputs and copies of the enable), which covers the jump, since the
-       acknowledge rises at the same clk_vid edge and falls a round trip
-       later. Otherwise the interface must say that a read within eight
-       cycles of a clear, or during a video or core reset, returns an
-       undefined count.
-     - pending: a bench run or unit bench with per-bit delays on the count
-       crossing, reading UNDERRUN in every cycle around a clear
+     - Taken as the second choice: the interface says that a read between
+       the write response and the ninth clk_axil edge after it can return
+       any value, as after a core or video reset. The gate-level read
+       masking was left out to keep the ECO small.
+     - interface, "Underrun clear"; no bench reads in that window with
+       per-bit delays (open)
    * - R37
      - medium
      - The plan keeps to the fanout limit of 8 only for the clear pulse and
@@ -623,10 +625,13 @@ spine logic that takes them.
        rule itself, a leaf with fewer than eight sinks for each register,
        does not fit the plan's two clock leaves for four AXI registers
        unless that leaf holds four sinks or fewer.
-     - Apply the rule of the clock leaves to every joined net (a leaf or
-       buffered copy with room for the new pins), count the clock leaves
-       that result, and budget a buffer where none has room.
-     - the ECO's electrical check (fanout) and its goal counts
+     - Done: the ECO takes resets and scan enables from nets with room,
+       and stops if any net that it touched drives more than eight pins.
+       No clk_vid leaf near the count registers had room and the clk_axil
+       leaves there had three places for four registers, so each domain
+       gets one leaf buffer on the branch of the nearest leaf (62 cells).
+     - ECO stage's fanout guard, ECO sign-off electrical check, runs 77
+       and 80
    * - R38
      - low
      - The plan clears the count by gating the D pins of the 32 count and
@@ -634,10 +639,11 @@ spine logic that takes them.
        rather than a multiplexer, a clear in a cycle without an underrun
        finds the gate closed and the count keeps its value. The same holds
        for the read data register's bit 0 and the ID value.
-     - Confirm from the 1.3 netlist that these registers have no gated
-       clock, or open the gate with the clear (one more OR gate on its
-       enable).
-     - the ECO's equivalence check against the patched RTL
+     - Confirmed: the count, Gray and read data registers take their
+       enables through their D logic (scan flops on the plain clk_vid and
+       clk_axil leaves).
+     - ECO sign-off equiv and rtl checks against the patched RTL, runs 77
+       and 80
    * - R39
      - low
      - The bound of eight cycles is stated for every clear, but a clear
@@ -646,21 +652,20 @@ spine logic that takes them.
        its read eight cycles later returns the underruns counted since the
        first clear. The specification's sum (4 x 13.468 + 4 x 15 ns) also
        leaves out the two crossings' 7.5 ns, which the worst case needs.
-     - State the bound for a clear that finds the handshake idle, and for a
-       waiting clear eight cycles after the handshake's return to idle.
-       Derive the bound from the edges, with the crossing delays, as in
-       the paragraph above.
-     - pending: the underrun_clear run (R40) with back-to-back clears
+     - Done: the specification derives the bound with both crossings at
+       7.5 ns (128.9 ns, the ninth clk_axil edge, the eighth without wire
+       delay) and states it for a clear that finds the handshake idle.
+     - underrun_clear run: worst read five cycles after the response over
+       30 clock phases, back-to-back clears
    * - R40
      - low
      - The plan lists tb.patch with the testbench runs of the clear and the
        ID, and the specification names the run underrun_clear, but eco/
        holds only rtl.patch and constraints.patch. Nothing yet tests the
        clear, the ID value or R35, R36 and R39.
-     - Add tb.patch with underrun_clear (latency, back-to-back and waiting
-       clears, wdata[0] and wstrb[0] low, bready held low, each reset alone
-       at each step) and an ID read.
-     - pending: underrun_clear
+     - Done: eco/tb.patch adds underrun_clear after smoke, and smoke reads
+       the new ID.
+     - underrun_clear and its twelve planted faults
    * - R41
      - low
      - The frozen check keeps ports, pins, outline and placement, but not
@@ -670,12 +675,13 @@ spine logic that takes them.
        ECO's own list of nets would not see that. The global-route overflow
        check reads the router's log, which an incremental route writes in
        its own way.
-     - Count the nets routed again by comparing every net's wires with
-       the 1.3 database, and compare the clock nets and the supply wires
-       the same way. Point the overflow check at the ECO's own route log,
-       so that it fails if that log is missing.
-     - the ECO's sign-off configuration (frozen check and goals), and a
-       planted fault of a rerouted neighbour net
+     - Done: the goal on nets routed again reads the frozen check's own
+       count against the 1.3 DEF (147, the ECO's list holds 132). The
+       overflow check reads a whole global route of the ECO'd placement
+       in logs/eco.log, and fails without it. Clock nets and supply
+       wires are not compared (open).
+     - ECO sign-off frozen check and goals, ``make eco-targets`` and its
+       route-overflow fault
    * - R42
      - low
      - The ECO changes the hand-off views: the netlist and SPEF, the SDC of
@@ -684,18 +690,19 @@ spine logic that takes them.
        the Liberty arcs from s_axil_araddr. The plan's checks do not
        include the hand-off views or the parent timing with the top's
        views, which the integration of 1.3 uses.
-     - Run make handoff and the parent timing check on the ECO database,
-       and list the changed views in the release notes for integration.
-     - make handoff, make handoff-faults, parent timing check (within 50 ps)
+     - Done: ``make eco-handoff`` writes and reads back every view of the
+       ECO'd top, and the parent check passes on them.
+     - ``make eco-handoff``, ``make eco-handoff-faults``
    * - R43
      - note
      - In shift, delay cells set from the 1.3 clock tree bring the mean
        arrival of the AXI and video trees 0.3 ns beyond the core tree,
        within 0.15 ns. New sinks on two leaves move those leaves slightly,
        and the s_axil and vid outputs' shift hold counts from that mean.
-     - Report the mean arrival of both trees again at each corner. No
-       change is expected.
-     - shift edge separation check and shift timing of the ECO database
+     - Done: the shift edges are unchanged (7.618 ns slow, 9.064 ns fast)
+       with the seven new registers, and ``make eco-skew`` reports their
+       clock skew to the registers they talk to.
+     - ``make eco-targets`` (shift edges), ``make eco-skew``
    * - R44
      - low
      - The lane's two-cut rail stacks are judged for electromigration from

@@ -39,8 +39,9 @@ AXI tie            1     tie-high for the reset pins of those four, whose reset
 write decode       5     response accepted, held index 0x008, wstrb[0] and
                          wdata[0] held
 handshake          6     next request and next waiting clear
-ID                 5     sets bit 0 of the read data register on a read of
-                         index 0
+ID                 6     sets bit 0 of the read data register on a read of
+                         index 0, with a delay cell for the hold of the new
+                         path from s_axil_araddr
 video registers    3     the two stages of u_clear_sync and clear_ack_q, scan
                          flops on clk_vid with the egress reset
 clear              4     four copies of the clear pulse, eight loads each,
@@ -49,7 +50,7 @@ count              32    count and Gray bits load 0 on a clear
 clock leaves       2     one leaf buffer for each domain's new registers
 ================== ===== ======================================================
 
-That is 62 cells. The underrun of the clear's own cycle is not counted, so the
+That is 63 cells. The underrun of the clear's own cycle is not counted, so the
 count registers, which sit beside the AXI synchronizer at the north edge, need
 no signal from the egress at the south edge. Delay cells may be added on the new scan links where hold
 needs them (at most four), so the plan allows 70 cells added. No cell is
@@ -58,7 +59,7 @@ sites that the new cells take are removed, and the gaps are filled again at
 the end, as the flow fills a layout.
 
 Each new net and each net that gains or loses a pin is routed again, from its
-global route: 62 new nets and about 70 changed ones (the 33 D-pin nets, the
+global route: 63 new nets and about 70 changed ones (the 33 D-pin nets, the
 inputs of the new logic, two clock branches, the scan links and enables). The
 plan allows 150.
 

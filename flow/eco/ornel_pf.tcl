@@ -98,7 +98,11 @@ move_pin $ack_out D [net_named u_registers.u_clear_ack_sync.sync_meta]
 eco_cell sg13g2_nor4_1 u_registers.eco_id_index_0 [list A [lindex $read_address 0] B [lindex $read_address 1] C [lindex $read_address 2] D [lindex $read_address 3] Y u_registers.eco_id_index_low]
 eco_cell sg13g2_nor4_1 u_registers.eco_id_index_1 [list A [lindex $read_address 4] B [lindex $read_address 5] C [lindex $read_address 6] D [lindex $read_address 7] Y u_registers.eco_id_index_mid]
 eco_cell sg13g2_nor2_1 u_registers.eco_id_index_2 [list A [lindex $read_address 8] B [lindex $read_address 9] Y u_registers.eco_id_index_high]
-eco_cell sg13g2_and4_1 u_registers.eco_id_read [list A u_registers.eco_id_index_low B u_registers.eco_id_index_mid C u_registers.eco_id_index_high D $read_valid X u_registers.eco_id_hit]
+eco_cell sg13g2_and4_1 u_registers.eco_id_read [list A u_registers.eco_id_index_low B u_registers.eco_id_index_mid C u_registers.eco_id_index_high D $read_valid X u_registers.eco_id_early]
+
+# The new path from s_axil_araddr is three gates short of the read multiplexer it bypasses and held by
+# 37 ps at the fast corner, so a delay cell gives it back the hold margin of the other read data bits.
+eco_cell sg13g2_dlygate4sd1_1 u_registers.eco_id_hold [list A u_registers.eco_id_early X u_registers.eco_id_hit]
 set read_data [register {u_registers.r_data_q[0]}]
 set read_data_d [pin_net $read_data D]
 eco_cell sg13g2_a21o_1 u_registers.eco_id_bit [list A1 u_registers.eco_id_hit A2 $read_ready B1 $read_data_d X u_registers.eco_id_d]
