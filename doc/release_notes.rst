@@ -1,6 +1,15 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO of the top on the routed database of release 1.3: the video underrun
+count (0x020) is cleared by a write of 1 to its bit 0, and the ID register reads 0x4F50_0101. The
+sources of release 1.3 are frozen: the RTL, testbench, constraints and flow scripts that build the
+release 1.3 databases are unchanged, and the change is the patches in ``eco/`` with the ECO stage
+(``flow/steps/eco.tcl``). The release run is made from the commit that declares this freeze.
+
 Release 1.3
 -----------
 
