@@ -1,5 +1,5 @@
 diff --git a/tb/ornel_tb.sv b/tb/ornel_tb.sv
-index 84a70b0..8dc13ad 100644
+index 84a70b0..f7f94ee 100644
 --- a/tb/ornel_tb.sv
 +++ b/tb/ornel_tb.sv
 @@ -529,8 +529,56 @@ module ornel_tb;
@@ -176,7 +176,7 @@ index 84a70b0..8dc13ad 100644
    endtask
  
    // fill requests of one lane against its pixels' footprints
-@@ -2197,6 +2288,603 @@ module ornel_tb;
+@@ -2197,6 +2288,614 @@ module ornel_tb;
      back_to_functional();
    endtask
  
@@ -187,6 +187,8 @@ index 84a70b0..8dc13ad 100644
 +  localparam int CLEAR_IDLE_CYCLES = 40;
 +  localparam int CLEAR_READ_CYCLES = 8;
 +  localparam real SLOW_VID_PERIOD = 100.0;
++  // clk_axil cycles that a reset moves through a slow clk_vid period (7 x 15 ns > 100 ns)
++  localparam int SLOW_RESET_STEPS = 7;
 +
 +  function automatic realtime axil_period();
 +    return 2.0 * core_period;
@@ -613,10 +615,13 @@ index 84a70b0..8dc13ad 100644
 +
 +  // A clear written in the first cycle that the port accepts after an AXI reset. With the handshake
 +  // idle it acts as predicted. With the video side still acknowledging the clear before the reset, it
-+  // must wait for that acknowledge to fall: at 100 ns a clk_vid period spans the whole gap from the
-+  // reset to the new response, so the video side never sees the request low before the new one.
++  // must wait for that acknowledge to fall. At 100 ns a clk_vid period is longer than the gap from the
++  // reset to the new response, and the reset moves through that period in steps of one clk_axil cycle
++  // after the first clear acts, so that in some trials the video side does not see the request low
++  // before the new one, and in others it sees the low but not a request that lasts one clk_axil cycle.
 +  task automatic clear_after_axil_reset();
 +    int count;
++    int first_error;
 +    realtime released;
 +    real run_vid_period;
 +
@@ -635,17 +640,21 @@ index 84a70b0..8dc13ad 100644
 +    expect_count("clear after the AXI reset", 0, count);
 +
 +    run_vid_period = vid_period;
-+    for (int slow = 0; slow < 2; slow++) begin
++    first_error = errors;
++    for (int trial = 0; trial < 1 + SLOW_RESET_STEPS && errors == first_error; trial++) begin
 +      longint after_response;
 +      longint after_window;
 +      longint final_total;
 +      realtime response;
-+      vid_period = slow ? SLOW_VID_PERIOD : run_vid_period;
++      int delay;
++      delay = trial == 0 ? 0 : trial - 1;
++      vid_period = trial > 0 ? SLOW_VID_PERIOD : run_vid_period;
 +      vid_plan_on = 1'b0;
 +      vid_hold = 1'b0;
 +      repeat (10) @(posedge clk_vid);
 +      clear_write(1'b1);
 +      wait (!clear_acting);
++      repeat (delay) @(negedge clk_axil);
 +      @(negedge clk_axil);
 +      rst_axil_n = 1'b0;
 +      mirror_axil_reset();
@@ -662,8 +671,8 @@ index 84a70b0..8dc13ad 100644
 +      final_total = underrun_total;
 +      expect_count("clear after the AXI reset, acknowledge held", -1, count, 1'b0);
 +      if (longint'(count) > final_total - after_response || longint'(count) < final_total - after_window) begin
-+        fail($sformatf("clear after the AXI reset, acknowledge held, clk_vid %0.3f ns: UNDERRUN reads %0d, want %0d to %0d for a clear within 80 cycles of its response",
-+                       vid_period, count, final_total - after_window, final_total - after_response));
++        fail($sformatf("clear after the AXI reset, acknowledge held, clk_vid %0.3f ns, reset %0d clk_axil cycles after the clear acted: UNDERRUN reads %0d, want %0d to %0d for a clear within 80 cycles of its response",
++                       vid_period, delay, count, final_total - after_window, final_total - after_response));
 +      end
 +      vid_plan_on = 1'b1;
 +      vid_hold = 1'b0;
@@ -672,6 +681,8 @@ index 84a70b0..8dc13ad 100644
 +      clear_idle();
 +      expect_count("clear after the AXI reset, acknowledge held, a clear after it", 0, count);
 +    end
++    $display("clear after the AXI reset, acknowledge held: one trial at %0.3f ns, %0d at %0.3f ns with the reset 0 to %0d clk_axil cycles after the clear acted",
++             run_vid_period, SLOW_RESET_STEPS, SLOW_VID_PERIOD, SLOW_RESET_STEPS - 1);
 +    vid_period = run_vid_period;
 +    repeat (3) @(posedge clk_vid);
 +  endtask
@@ -780,7 +791,7 @@ index 84a70b0..8dc13ad 100644
    // watchdog
  
    initial begin
-@@ -2244,6 +2932,7 @@ module ornel_tb;
+@@ -2244,6 +2943,7 @@ module ornel_tb;
        "hazards": run_hazards();
        "start_rates": run_start_rates();
        "bank_bursts": run_bank_bursts();
