@@ -87,6 +87,19 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 74   dff199a    ornel_pf   sign-off, whole +0.409    0       +0.061       0          0        357,821 um2  `r24_release_1_3`_
 75   dff199a    both       own checks      n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
 76   15c101c    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r24_release_1_3`_
+77   84eb34d    ornel_pf   ECO sign-off    +0.409    0       +0.037       0          0        n/a          `r26_eco`_
+78   84eb34d    ornel_lane sign-off, whole pass      n/a     pass         n/a        n/a      n/a          `r26_eco`_
+79   7ef7c67    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r26_eco`_
+80   7ef7c67    ornel_pf   ECO sign-off    +0.409    0       +0.061       0          0        358,819 um2  `r26_eco`_
+81   7ef7c67    both       own checks      n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+82   fa6cfff    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+83   02a2da8    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r26_eco`_
+84   02a2da8    ornel_pf   ECO sign-off    +0.409    0       +0.061       0          0        358,819 um2  `r26_eco`_
+85   02a2da8    both       own checks      n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+86   02a2da8    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+87   dff199a    both       final database  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+88   7ef7c67    ornel_pf   sign-off, slack +0.409    0       +0.061       n/a        not run  n/a          `r26_eco`_
+89   2c55d54    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -113,6 +126,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r22_lane_overflow: r22_lane_overflow.rst
 .. _r23_bench_survivors: r23_bench_survivors.rst
 .. _r24_release_1_3: r24_release_1_3.rst
+.. _r25_shift_phase: r25_shift_phase.rst
+.. _r26_eco: r26_eco.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -133,7 +148,19 @@ and run 67 the lane with the mirrored strip and the two-cut rail stacks, judged 
 timing and deck checks without the function checks. Runs 69 and 70 timed the top with and without the
 repair margins of commit f6ab07f, on the lane and south ports of release 1.3. Runs 68, 71 and 72 are the
 landing script with its four groups side by side, all passed. Runs 73 to 75 are the release run of release
-1.3, and run 76 the landing script on the commit that records it.
+1.3, and run 76 the landing script on the commit that records it. The record `r25_shift_phase`_ has no
+run of its own: it reads the build folders of runs 61 to 63 and 73 to 75.
+
+Runs 77 to 89 are those of release 1.4, the ECO of the top. Run 77 is the ECO's sign-off in development
+(62 cells), and run 78 the lane's of the same build, of which only the verdicts and the ECO's slack were
+kept. Runs 79 to 81 are the release run of commit 7ef7c67, which passed; the landing script beside it
+(run 82) failed at a planted fault of the ECO bench, so the release run was made again from commit
+02a2da8 (runs 83 to 85, with the landing script beside it, run 86). Run 87 rebuilt both levels of commit
+dff199a to their final databases, to compare their checksums with the release run's 1.3 databases, and
+run 88 timed the release 1.3 top that run 79 rebuilt, with the slack check alone, for the ECO's slack
+before and after; its top has the final DEF checksum of run 87's build of commit dff199a. Run 89 is the
+landing script on commit 2c55d54, with the ECO bench's planted faults split between the two function
+groups, with nothing else running.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
