@@ -564,8 +564,8 @@ spine logic that takes them.
        522 um and the acknowledge 565 um, each from one scan flop, and no
        repeater is needed. The clear wins over an underrun in its own
        cycle, so no signal comes from the egress at the south edge.
-     - ECO sign-off (electrical, antenna, slack, 62 cells, 147 nets), runs
-       77 and 80
+     - ECO sign-off (electrical, antenna, slack, 63 cells, 147 nets), runs
+       77 and 84
    * - R35
      - medium
      - An AXI reset alone while the video side has sampled a request
@@ -598,7 +598,10 @@ spine logic that takes them.
        stay low for four clk_axil cycles, which puts the first new request
        eight cycles after the reset's first edge, past the 85 ns in which
        a stale acknowledge can arrive. A clk_vid slower than the specified
-       13.468 ns is outside the specification and stays untested
+       13.468 ns is outside the specification; the run takes 100 ns only
+       to hold an acknowledge across a one-clk_axil-cycle AXI reset, moved
+       through that period in seven steps, at the third of which
+       ack_sync_reset fails (runs 84 and 86)
    * - R36
      - medium
      - A clear moves the Gray count from any value to 0 or 1 at one edge,
@@ -629,9 +632,11 @@ spine logic that takes them.
        and stops if any net that it touched drives more than eight pins.
        No clk_vid leaf near the count registers had room and the clk_axil
        leaves there had three places for four registers, so each domain
-       gets one leaf buffer on the branch of the nearest leaf (62 cells).
+       gets one leaf buffer on the branch of the nearest leaf (62 cells;
+       63 with the delay cell that the ID's read path was given after
+       run 77 for its hold at the fast corner).
      - ECO stage's fanout guard, ECO sign-off electrical check, runs 77
-       and 80
+       and 84
    * - R38
      - low
      - The plan clears the count by gating the D pins of the 32 count and
@@ -643,7 +648,7 @@ spine logic that takes them.
        enables through their D logic (scan flops on the plain clk_vid and
        clk_axil leaves).
      - ECO sign-off equiv and rtl checks against the patched RTL, runs 77
-       and 80
+       and 84
    * - R39
      - low
      - The bound of eight cycles is stated for every clear, but a clear
