@@ -9,14 +9,44 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs of release 1.3 on commit dff199a
-(runs/README.rst): run 73 for the lane, run 74 for the top and run 75 for
-the project's own checks and the hand-off views. A figure from another
+Figures come from the signed-off runs of release 1.4 on commit 02a2da8
+(runs/README.rst): run 83 for the lane, run 84 for the ECO'd top and run 85
+for the project's own checks and the hand-off views. A figure from another
 source names it. Each figure is given in one place only. The tables of pins,
 supply taps, clock arrival, reference registers and scan chains are
 generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
+
+Changes in release 1.4
+======================
+
+Release 1.4 changes the top only, as an ECO of the routed release 1.3 top,
+and the lane is the lane of release 1.3. The outline, the port list, every
+pin shape and position, the supply taps and the protocol of every port are
+unchanged (the frozen check of run 84 finds no change in ports, pins, pin
+order, outline or placement). Two registers change (doc/interface.rst,
+"Registers" and "Underrun clear"):
+
+- A write of 1 to bit 0 of UNDERRUN (0x020), with wstrb[0] high, clears the
+  video underrun count. It is taken at the write response and carried to
+  clk_vid by a four-phase handshake; a read whose address transfer
+  completes nine or more clk_axil cycles after the response returns the
+  cleared count, and a read before that can return any value. A clear
+  written while another is in its handshake waits for it. A reset of one
+  domain alone with a clear in flight acts as the specification's table
+  gives (doc/specification.rst, "Underrun clear"); rst_axil_n must stay low
+  for at least four clk_axil cycles.
+- ID reads 0x4F50_0101 (revision 0x01 against 0x00 in release 1.3).
+
+The new crossing between clk_axil and clk_vid lies inside the block and is
+constrained in the block's SDC; a parent needs no new constraint. The
+hand-off views of release 1.4 come from the ECO'd top (``make eco-handoff``,
+written to build/eco/handoff): the netlist, SPEF, GDS and Liberty change,
+the LEF does not, and the STIL chain description has two chains that are
+four and three flops longer (chains 31 and 29, to scan_out[31] and
+scan_out[29]). The tables of this document
+are generated from the build of runs 83 to 85.
 
 Changes in release 1.3
 ======================
@@ -95,7 +125,7 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 75.
+edge (x), read from the abstract of run 85 (the same as release 1.3's).
 
 South edge, 299 pins at a pitch of about 1.68 um, between the reorder SRAMs:
 
@@ -191,8 +221,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 74
-(158.76 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 84
+(158.80 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -200,24 +230,24 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.45
-VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.40
+VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.46
+VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.41
 VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.24
 VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 24.97
-VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.28
-VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 24.96
-VDD total                                           132.30
-VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.09
-VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.88
+VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.29
+VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 24.97
+VDD total                                           132.34
+VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.10
+VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.89
 VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.53
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.68
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.69
 VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.49
 VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.63
-VSS total                                           132.31
+VSS total                                           132.33
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(181 mW, run 75), each net carries 151 mA. With the same split the lower
+(181 mW, run 85), each net carries 151 mA. With the same split the lower
 west and east pins would carry about 38 mA each. The split at that load was
 not solved.
 
@@ -257,18 +287,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.194%          0.181%          73
-workload, sign-off          ornel_pf      0.361%          0.365%          74
-1.25 x peak, own check      ornel_lane    0.437%          0.405%          75
-1.25 x peak, own check      ornel_pf      0.509%          0.524%          75
-1.25 x peak, own check      levels summed 0.946%          0.929%          75
-shift load, own check       ornel_lane    0.229%          0.202%          75
-shift load, own check       ornel_pf      0.671%          0.652%          75
-shift load, own check       levels summed 0.900%          0.854%          75
+workload, sign-off          ornel_lane    0.194%          0.181%          83
+workload, sign-off          ornel_pf      0.361%          0.365%          84
+1.25 x peak, own check      ornel_lane    0.437%          0.405%          85
+1.25 x peak, own check      ornel_pf      0.509%          0.524%          85
+1.25 x peak, own check      levels summed 0.947%          0.929%          85
+shift load, own check       ornel_lane    0.229%          0.202%          85
+shift load, own check       ornel_pf      0.671%          0.652%          85
+shift load, own check       levels summed 0.900%          0.854%          85
 =========================== ============= =============== =============== =====
 
-The workload power is 158.76 mW for the block with its lanes and 34.31 mW
-for one lane (runs 74 and 73), at the signed-off clock periods.
+The workload power is 158.80 mW for the block with its lanes and 34.31 mW
+for one lane (runs 84 and 83), at the signed-off clock periods.
 
 Clocks
 ======
@@ -368,31 +398,32 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 74),
-from which the port budgets count. The flat design is that of runs 73 and
-62, timed by scripts/integration_clocks.tcl with the parasitics of each
+brackets is sign-off's mean arrival at the top's own registers (run 84),
+from which the port budgets count. The flat design is that of runs 83 and
+84, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 75.
+ranges equal those of the flat timing of run 85. The ECO's registers add
+four sinks to clk_axil and three to clk_vid, on leaf buffers of their own.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
 func    clk_core        16099 1.19 to 3.08 (2.77) 0.76 to 1.91 (1.76) 0.52 to 1.29 (1.19)
-func    clk_axil        173   2.86 to 3.21 (3.03) 1.80 to 2.02 (1.91) 1.20 to 1.34 (1.27)
-func    clk_vid         313   1.74 to 2.16 (1.94) 1.11 to 1.37 (1.23) 0.75 to 0.93 (0.84)
+func    clk_axil        177   2.86 to 3.21 (3.04) 1.80 to 2.02 (1.91) 1.20 to 1.34 (1.27)
+func    clk_vid         316   1.74 to 2.16 (1.94) 1.11 to 1.37 (1.23) 0.75 to 0.93 (0.84)
 func    clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
-capture clk_test        16590 1.35 to 3.17 (2.94) 0.86 to 2.03 (1.87) 0.59 to 1.38 (1.26)
+capture clk_test        16597 1.35 to 3.17 (2.94) 0.86 to 2.03 (1.87) 0.59 to 1.38 (1.26)
 shift   clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
-shift   clk_shift_top   3185  4.05 to 6.16 (5.78) 2.48 to 3.81 (3.57) 1.60 to 2.50 (2.33)
+shift   clk_shift_top   3192  4.05 to 6.16 (5.78) 2.48 to 3.81 (3.57) 1.60 to 2.50 (2.33)
 shift   clk_shift_lane0 3350  3.77 to 4.41 (4.19) 2.35 to 2.72 (2.58) 1.56 to 1.80 (1.69)
 shift   clk_shift_lane1 3350  3.70 to 4.32 (4.05) 2.27 to 2.64 (2.46) 1.48 to 1.71 (1.58)
 shift   clk_shift_lane2 3350  2.60 to 3.15 (2.98) 1.65 to 1.96 (1.86) 1.13 to 1.32 (1.24)
 shift   clk_shift_lane3 3350  2.58 to 3.07 (2.89) 1.65 to 1.94 (1.81) 1.12 to 1.32 (1.21)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 75 each port budget
+mbist has the func trees. In the hand-off SDC of run 85 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 74:
+the final database of run 84:
 
 ======= ============= ======================================================
 Mode    Clock         Reference pin
@@ -402,8 +433,8 @@ func    clk_vid       ``u_egress.g_entry[2].pixel_q[12]$_DFF_P_/CLK``
 mbist   clk_core      ``u_reorder.written[0][147]$_DFFE_PN1P_/CLK``
 mbist   clk_vid       ``u_reorder.u_commit_sync.sync_meta[5]$_DFF_PP0_/CLK``
 mbist   clk_axil      ``u_registers.frame_base_q[4]$_DFFE_PP_/CLK``
-capture clk_test      ``u_scheduler.u_budget.balance[2]$_DFFE_PN0P_/CLK``
-shift   clk_shift_top ``u_reorder.written[1][202]$_DFFE_PN1P_/CLK``
+capture clk_test      ``u_fill_arbiter.index_request[11]$_DFF_P_/CLK``
+shift   clk_shift_top ``u_reorder.written[0][213]$_DFFE_PN1P_/CLK``
 ======= ============= ======================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
@@ -511,17 +542,20 @@ Scan
 Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
-then through a segment of 99 to 100 top flops. The lengths below are those
-of the STIL files of run 75, traced from the final netlists of runs 73 and
-74, and are exact. The floorplan check of run 75 gives the top's chains as
-518 to 521 flops, because it adds the longest lane chain (419) to every top
-segment, so its figures bound the lengths from above.
+then through a segment of 99 to 104 top flops, as the flow's chain report
+counts them; the ECO put four flops into the segment of chain 31
+(scan_out[31]) and three into that of chain 29 (scan_out[29]), which are
+the two longest. The lengths below are
+those of the STIL files of run 85, traced from the final netlists of runs 83
+and 84, and are exact. The floorplan check of run 85 gives the top's chains
+as 518 to 523 flops, because it adds the longest lane chain (419) to every
+top segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
 Level      Chains Length     Cells Inverted Master clock
 ========== ====== ========== ===== ======== ============
 ornel_lane 8      418 to 419 3348  0        clk_lane
-ornel_pf   32     517 to 520 16581 0        clk_test
+ornel_pf   32     517 to 523 16588 0        clk_test
 ========== ====== ========== ===== ======== ============
 
 In shift mode the block gates clk_test into five phases, one clk_test pulse
@@ -542,7 +576,7 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 Every flop's shift edge must stay at least 7 ns from the edges of the other
 phases. Each corner is timed on its own parasitics. The smallest separation
 measured is 7.618 ns, between the top phase and lane 0 at the slow corner,
-and 9.064 ns at the fast corner (run 75).
+and 9.064 ns at the fast corner (run 85), as in release 1.3.
 
 A pattern is applied as follows.
 
@@ -554,7 +588,7 @@ A pattern is applied as follows.
    only at a clk_test edge with scan_en low, so every shift sequence then
    starts with the top phase.
 3. Raise scan_en with clk_test stopped, and give 5 clk_test pulses per shift
-   step, 520 steps (2,600 pulses, 26.00 us) to load and unload the longest
+   step, 523 steps (2,615 pulses, 26.15 us) to load and unload the longest
    chain. The tester changes scan_in within 4 ns of the top phase and
    strobes scan_out in the last 20 ns of each step, before the next top
    phase, both counted from the top phase's mean arrival (table under
@@ -576,7 +610,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 75).
+7.5 ns (run 85).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -602,7 +636,9 @@ Hand-off views
 
 ``make handoff`` writes the views of each level from its final database into
 build/handoff/ornel_lane and build/handoff/ornel_pf, with a SHA256SUMS file
-in each folder. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow,
+in each folder. For release 1.4, ``make eco-handoff`` writes the same views
+of the lane and of the ECO'd top into build/eco/handoff, and those are the
+views of the release. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow,
 typical or fast, and MODE for func, mbist, capture or shift.
 
 ===================== ==========================================================
@@ -661,9 +697,10 @@ files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such
 call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 75 gives sign-off's worst setup and hold slack of every mode and corner
-within 10.0 ps at the lane and 18.7 ps at the top, because the hand-off files
-fix each reference register once and sign-off picks it again at each corner.
+run 85 gives sign-off's worst setup and hold slack of every mode and corner
+within 10.0 ps at the lane and 20.5 ps at the top (18.7 ps in release 1.3),
+because the hand-off files fix each reference register once and sign-off
+picks it again at each corner.
 
 The chain description is the ScanStructures block of STIL (IEEE 1450),
 traced from the final netlist. Each ScanChain gives its ScanIn and ScanOut
@@ -699,7 +736,7 @@ responses are always OKAY, and they are listed as such. ``make
 handoff-faults`` gives the check a model in which the hold of s_axil_wvalid
 is 0.1 ns longer, and the check rejects it.
 
-In the release run (run 75) the check passed, with 848 slacks compared and
+In the release run (run 85) the check passed, with 848 slacks compared and
 the largest difference -0.031 ns (s_axil_wvalid hold at the slow corner).
 On the release 1.2 databases of runs 61 and 62 it passed with the largest
 difference +0.023 ns (runs/r20_parent_timing.rst), and the table, from those
@@ -901,10 +938,10 @@ Limit                            Figure                                        S
 ================================ ============================================= =================
 1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
                                  read latency of 16 cycles only
-cell count                       108,901 placed (4 x 22,544 + 18,725) against  runs 73, 74
+cell count                       108,964 placed (4 x 22,544 + 18,788) against  runs 83, 84
                                  the requirement's estimate of about 76,500.
                                  In synthesis 18,159 a lane against 16,000,
-                                 and 13,389 for the top's own logic against
+                                 and 13,478 for the top's own logic against
                                  12,500
 sustained 1x1 and 2x1 traffic    4 pixels per 12 cycles a lane (44.4           start_rates run,
                                  Mpixel/s), limited by the 4-entry output      commit 1fd18f8
@@ -918,10 +955,10 @@ load on clk_axil                 the timing model's s_axil_* arcs hold for     r
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
 3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.58 Mpixel/s
-at 1:1 with a frame-store read latency of 8 cycles (run 74). Beyond 16
+at 1:1 with a frame-store read latency of 8 cycles (run 84). Beyond 16
 cycles a 1:1 raster frame may fall below the video rate, and every pixel
 stays correct. The budgeted workload of about 7 subsamples a pixel hits in
-the caches and reaches 76.19 Mpixel/s (run 74).
+the caches and reaches 76.19 Mpixel/s (run 84).
 
 The specification plans each level at its synthesized size
 (doc/specification.rst, "Planned size"). The block's size is set by its
@@ -944,25 +981,30 @@ Regenerating the tables
 
 The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
-parasitics of both levels. The tables above were rebuilt from the build of
-runs 73 to 75. Each command prints reStructuredText tables.
+parasitics of both levels, after ``make signoff``. The views, the sign-off
+output and the database of the ECO'd top lie in BUILD/eco/handoff,
+BUILD/signoff/ornel_pf_eco and BUILD/eco/ornel_pf, and its constraints in
+BUILD/eco/src/constraints/ornel_pf. The tables above were rebuilt from the
+build of runs 83 to 85. Each command prints reStructuredText tables.
 
 ::
 
-   python3 scripts/integration_tables.py pins BUILD/handoff/ornel_pf/ornel_pf.lef
-   python3 scripts/integration_tables.py taps BUILD/handoff/ornel_pf/ornel_pf.lef BUILD/signoff/ornel_pf
-   python3 scripts/integration_tables.py chains BUILD/handoff/ornel_lane/ornel_lane.stil \
-       BUILD/handoff/ornel_pf/ornel_pf.stil
-   python3 scripts/integration_tables.py references BUILD/handoff/ornel_pf/ornel_pf_*.sdc
+   python3 scripts/integration_tables.py pins BUILD/eco/handoff/ornel_pf/ornel_pf.lef
+   python3 scripts/integration_tables.py taps BUILD/eco/handoff/ornel_pf/ornel_pf.lef \
+       BUILD/signoff/ornel_pf_eco
+   python3 scripts/integration_tables.py chains BUILD/eco/handoff/ornel_lane/ornel_lane.stil \
+       BUILD/eco/handoff/ornel_pf/ornel_pf.stil
+   python3 scripts/integration_tables.py references BUILD/eco/handoff/ornel_pf/ornel_pf_*.sdc
 
 The clock tables need one timing session per mode and corner. For each MODE
 (func, capture, shift) and CORNER (slow, typical, fast)::
 
-   env DESIGN=ornel_pf NETLIST=BUILD/ornel_pf/6_final.v SPEF=BUILD/ornel_pf/parasitics \
+   env DESIGN=ornel_pf NETLIST=BUILD/eco/ornel_pf/6_final.v SPEF=BUILD/eco/ornel_pf/parasitics \
        LANE_NETLIST=BUILD/ornel_lane/6_final.v LANE_SPEF=BUILD/ornel_lane/parasitics \
-       SDC_DIR=constraints/ornel_pf MODES=MODE CORNERS=CORNER WORK_DIR=BUILD/integration/MODE_CORNER \
+       SDC_DIR=BUILD/eco/src/constraints/ornel_pf MODES=MODE CORNERS=CORNER \
+       WORK_DIR=BUILD/integration/MODE_CORNER \
        sta -no_init -exit scripts/integration_clocks.tcl > BUILD/integration/clocks_MODE_CORNER.log
-   python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf/report.json \
+   python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf_eco/report.json \
        BUILD/integration/clocks_*.log
 
 Each session takes about a minute and a half and 1.2 GB.

@@ -4,11 +4,115 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is a functional ECO of the top on the routed database of release 1.3: the video underrun
-count (0x020) is cleared by a write of 1 to its bit 0, and the ID register reads 0x4F50_0101. The
-sources of release 1.3 are frozen: the RTL, testbench, constraints and flow scripts that build the
-release 1.3 databases are unchanged, and the change is the patches in ``eco/`` with the ECO stage
-(``flow/steps/eco.tcl``). The release run is made from the commit that declares this freeze.
+Release 1.4 of Ornel-PF is commit 02a2da8, a functional ECO of the top on the routed database of release
+1.3: the video underrun count (UNDERRUN, 0x020) is cleared by a write of 1 to its bit 0, and the ID
+register reads 0x4F50_0101. The lane is the lane of release 1.3. The sources of release 1.3 are frozen:
+the RTL, testbench, constraints and flow scripts that build the release 1.3 databases are unchanged, and
+the change is the patches in ``eco/`` with the ECO stage (``flow/steps/eco.tcl``), its checks and its
+sign-off configuration (``signoff/ornel_pf_eco.toml``). Commit 7ef7c67 declared the freeze; commit 02a2da8
+changes the testbench patch only, after its planted fault ``ack_sync_reset`` passed the underrun_clear run
+(``runs/r26_eco.rst``).
+
+``make signoff`` on a clean checkout of commit 02a2da8, with an empty build folder and 8 threads, rebuilt
+both levels of release 1.3 with the final DEF checksums of a build of commit dff199a, applied the ECO, and
+gave ``SIGNOFF PASS ornel_lane`` and ``SIGNOFF PASS ornel_pf_eco``, with every project check passing on
+the ECO database and the hand-off views of the ECO'd top written and read back (runs 83 to 85,
+``runs/r26_eco.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+=====================================  ================================================================
+Change                                 Reason and gain
+=====================================  ================================================================
+underrun clear (eco/rtl.patch)         a write of 1 to bit 0 of UNDERRUN with wstrb[0] clears the
+                                       count at its write response, through a four-phase handshake
+                                       from clk_axil to clk_vid, so software can clear the count
+                                       between test sequences without a reset of the video or core
+                                       domain; the clear wins over an underrun in its own clk_vid
+                                       cycle; a read shows 0 within eight clk_axil cycles of the
+                                       response for a clear that finds the handshake idle
+                                       (doc/interface.rst, "Underrun clear")
+ID revision                            ID reads 0x4F50_0101 (revision 0x01), so software tells the
+                                       revised block from release 1.3
+constraints (eco/constraints.patch)    the new crossing's request and acknowledge are bounded in the
+                                       functional modes, with their reason in every mode
+testbench (eco/tb.patch)               the underrun_clear run: clears in traffic, a clear meeting an
+                                       underrun, back-to-back clears, each reset alone with a clear
+                                       in flight, a clear in the first cycle after each reset, and
+                                       the new ID; twelve planted faults (``make eco-bench-faults``)
+ECO stage (flow/steps/eco.tcl)         63 cells in free sites of the routed 1.3 top, found by query;
+                                       no start cell moved or removed, fill aside; the changed nets
+                                       routed again from their global routes; the seven new scan
+                                       flops stitched into two top chains on the top's shift phase;
+                                       two clock leaf buffers beside existing leaves
+ECO checks and hand-off                ``make eco-targets``, ``eco-gate-tests``, ``eco-check-floorplan``,
+                                       ``eco-skew`` and ``eco-handoff`` run the project's checks and
+                                       the hand-off on the ECO database
+landing script                         applies the patches and runs the ECO configuration's lock,
+                                       design, bench, coverage and mutant checks, the bench's planted
+                                       faults and the synthesis size of the patched top
+=====================================  ================================================================
+
+Figures
+~~~~~~~
+
+Release 1.3 figures are those of runs 73 to 75, release 1.4 figures those of runs 83 to 85 for the top
+and the lane. The lane's figures are unchanged.
+
+============================================  ==================  ===================  ===================
+Figure                                        Target              Release 1.3          Release 1.4
+============================================  ==================  ===================  ===================
+setup, routed, top, every mode and corner     slack >= 0.4 ns     +0.409 ns            +0.409 ns
+hold, routed, top, every mode and corner      slack >= 0          +0.061 ns            +0.061 ns
+cells added, removed, resized, moved          70, 0, 0, 0         n/a                  63, 0, 0, 0
+nets routed again                             150                 n/a                  147
+frozen ports, pins, pin order, outline,       no change           n/a                  0 changes
+placement
+cells in synthesis, top's own logic           planned size        13,389               13,478
+coverage, lines and branches, top             >= 90%              99.4/97.8            99.4/97.8
+mutants caught, top, all and control          >= 26/30, >= 14/20  28/30, 19/20         28/30, 19/20
+underrun clear, first read of 0               <= 8 clk_axil       n/a                  5 cycles
+scan chains, top                              <= 600, within 5%   518 to 521           518 to 523
+shift edge separation, slow and fast          >= 7 ns             7.618, 9.064 ns      7.618, 9.064 ns
+hold buffers, top                             < 10%               1.17%                1.16%
+flat timing, setup and hold                   slack >= 0          +0.409, +0.043 ns    +0.409, +0.043 ns
+static IR, workload, top (sign-off)           <= 0.8%             0.365%               0.365%
+static IR, 1.25 x peak and shift load, top    <= 0.8%             0.524, 0.671%        0.524, 0.671%
+global-route overflow, top                    none                0                    0
+power, workload                               no limit            158.8 mW             158.8 mW
+parent timing, s_axil_* against flat          within 50 ps        848 slacks, largest  848 slacks, largest
+                                                                  -0.031 ns            -0.031 ns
+landing script                                about 20 minutes    12.2 minutes         16.4 minutes
+============================================  ==================  ===================  ===================
+
+The new registers' clock skew to the registers that they talk to is at most +0.313/-0.341 ns on clk_axil
+and +0.185/-0.209 ns on clk_vid at the slow corner (``make eco-skew``). The shift edge separation keeps
+the 1.3 figure; its fall from 8.434 ns in release 1.2 comes from the top's shift phase, which reaches its
+registers about 3.15 ns later than in 1.2 (``runs/r25_shift_phase.rst``, with what the next base release
+should change).
+
+Open in 1.4
+~~~~~~~~~~~
+
+The open items of release 1.3 stay open, and the design review of release 1.4 leaves its cases R36, R41
+and R44 to R46 open (doc/design_review.rst):
+
+=====================================  ========================================================
+Item                                   Figure and reason
+=====================================  ========================================================
+read in the clear's window (R36)       a read between the write response and the ninth clk_axil
+                                       edge after it can return a mixture of the old and the
+                                       cleared Gray count, as the interface says; no bench reads
+                                       in that window with a delay for each Gray bit
+clock nets and supply wires (R41)      the frozen check does not compare the routing of clock
+                                       nets and supply wires with the 1.3 layout
+lane rail stacks (R44)                 the per-via current of the lane's two-cut rail stacks
+                                       and the dynamic drop at a shift edge are not reported
+lane straps and south pins (R45, R46)  the Metal5 straps over the banks, the macro's allowed
+                                       orientations and the spacing of the 299 south pins are
+                                       noted, not changed
+=====================================  ========================================================
 
 Release 1.3
 -----------
