@@ -684,7 +684,10 @@ spine logic that takes them.
        count against the 1.3 DEF (147, the ECO's list holds 132). The
        overflow check reads a whole global route of the ECO'd placement
        in logs/eco.log, and fails without it. Clock nets and supply
-       wires are not compared (open).
+       wires are not compared by a check (open); read once on the
+       release run, the supply wires are unchanged and two clock nets
+       changed, the branches to the two new leaf buffers
+       (runs/r26_eco.rst).
      - ECO sign-off frozen check and goals, ``make eco-targets`` and its
        route-overflow fault
    * - R42

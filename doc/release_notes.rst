@@ -105,8 +105,10 @@ read in the clear's window (R36)       a read between the write response and the
                                        edge after it can return a mixture of the old and the
                                        cleared Gray count, as the interface says; no bench reads
                                        in that window with a delay for each Gray bit
-clock nets and supply wires (R41)      the frozen check does not compare the routing of clock
-                                       nets and supply wires with the 1.3 layout
+clock nets and supply wires (R41)      no check compares the routing of clock nets and supply
+                                       wires with the 1.3 layout; read once on the release
+                                       run, the supply wires are unchanged and two clock
+                                       branches changed, those to the new leaf buffers
 lane rail stacks (R44)                 the per-via current of the lane's two-cut rail stacks
                                        and the dynamic drop at a shift edge are not reported
 lane straps and south pins (R45, R46)  the Metal5 straps over the banks, the macro's allowed

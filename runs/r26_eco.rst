@@ -232,11 +232,22 @@ rst_axil_n low for one clk_axil cycle, shorter than the four cycles that the int
 clk_vid at 100 ns is slower than specified: both only widen the window that the fault needs. The new run adds about
 30 us of simulated time to the underrun_clear run (222 us against 190 us).
 
+Clock nets and supply wires
+---------------------------
+
+The frozen check does not compare clock nets and supply wires (review case R41). A one-off reading of the
+NETS and SPECIALNETS sections of the final DEFs of run 83 (the 1.3 top) and run 84 (the ECO'd top), not
+part of the flow and not committed, found both supply nets with every wire unchanged, 63 new nets, none
+removed, and 84 existing nets whose pins or wires changed: with the 63 new nets, the 147 of the frozen
+check. Of the 827 clock nets, two changed, clknet_2_0__f__00963_ and clknet_7_3__f__00988_, the clk_axil
+and clk_vid branches that drive the two new leaf buffers.
+
 What was not checked
 --------------------
 
 - The new paths' slacks are not listed one by one; the slack check covers them in its worst figures.
-- Clock nets and supply wires of the 1.3 layout are not compared by the frozen check (review case R41).
+- Clock nets and supply wires of the 1.3 layout are not compared by the frozen check or any check of
+  the flow; they were read once (above, review case R41).
 - A read of the count in the window after a clear, with a delay for each Gray bit, is not simulated
   (review case R36).
 - The per-via current of the lane's rail stacks and the dynamic drop at a shift edge (review case R44).
