@@ -85,8 +85,10 @@ eco-synth: $(ECO)/synth/synth.v
 # Planted faults of the clear and ID runs. Each edits one line of a copy of one patched source, and the
 # named run must fail on the copy with every message named here.
 ECO_BENCH_FAULT_DIR = $(ECO)/bench/faults
-ECO_BENCH_FAULTS = clear_data clear_counts clear_level clear_late clear_dropped request_kept waiting_kept \
-  ack_sync_reset video_reset_ignored core_reset_ignored armed_kept id_revision
+# in two halves, which the landing script runs one behind each level's function checks
+ECO_BENCH_FAULTS_FIRST = clear_data clear_counts clear_level clear_late clear_dropped request_kept
+ECO_BENCH_FAULTS_SECOND = waiting_kept ack_sync_reset video_reset_ignored core_reset_ignored armed_kept id_revision
+ECO_BENCH_FAULTS = $(ECO_BENCH_FAULTS_FIRST) $(ECO_BENCH_FAULTS_SECOND)
 
 # a write with wdata[0] low clears the count
 clear_data_FILE = rtl/top/ornel_registers.sv
@@ -162,9 +164,13 @@ id_revision_MESSAGES = register 000 reads 4f500100, want 4f500101;ID reads 4f500
 
 ECO_BENCH_FAULT_TARGETS = $(addprefix eco-bench-fault-,$(ECO_BENCH_FAULTS))
 
-.PHONY: eco-bench-faults $(ECO_BENCH_FAULT_TARGETS)
+.PHONY: eco-bench-faults eco-bench-faults-first eco-bench-faults-second $(ECO_BENCH_FAULT_TARGETS)
 
 eco-bench-faults: $(ECO_BENCH_FAULT_TARGETS)
+
+eco-bench-faults-first: $(addprefix eco-bench-fault-,$(ECO_BENCH_FAULTS_FIRST))
+
+eco-bench-faults-second: $(addprefix eco-bench-fault-,$(ECO_BENCH_FAULTS_SECOND))
 
 $(ECO_BENCH_FAULT_TARGETS): eco-bench-fault-%: $(ECO_SRC)/sources.sha
 	rm -rf $(ECO_BENCH_FAULT_DIR)/$* && mkdir -p $(ECO_BENCH_FAULT_DIR)/$*
