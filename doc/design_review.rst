@@ -601,7 +601,7 @@ spine logic that takes them.
        13.468 ns is outside the specification; the run takes 100 ns only
        to hold an acknowledge across a one-clk_axil-cycle AXI reset, moved
        through that period in seven steps, at the third of which
-       ack_sync_reset fails (runs 84 and 86)
+       ack_sync_reset fails (landing script, runs 86 and 89)
    * - R36
      - medium
      - A clear moves the Gray count from any value to 0 or 1 at one edge,
