@@ -100,6 +100,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 87   dff199a    both       final database  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
 88   7ef7c67    ornel_pf   sign-off, slack +0.409    0       +0.061       n/a        not run  n/a          `r26_eco`_
 89   2c55d54    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+90   37fff09    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+91   bb1a0f7    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -151,7 +153,7 @@ landing script with its four groups side by side, all passed. Runs 73 to 75 are 
 1.3, and run 76 the landing script on the commit that records it. The record `r25_shift_phase`_ has no
 run of its own: it reads the build folders of runs 61 to 63 and 73 to 75.
 
-Runs 77 to 89 are those of release 1.4, the ECO of the top. Run 77 is the ECO's sign-off in development
+Runs 77 to 91 are those of release 1.4, the ECO of the top. Run 77 is the ECO's sign-off in development
 (62 cells), and run 78 the lane's of the same build, of which only the verdicts and the ECO's slack were
 kept. Runs 79 to 81 are the release run of commit 7ef7c67, which passed; the landing script beside it
 (run 82) failed at a planted fault of the ECO bench, so the release run was made again from commit
@@ -160,7 +162,8 @@ dff199a to their final databases, to compare their checksums with the release ru
 run 88 timed the release 1.3 top that run 79 rebuilt, with the slack check alone, for the ECO's slack
 before and after; its top has the final DEF checksum of run 87's build of commit dff199a. Run 89 is the
 landing script on commit 2c55d54, with the ECO bench's planted faults split between the two function
-groups, with nothing else running.
+groups, with nothing else running, and runs 90 and 91 the same on the commits that record the release,
+the second with the two halves of the faults named in ``scripts/eco.mk``.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

@@ -214,7 +214,9 @@ On commit 2c55d54, which splits the ECO bench's twelve planted faults between th
 six after each level's function checks, the landing script passed on a clean clone in 16.4 minutes with
 nothing else running: the top's function checks with their six faults took 981 s, the lane's with theirs
 844 s, the layout group 455 s and the unit group 324 s. Run 86, with all twelve faults behind the top's
-function checks and beside the release run, took 28.4 minutes.
+function checks and beside the release run, took 28.4 minutes. On the commits that record the release it
+passed in 14.6 minutes (run 90, commit 37fff09) and 14.6 minutes (run 91, commit bb1a0f7, which names the
+two halves of the faults in ``scripts/eco.mk``; top group 877 s).
 
 Planted fault ack_sync_reset
 ----------------------------
