@@ -27,7 +27,7 @@ constraint_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$
 # top's stages from the clock tree on.
 LANE = $(BUILD)/ornel_lane
 LANE_VIEWS_FROM ?= 4_place
-ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures eco-final,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures,$(MAKECMDGOALS)),)
 LANE_VIEWS_FROM = 6_final
 endif
 LANE_VIEWS = $(LANE)/views/ornel_lane.lef $(LANE)/views/ornel_lane_slow.lib $(LANE)/views/ornel_lane_typical.lib \
@@ -48,7 +48,7 @@ flow_env = $(call level_env,$(1),$(BUILD)/$(1),$(SDC_$(1)))
 
 # The routed top that the project's checks, the gate-level benches and the hand-off read, with its
 # constraints and the sources of those benches: the flow's top and the repository's sources unless
-# scripts/eco_checks.mk points them at the ECO's.
+# the caller sets them.
 TOP_RESULTS ?= $(BUILD)/ornel_pf
 TOP_CONSTRAINTS ?= constraints/ornel_pf
 TOP_STAMP ?=
@@ -234,5 +234,4 @@ channel-picture: $(LANE)/5_global_route.odb scripts/picture.tcl scripts/overflow
 FORCE:
 
 # the ECO of release 1.4 reads the definitions above
-include scripts/eco.mk
-include scripts/eco_checks.mk
+include scripts/clear_faults.mk

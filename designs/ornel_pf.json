@@ -85,7 +85,7 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +then=underrun_clear",
       "+test=random",
       "+test=workload",
       "+test=peak +then=start_rates,bank_bursts",

@@ -168,6 +168,11 @@ reason = "outside pin into a two-flop synchronizer on clk_core"
 # reorder pointers and egress handshake
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_registers.clear_req_q", "u_egress.clear_ack_q"]
+reason = "four-phase level request and acknowledge of the underrun clear, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reorder.commit_gray", "u_reorder.free_gray", "u_egress.underrun_gray"]
 reason = "Gray-coded pointers and count, one bit changing per source cycle"
 

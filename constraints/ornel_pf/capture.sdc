@@ -15,6 +15,9 @@ create_generated_clock -name clk_axil -source [get_ports clk_test] -divide_by 2 
 create_generated_clock -name clk_axil_out -source [get_pins u_clk_axil_buf.u_cell/X] -divide_by 1 [get_ports clk_axil]
 
 source [file join [file dirname [info script]] common.sdc]
+# The underrun clear request (clk_axil to clk_vid) and its acknowledge (back to clk_axil) cross
+# asynchronous clocks only in the functional modes. Here both ends are clocked from the test clock, so
+# the paths are timed as ordinary synchronous paths and need no exception.
 
 # asynchronous inputs
 # in test mode every reset synchronizer passes rst_core_n straight through, so the pin reaches the registers

@@ -26,6 +26,11 @@ set_false_path -hold -from [get_clocks clk_vid] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_vid] -to [get_clocks clk_axil]
 # video to AXI: asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_vid] -to [get_clocks clk_axil]
+# AXI to video: underrun clear request level into a two-flop synchronizer, bounded for skew like the
+# acknowledge that comes back beside the Gray count
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_axil] -to [get_clocks clk_vid]
+# AXI to video: asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk_axil] -to [get_clocks clk_vid]
 
 # asynchronous inputs
 # resets assert asynchronously and release through synchronizers, and mbist_start has a synchronizer of its own

@@ -26,6 +26,9 @@ create_generated_clock -name clk_shift_lane3 -source [get_ports clk_test] -edges
 # leaves only on the clk_axil port
 create_generated_clock -name clk_axil -source [get_pins u_phase_gen.u_top_shift_gate.u_cell/GCLK] -divide_by 2 [get_pins u_clk_axil_buf.u_cell/X]
 create_generated_clock -name clk_axil_out -source [get_pins u_clk_axil_buf.u_cell/X] -divide_by 1 [get_ports clk_axil]
+# The underrun clear request (clk_axil to clk_vid) and its acknowledge (back to clk_axil) cross
+# asynchronous clocks only in the functional modes. Here both ends are clocked from the test clock, so
+# the paths are timed as ordinary synchronous paths and need no exception.
 
 source [file join [file dirname [info script]] common.sdc]
 

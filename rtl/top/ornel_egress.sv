@@ -22,6 +22,8 @@ module ornel_egress (
 
   // status
   output logic [15:0]      underrun_gray,
+  input  logic             underrun_clear_req,
+  output logic             underrun_clear_ack,
   input  logic             read_hold,
   output logic             read_idle
 );
@@ -46,6 +48,9 @@ module ornel_egress (
   logic             armed;
   logic [15:0]      underruns;
   logic [15:0]      underruns_next;
+  logic             clear_req;
+  logic             clear_ack_q;
+  logic             clear;
   logic [31:0]      head;
 
   // a core reset clears everything, a video reset all but the pointers
@@ -158,6 +163,28 @@ module ornel_egress (
   assign vid_sof = head[30];
   assign vid_eol = head[31];
 
+  // underrun clear from the AXI clock
+  // the request is acted on in the cycle in which it has passed the synchronizer, once for each request,
+  // and acknowledged as a level until the request falls. A core or video reset clears the count and the
+  // acknowledge; a request still high then acts once more, on a count that is already zero
+  ornel_sync u_clear_sync (
+    .clk(clk_vid),
+    .rst_n(rst_out_n),
+    .d(underrun_clear_req),
+    .q(clear_req)
+  );
+
+  always_ff @(posedge clk_vid or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      clear_ack_q <= 1'b0;
+    end else begin
+      clear_ack_q <= clear_req;
+    end
+  end
+
+  assign clear = clear_req & ~clear_ack_q;
+  assign underrun_clear_ack = clear_ack_q;
+
   // underruns after the first pixel of a frame, saturating
   assign underruns_next = underruns + 1'b1;
 
@@ -170,7 +197,11 @@ module ornel_egress (
       if (pop && vid_sof) begin
         armed <= 1'b1;
       end
-      if (armed && vid_ready && !vid_valid && underruns != 16'hffff) begin
+      // the clear wins over an underrun in the same cycle, which is not counted
+      if (clear) begin
+        underruns <= '0;
+        underrun_gray <= '0;
+      end else if (armed && vid_ready && !vid_valid && underruns != 16'hffff) begin
         underruns <= underruns_next;
         underrun_gray <= underruns_next ^ (underruns_next >> 1);
       end

@@ -99,6 +99,8 @@ module ornel_pf
   logic                              seq_error_clear;
   logic                              core_busy;
   logic [15:0]                       underrun_gray;
+  logic                              underrun_clear_req;
+  logic                              underrun_clear_ack;
   logic [6:0]                        mbist_status;
   logic                              status_seq_error;
   logic                              status_busy;
@@ -316,6 +318,8 @@ module ornel_pf
     .seq_error(status_seq_error),
     .seq_error_clear(seq_error_clear_axil),
     .underrun_gray(underrun_gray),
+    .underrun_clear_req(underrun_clear_req),
+    .underrun_clear_ack(underrun_clear_ack),
     .mbist_status(status_mbist)
   );
 
@@ -485,6 +489,8 @@ module ornel_pf
     .vid_sof(vid_sof),
     .vid_eol(vid_eol),
     .underrun_gray(underrun_gray),
+    .underrun_clear_req(underrun_clear_req),
+    .underrun_clear_ack(underrun_clear_ack),
     .read_hold(egress_stop),
     .read_idle(egress_stopped)
   );

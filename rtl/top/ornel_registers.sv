@@ -33,6 +33,8 @@ module ornel_registers
   input  logic        seq_error,
   output logic        seq_error_clear,
   input  logic [15:0] underrun_gray,
+  output logic        underrun_clear_req,
+  input  logic        underrun_clear_ack,
   input  logic [6:0]  mbist_status
 );
 
@@ -46,7 +48,7 @@ module ornel_registers
   localparam logic [9:0] UNDERRUN_INDEX = 10'h008;
   localparam logic [9:0] MBIST_INDEX = 10'h009;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F50_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4F50_0101;
 
   logic        aw_ready_q;
   logic        w_ready_q;
@@ -79,6 +81,11 @@ module ornel_registers
   logic        error_clear_q;
   logic [15:0] underrun_sync;
   logic [15:0] underrun_count;
+  logic        clear_write;
+  logic        clear_busy;
+  logic        clear_req_q;
+  logic        clear_pend_q;
+  logic        clear_ack_sync;
 
   // handshakes
   // the synchronized reset also gates the outputs, because it asserts before the next edge can clear the flops
@@ -276,5 +283,39 @@ module ornel_registers
   for (genvar i = 0; i < 16; i++) begin : g_gray
     assign underrun_count[i] = ^underrun_sync[15:i];
   end
+
+  // underrun clear, write one to clear
+  // the write is taken when its response is accepted, because the held index, data and strobes are then
+  // still those of the write. The request is a level that stays high until the video side acknowledges it
+  // and is released before the next one starts (four phases), so that a reset of either side alone leaves
+  // both sides in step. A clear written while one is in flight waits in clear_pend_q and follows it
+  assign clear_write = b_accept & (aw_index_q == UNDERRUN_INDEX) & w_strobe_q[0] & w_data_q[0];
+  assign clear_busy = clear_req_q | clear_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_req_q <= 1'b0;
+      clear_pend_q <= 1'b0;
+    end else begin
+      if (clear_req_q) begin
+        clear_req_q <= ~clear_ack_sync;
+      end else begin
+        clear_req_q <= ~clear_ack_sync & (clear_write | clear_pend_q);
+      end
+      clear_pend_q <= clear_busy & (clear_write | clear_pend_q);
+    end
+  end
+
+  assign underrun_clear_req = clear_req_q;
+
+  // the acknowledge from the video clock
+  // no reset, as for the count, so that after an AXI reset alone the request waits until the video side
+  // has dropped an acknowledge that it still holds
+  ornel_sync u_clear_ack_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(underrun_clear_ack),
+    .q(clear_ack_sync)
+  );
 
 endmodule

@@ -79,7 +79,7 @@ module ornel_pf_four_state_tb;
   int errors = 0;
   int phase_errors = 0;
   bit all_known = 1'b0;
-  logic [31:0] id_value = 32'h4F50_0100;
+  logic [31:0] id_value = 32'h4F50_0101;
   bit checking = 1'b0;
   int samples = 0;
   string phase = "before the power-on reset";

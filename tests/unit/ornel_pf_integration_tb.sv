@@ -372,7 +372,7 @@ module ornel_pf_integration_tb;
           "frame shadows loaded with the register reset values");
     check(fs_rsp_ready, "response port ready out of reset");
 
-    expect_read(12'h000, 32'h4F50_0100, "ID");
+    expect_read(12'h000, 32'h4F50_0101, "ID");
     expect_read(12'h014, 32'h0000_87F0, "FRAME_SIZE");
     expect_read(12'h018, 32'h0000_0000, "STATUS idle");
 

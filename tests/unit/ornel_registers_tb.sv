@@ -239,7 +239,7 @@ module ornel_registers_tb;
     repeat (3) @(negedge clk);
 
     // reset values
-    expect_read(12'h000, 32'h4F50_0100, "ID");
+    expect_read(12'h000, 32'h4F50_0101, "ID");
     expect_read(12'h004, 32'h0000_0000, "CONTROL");
     expect_read(12'h008, 32'h0000_0038, "BUDGET");
     expect_read(12'h00C, 32'h0000_0008, "RUN");
@@ -272,7 +272,7 @@ module ornel_registers_tb;
     axi_write(12'h004, 32'hFFFF_FFFF, 4'hF);
     expect_read(12'h004, 32'h0000_0000, "CONTROL holds no field");
     axi_write(12'h000, 32'h0000_0000, 4'hF);
-    expect_read(12'h000, 32'h4F50_0100, "ID is read only");
+    expect_read(12'h000, 32'h4F50_0101, "ID is read only");
     axi_write(12'h030, 32'hFFFF_FFFF, 4'hF);
     expect_read(12'h030, 32'h0000_0000, "unmapped write ignored");
     axi_write(12'h008, 32'h0000_0022, 4'b0000);
