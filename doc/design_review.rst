@@ -98,8 +98,9 @@ runs/README.rst.
        lanes before the top. A registered scan_en reaches the lane a cycle
        late.
      - Phase gate test enables tied low. A ring counter of non-scan flops
-       loaded with the top state while scan_en is low. scan_en, test_mode,
-       chain links and clk_lane cross the lane boundary unregistered.
+       loaded with the top state at each clk_test edge with scan_en low.
+       scan_en, test_mode, chain links and clk_lane cross the lane boundary
+       unregistered.
      - unit benches ornel_phase_gen and ornel_pf_integration (phase order
        and the shift clock of every domain). Scan shift simulation through
        every chain (make gate-tests) and shift-mode hold timing at the fast
@@ -517,9 +518,10 @@ clocks. A reset of the video side alone (rst_vid_n, or rst_core_n through
 the read side's copy) at any step of the handshake either leaves the
 acknowledge to be raised again for a request that is still high, on a
 count that is already 0 and not counting, or lets the register block see
-the handshake idle. After a video reset the clear acts at the third clk_vid
-edge after the release of the synchronized reset, and the first sof pixel
-can pop at the seventh at the earliest, so no counted underrun is cleared.
+the handshake idle. After a video reset a clear that does not wait behind
+another acts at the third clk_vid edge after the release of the synchronized
+reset, and the first sof pixel can pop at the seventh at the earliest, so
+that clear acts on no counted underrun.
 The acknowledge synchronizer without a reset is known before it is used:
 the synchronized AXI reset stays low for two clk_axil edges after clk_axil
 starts, and clear_ack_q is reset asynchronously by either video-side

@@ -455,21 +455,25 @@ modes"), and the ports after each release in the interface specification
 =========== ============================================== =========================
 Reset alone Clears                                         Keeps
 =========== ============================================== =========================
-rst_core_n  scheduler, fill arbiter, reorder buffer and     the AXI4-Lite registers
-            every lane, the underrun count, and stops
-            clk_axil low
+rst_core_n  scheduler, fill arbiter, reorder buffer,       BUDGET, RUN, FRAME_BASE
+            every lane, ERROR.SEQ and the underrun count,  and FRAME_SIZE
+            and stops clk_axil low
 rst_vid_n   vid_valid, the egress read-ahead buffer and    every committed pixel and
             the underrun count                             the read pointer
-rst_axil_n  every register, to its reset value             traffic in flight
+rst_axil_n  BUDGET, RUN, FRAME_BASE, FRAME_SIZE and        traffic in flight and
+            ERROR.SEQ                                      STATUS, UNDERRUN and
+                                                           MBIST
 =========== ============================================== =========================
 
 At power-up clk_core must run for at least three edges while rst_core_n is
 low, because the clk_axil divider has no reset and stops its output low only
-through a synchronizer on clk_core. The AXI4-Lite registers are cleared
-synchronously at clk_axil edges, which begin only after the release of
-rst_core_n, so rst_axil_n may be released before or after rst_core_n. While rst_core_n is
-asserted the AXI4-Lite master receives no clock edge. After the release of
-rst_core_n a descriptor is accepted at the fifth clk_core edge.
+through a synchronizer on clk_core. Later pulses of rst_core_n must contain
+at least one rising clk_core edge. After rst_core_n falls, clk_axil rises
+once more, at the first or second clk_core edge, and stays low from the
+third until it restarts. The AXI4-Lite registers are cleared synchronously
+at clk_axil edges, which begin again only after the release of rst_core_n,
+so rst_axil_n may be released before or after rst_core_n. After the release
+of rst_core_n a descriptor is accepted at the fifth clk_core edge.
 
 The frame store must be reset with rst_core_n, so that no beat of a request
 made before a core reset arrives after it. In capture and shift every reset
@@ -596,8 +600,8 @@ A pattern is applied as follows.
 4. Lower scan_en with clk_test stopped, and give the capture pulses at
    10 ns. Every register then runs on clk_test. The tester drives the inputs
    at the start of a test cycle and strobes the outputs 4 ns before its end,
-   both counted from the mean arrival of clk_test. rst_core_n may change
-   just after a capture edge.
+   both counted from the mean arrival of clk_test. rst_core_n changes only
+   while clk_test is stopped.
 
 The chain order is delivered with the netlist as ``ornel_pf.stil``. The
 clk_axil divider keeps running in every test mode, so clk_axil toggles at the

@@ -24,7 +24,9 @@ Port        Dir Width Description
 =========== === ===== ===========================================================
 clk_core    in  1     Core clock, 7.5 ns.
 rst_core_n  in  1     Core reset, active low, asserted asynchronously.
-clk_vid     in  1     Video clock, 13.468 ns, asynchronous to clk_core.
+clk_vid     in  1     Video clock, 13.468 ns, asynchronous to clk_core. The
+                      function does not depend on its period, and a slower
+                      clk_vid is not supported.
 rst_vid_n   in  1     Video reset, active low, asserted asynchronously.
 clk_axil    out 1     clk_core divided by 2, forwarded to the AXI4-Lite master.
 rst_axil_n  in  1     AXI reset, active low.
@@ -209,8 +211,9 @@ Offset Name        Access Reset        Fields
                                        tiles (135). Takes effect at the next frame
                                        start.
 0x018  STATUS      RO     0x0000_0000  [0] core busy (a pixel accepted and not yet
-                                       committed, or a fill in flight), [1] mbist
-                                       mode active.
+                                       committed, or a fill in flight), registered,
+                                       one clk_core cycle behind that condition.
+                                       [1] mbist mode active.
 0x01C  ERROR       RW1C   0x0000_0000  [0] SEQ, sticky sequence mismatch.
 0x020  UNDERRUN    RW1C   0x0000_0000  [15:0] video underrun count, saturating at
                                        0xFFFF. A write of 1 to bit 0 clears
@@ -230,10 +233,11 @@ STATUS, ERROR.SEQ and MBIST are held in clk_core, which is synchronous to
 clk_axil. They reach the register block through a clk_core status register
 that loads at each clk_core edge at which clk_axil falls, so a read returns
 the values that the core held in the clk_core cycle before the one that ends
-with the read address transfer. ERROR.SEQ is cleared by a write of 1 and by
-an AXI reset. UNDERRUN is carried from clk_vid in Gray code through a
-synchronizer, so a read shows a count that is up to three clk_axil cycles old.
-The count is cleared by a core reset, by a video reset and by software.
+with the read address transfer. ERROR.SEQ is cleared by a write of 1, by an
+AXI reset and by a core reset. UNDERRUN is carried from clk_vid in Gray code
+through a synchronizer, so a read shows a count that is up to three clk_axil
+cycles old. The count is cleared by a core reset, by a video reset and by
+software.
 
 The revision field of ID is 0x00 in releases 1.0 to 1.3 and 0x01 from
 release 1.4, which adds the UNDERRUN clear.
@@ -279,7 +283,8 @@ Requests that meet
      - The clear acts in the first clk_core cycle of the clk_axil cycle
        that follows the write. A mismatch accepted at the edge that ends
        that clk_core cycle, or in the next one, leaves the bit set, so no
-       mismatch is lost to a clear.
+       mismatch is lost to a clear. A mismatch accepted at the write's edge
+       or earlier is cleared.
    * - UNDERRUN cleared in the clk_vid cycle of an underrun
      - The clear wins. The count becomes 0 and that underrun is not counted.
        An underrun in the next cycle counts as the first after the clear.
@@ -373,8 +378,10 @@ rst_vid_n   vid_valid stays low until the release has passed the synchronizer,
             been refilled. The egress then delivers the first committed pixel
             that was not transferred before the reset.
 rst_axil_n  awready, wready and arready stay low until two clk_axil edges after
-            rst_axil_n rises. Every register holds its reset value from the
-            first clk_axil edge after the assertion. rst_axil_n must be held low
+            rst_axil_n rises. BUDGET, RUN, FRAME_BASE and FRAME_SIZE hold their
+            reset values from the first clk_axil edge after the assertion, and
+            ERROR.SEQ is cleared. STATUS, UNDERRUN and MBIST keep showing the
+            state of the core and the video side. rst_axil_n must be held low
             for at least four clk_axil cycles. An UNDERRUN clear written in the
             first cycle that the port accepts it is then carried out.
 =========== =====================================================================

@@ -367,8 +367,9 @@ valid and pending bits are both clear and sets the pending bit.
 The footprint is the box of the pixel's subsample positions after the clamps,
 widened by the bilinear neighbour (x1, y1) on its far sides, and nothing more.
 The box is found from the centre and the magnitudes of the step vectors, which
-gives exactly the box of the positions that the stepper visits. So a lane never
-requests a row pair that none of its queued pixels reads, and never requests a
+gives exactly the box of the positions that the stepper visits. So a lane
+requests only row pairs inside the footprints of its queued pixels, which for
+a rotated grid include row pairs that no subsample reads, and never requests a
 row pair twice while it is valid or pending.
 
 When the stepper finishes a pixel, every slot whose last-user index equals the
@@ -536,8 +537,10 @@ rst_vid_n  Clears the count, u_clear_sync and clear_ack_q. The count stays 0
            until the first transferred pixel with sof, so the clear has had its
            effect. A request still high after the release is acted on again
            within three clk_vid edges, on a count that is 0 and not yet
-           counting, and the handshake then completes. No clear is lost, and
-           none acts on a counted underrun.
+           counting, and the handshake then completes. No clear is lost. A
+           clear waiting behind another is raised once the handshake has
+           completed after the release and then clears the count, including
+           underruns counted since the release.
 rst_core_n The same as rst_vid_n through the read side's reset copy in clk_vid.
            clk_axil stops during the reset, so the register block holds its
            request and its waiting clear and goes on after the release.
@@ -796,8 +799,8 @@ value launched at an edge at which clk_axil rises would otherwise race the
 AXI registers that capture at that same edge. ERROR.SEQ itself is held in
 the ingress. A write of 1 to ERROR raises a clear request for one clk_axil
 period, and only its first clk_core cycle clears the bit, so a mismatch in
-the second cycle is kept. A mismatch at the same edge as the clear also
-wins.
+the second cycle is kept. A mismatch at the edge at which the clear acts
+also wins.
 
 Every domain has its own reset, asserted asynchronously and released through
 a two-stage reset synchronizer. In test mode every synchronizer passes
@@ -823,13 +826,15 @@ rst_vid_n         Clears vid_valid, the egress read-ahead buffer and the underru
                   and stops reading. The read pointer and the committed pixels are
                   kept. After the release the egress reads again from the first pixel
                   not yet transferred.
-rst_axil_n        Returns every register to its reset value. The clear is synchronous,
-                  from rst_axil_n synchronized into clk_axil, so values seen by
-                  clk_core change only at clk_axil edges. ERROR.SEQ, which is held in
-                  the ingress, is cleared once by the clear request that the reset
-                  raises. Traffic goes on, and pixels budgeted after the clear use the
-                  default BUDGET and RUN. New FRAME_BASE and FRAME_SIZE values take
-                  effect at the next frame start, as after a write.
+rst_axil_n        Returns BUDGET, RUN, FRAME_BASE and FRAME_SIZE to their reset values.
+                  The clear is synchronous, from rst_axil_n synchronized into
+                  clk_axil, so values seen by clk_core change only at clk_axil edges.
+                  ERROR.SEQ, which is held in the ingress, is cleared once by the
+                  clear request that the reset raises. STATUS, UNDERRUN and MBIST
+                  keep showing the state of the core and the video side. Traffic goes
+                  on, and pixels budgeted after the clear use the default BUDGET and
+                  RUN. New FRAME_BASE and FRAME_SIZE values take effect at the next
+                  frame start, as after a write.
 ================= =====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The ready
@@ -860,8 +865,9 @@ datapath and output FIFO, one for each queue entry, four in the stepper, two
 for each tag slot and one for each fill routing entry.
 The five phase gates are the exception: their test enable is tied low, so the
 ring counter alone opens them. The ring counter runs on clk_test, is loaded
-with the top phase while scan_en is low and steps only while scan_en is high,
-so every shift sequence starts with the top phase.
+with the top phase at each clk_test edge with scan_en low and steps only
+while scan_en is high, so a shift sequence that follows a capture pulse
+starts with the top phase.
 
 The top has 4 * LANE_CHAINS (32) chains. Each is one lane chain followed by a
 segment of top flops, so each crosses from a lane phase into the top phase.
