@@ -235,3 +235,4 @@ FORCE:
 
 # the ECO of release 1.4 reads the definitions above
 include scripts/clear_faults.mk
+include scripts/reset_crossings.mk

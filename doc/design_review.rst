@@ -523,8 +523,9 @@ another acts at the third clk_vid edge after the release of the synchronized
 reset, and the first sof pixel can pop at the seventh at the earliest, so
 that clear acts on no counted underrun.
 The acknowledge synchronizer without a reset is known before it is used:
-the synchronized AXI reset stays low for two clk_axil edges after clk_axil
-starts, and clear_ack_q is reset asynchronously by either video-side
+the AXI reset clears clear_req_q and clear_pend_q at the first clk_axil edge
+after clk_axil starts, with no clear written yet they stay 0 whatever the
+synchronizer holds, and clear_ack_q is reset asynchronously by either video-side
 reset, so in the power-up orders that assert the resets together or one
 after another no X reaches clear_req_q or clear_pend_q. The test-mode
 bypass gives every new register rst_core_n, as for the registers around
@@ -751,3 +752,124 @@ spine logic that takes them.
        notes say that the parent must take the 1.3 abstract and bring 299
        wires into that stretch, and note the unshielded clock pins.
      - the integration notes' pin table from the hand-off views
+
+Review of release 1.5
+=====================
+
+Release 1.5 lays the top out again from the release 1.4 sources with one
+change of its reset logic. A reset whose assertion is asynchronous must not
+change the next state of a register that it does not clear, or clear
+registers synchronously with a level that changes between edges. The review
+listed every such register with a structural check of the elaborated RTL
+(``make reset-crossings``, ``scripts/reset_crossings.py``). For each of
+rst_core_n, rst_vid_n and rst_axil_n it reports every register, memory write
+port and SRAM input whose next state the reset's assertion can change
+asynchronously while the reset does not clear it asynchronously. Each
+crossing that stays is listed with its reason in
+``tests/cases/reset_crossings.txt``, and the check fails on any other. On the
+release 1.4 sources it reports the cases R47 and R48 and the registers behind
+them. Inputs are taken as timed, so R54 lies outside it.
+
+The check treats arithmetic cells as if every input reached every output,
+which can only add crossings. The registers and memories without a reset
+that the list accepts were read group by group in the RTL, for a valid bit,
+count or pointer that the same reset clears and that keeps the value unused
+until it is written again. The lane's cache banks were read less closely:
+the slot valid bits gate every read, but the interplay of the fill route and
+pending slots with a memory test was not traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R47
+     - high
+     - rst_vid_n falls a few tens of picoseconds before a clk_vid edge while
+       pixels flow. The egress's reset cleared vid_valid at once, so pop fell
+       within the setup and hold window of the ten free_ptr registers, which
+       only the core reset clears. Some bits took the increment and others
+       not, the mixture was kept through the reset, and the egress resumed
+       at a wrong entry.
+     - rst_vid_n passes a two-flop synchronizer into clk_vid, so the
+       egress's clear acts just after the second or third edge after the
+       assertion, and vid_valid falls with it. The interface states at
+       which edge vid_valid stops, and that vid_ready must meet its timing
+       at those edges.
+     - the structural check, and the testbench run reset_sweep_video on
+       the final netlists with their delays and timing checks
+   * - R48
+     - high
+     - rst_axil_n falls just before a clk_axil edge. The control registers
+       were cleared synchronously by the output of a reset synchronizer that
+       falls with the pin, so each bit of BUDGET, RUN, FRAME_BASE and
+       FRAME_SIZE could take its reset value or keep its old one for a
+       clk_axil cycle, which the core reads directly. The clear requests of
+       ERROR.SEQ and UNDERRUN were raised in the same untimed way.
+     - rst_axil_n passes a two-flop synchronizer, and the registers' clear
+       changes only at the clk_core edges at which clk_axil falls. A
+       register cleared asynchronously by the pin closes the port at the
+       assertion, while the registers take timed handshakes until the
+       clear. The handshakes open one clk_axil edge after the clear lifts.
+     - the structural check, the testbench run reset_sweep_axil on the
+       final netlists, and the register block's unit bench
+   * - R49
+     - medium
+     - With R48's synchronizer on clk_axil, an AXI reset that ends while a
+       core reset stops clk_axil would reach no clk_axil edge, and the
+       registers would keep their power-up values. The frame shadows load
+       them at the fourth clk_core edge after the core reset.
+     - The synchronizer runs on clk_core, and while clk_axil is stopped the
+       clear can only assert. The first clk_axil edge after the restart
+       clears the registers.
+     - the integration unit bench's power-up, which releases rst_axil_n
+       before rst_core_n, and the four-state bench on the final netlist
+   * - R50
+     - medium
+     - rst_core_n falls just before the last clk_axil edge ahead of the
+       stop, with a read of STATUS, ERROR or MBIST accepted at that edge.
+       The read data register samples the status register while the core
+       reset clears it, so each bit reads from before or after the reset.
+     - Not mended. A second status stage would make every read of these
+       registers one clk_axil cycle later than the interface gives, and a
+       read of ERROR just after a clear would then return the old bit. The
+       interface states the outcome.
+     - pending: listed as a kept crossing of the structural check
+   * - R51
+     - low
+     - A core or video reset sets the Gray-coded underrun count to 0 in one
+       step, so the register block's synchronizer can take a value that is
+       neither the old count nor 0 for one clk_axil cycle.
+     - The interface states that a read in the clk_axil cycle after a reset
+       or a clear sets the count to 0 can return a mixture of the two.
+     - a kept crossing of the structural check
+   * - R52
+     - low
+     - In mbist mode the core reset clears the select of reorder port B's
+       clock multiplexer at once, which can cut a port B clock pulse.
+     - None needed. The core reset marks every reorder entry empty, so no
+       word that such a pulse writes or reads is used, and the compare
+       flags are reset.
+     - a kept crossing of the structural check
+   * - R53
+     - note
+     - The capture constraints gave rst_core_n a maximum delay with the
+       reason that the tester changes it just after a capture edge, and then
+       removed its hold check, while the sign-off configuration says that it
+       changes only while the test clock is stopped.
+     - Both reasons and the integration notes' pattern step say that
+       rst_core_n changes only while clk_test is stopped.
+     - reading the constraints
+   * - R54
+     - note
+     - A video sink or AXI4-Lite master that clears vid_ready or its valids
+       asynchronously with the shared reset would race the same registers
+       from outside.
+     - The interface and the integration notes require these inputs to meet
+       their timing at every edge while a reset asserts.
+     - not testable inside the block
+

@@ -445,9 +445,14 @@ of the budget.
 Resets
 ======
 
-The three resets are active low, asserted asynchronously and released
-through two-stage synchronizers inside the block. They may be asserted in any
-order and alone, and released in any order. The effect of each reset alone
+The three resets are active low and may be asserted at any time, in any
+order and alone, and released in any order. rst_core_n acts as soon as it
+falls and is released through two-stage synchronizers. rst_vid_n and
+rst_axil_n pass two-stage synchronizers in both directions, so they act at a
+clock edge one to three cycles after they fall, and they must be held low for
+at least two clk_vid and four clk_axil cycles. vid_ready and the outputs of
+the AXI4-Lite master must meet their input timing at every edge, also while a
+reset asserts. The effect of each reset alone
 is given in the specification (doc/specification.rst, "Clocks, resets and
 modes"), and the ports after each release in the interface specification
 ("First cycle after a reset").
@@ -470,9 +475,10 @@ low, because the clk_axil divider has no reset and stops its output low only
 through a synchronizer on clk_core. Later pulses of rst_core_n must contain
 at least one rising clk_core edge. After rst_core_n falls, clk_axil rises
 once more, at the first or second clk_core edge, and stays low from the
-third until it restarts. The AXI4-Lite registers are cleared synchronously
-at clk_axil edges, which begin again only after the release of rst_core_n,
-so rst_axil_n may be released before or after rst_core_n. After the release
+third until it restarts. rst_axil_n is synchronized on clk_core, so an AXI
+reset during a core reset clears the AXI4-Lite registers at the first
+clk_axil edge after the restart, and rst_axil_n may be released before or
+after rst_core_n. After the release
 of rst_core_n a descriptor is accepted at the fifth clk_core edge.
 
 The frame store must be reset with rst_core_n, so that no beat of a request

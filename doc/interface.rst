@@ -27,9 +27,9 @@ rst_core_n  in  1     Core reset, active low, asserted asynchronously.
 clk_vid     in  1     Video clock, 13.468 ns, asynchronous to clk_core. The
                       function does not depend on its period, and a slower
                       clk_vid is not supported.
-rst_vid_n   in  1     Video reset, active low, asserted asynchronously.
+rst_vid_n   in  1     Video reset, active low, synchronized to clk_vid.
 clk_axil    out 1     clk_core divided by 2, forwarded to the AXI4-Lite master.
-rst_axil_n  in  1     AXI reset, active low.
+rst_axil_n  in  1     AXI reset, active low, synchronized to clk_core.
 =========== === ===== ===========================================================
 
 Frame store read port
@@ -155,8 +155,10 @@ s_axil_rdata     out 32    Read data.
 s_axil_rresp     out 2     Always OKAY (0).
 ================ === ===== ======================================================
 
-Every ready and valid output is a register, gated only by the domain's
-synchronized reset, so no path runs from an input to an output within a cycle.
+Every ready and valid output is a register, gated only by registers of the
+AXI reset, so no path runs from an input to an output within a cycle. The
+gate closes the port as soon as rst_axil_n falls, while the registers behind
+it take handshakes, and lose none, until their clear acts at a clk_axil edge.
 
 The write address and write data channels are taken independently.
 awready and wready are high while the slave is idle. Each falls after its
@@ -233,11 +235,14 @@ STATUS, ERROR.SEQ and MBIST are held in clk_core, which is synchronous to
 clk_axil. They reach the register block through a clk_core status register
 that loads at each clk_core edge at which clk_axil falls, so a read returns
 the values that the core held in the clk_core cycle before the one that ends
-with the read address transfer. ERROR.SEQ is cleared by a write of 1, by an
-AXI reset and by a core reset. UNDERRUN is carried from clk_vid in Gray code
-through a synchronizer, so a read shows a count that is up to three clk_axil
-cycles old. The count is cleared by a core reset, by a video reset and by
-software.
+with the read address transfer. A read whose address transfer ends at the
+last clk_axil edge before clk_axil stops for a core reset returns each of
+their bits from before or after the reset. ERROR.SEQ is cleared by a write of
+1, by an AXI reset and by a core reset. UNDERRUN is carried from clk_vid in
+Gray code through a synchronizer, so a read shows a count that is up to three
+clk_axil cycles old. In the clk_axil cycle after a reset or a clear sets the
+count to 0, a read can return a mixture of the old count and 0. The count is
+cleared by a core reset, by a video reset and by software.
 
 The revision field of ID is 0x00 in releases 1.0 to 1.3 and 0x01 from
 release 1.4, which adds the UNDERRUN clear.
@@ -345,10 +350,14 @@ Requests that meet
        without sof. A descriptor with sof also starts a frame, whose
        shadows load at the fourth edge.
    * - Transfer when a reset asserts
-     - Not accepted. The port's ready and valid outputs fall with the
-       reset's assertion, so no transfer takes place at an edge while the
-       reset is asserted. Work in flight behind the port is lost, except as
-       the reset table of the specification states.
+     - At rst_core_n and rst_axil_n not accepted. The port's ready and valid
+       outputs fall with the reset's assertion, so no transfer takes place at
+       an edge while the reset is asserted. At rst_vid_n vid_valid is a
+       register that falls just after the second or third clk_vid edge after
+       the assertion, and every edge before with vid_valid and vid_ready high
+       transfers a pixel. vid_ready and the AXI4-Lite master's outputs must
+       meet their input timing at these edges too. Work in flight behind the
+       port is lost, except as the reset table of the specification states.
    * - MBIST requested with pixels in flight
      - Not supported. mbist_en may be raised only when the block is idle
        (STATUS.busy low) and every pixel has left the video port.
@@ -376,14 +385,16 @@ rst_core_n  clk_axil rises again at the third clk_core edge after rst_core_n
 rst_vid_n   vid_valid stays low until the release has passed the synchronizer,
             three more clk_vid edges have passed and the read-ahead buffer has
             been refilled. The egress then delivers the first committed pixel
-            that was not transferred before the reset.
-rst_axil_n  awready, wready and arready stay low until two clk_axil edges after
-            rst_axil_n rises. BUDGET, RUN, FRAME_BASE and FRAME_SIZE hold their
-            reset values from the first clk_axil edge after the assertion, and
-            ERROR.SEQ is cleared. STATUS, UNDERRUN and MBIST keep showing the
-            state of the core and the video side. rst_axil_n must be held low
-            for at least four clk_axil cycles. An UNDERRUN clear written in the
-            first cycle that the port accepts it is then carried out.
+            that was not transferred before the reset. rst_vid_n must be held
+            low for at least two clk_vid cycles.
+rst_axil_n  awready, wready and arready rise just after the second or third
+            clk_axil edge after rst_axil_n rises. BUDGET, RUN, FRAME_BASE and
+            FRAME_SIZE hold their reset values from the second or third
+            clk_axil edge after the assertion, and ERROR.SEQ is cleared.
+            STATUS, UNDERRUN and MBIST keep showing the state of the core and
+            the video side. rst_axil_n must be held low for at least four
+            clk_axil cycles. An UNDERRUN clear written in the first cycle that
+            the port accepts it is then carried out.
 =========== =====================================================================
 
 

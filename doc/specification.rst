@@ -802,8 +802,16 @@ period, and only its first clk_core cycle clears the bit, so a mismatch in
 the second cycle is kept. A mismatch at the edge at which the clear acts
 also wins.
 
-Every domain has its own reset, asserted asynchronously and released through
-a two-stage reset synchronizer. In test mode every synchronizer passes
+rst_core_n is asserted asynchronously and released through a two-stage reset
+synchronizer in each domain that it clears. rst_vid_n and rst_axil_n pass a
+two-flop synchronizer in both directions, so their clears act only at clock
+edges, because the egress keeps its read pointer through a video reset and
+the core reads the AXI registers. An untimed assertion would race those
+registers. rst_axil_n is synchronized on clk_core, which runs while clk_axil
+is stopped, and changes the registers' clear only at the clk_core edges at
+which clk_axil falls. While clk_axil is stopped the clear can only assert,
+so the first clk_axil edge after an AXI reset during a core reset clears the
+registers. In test mode every synchronizer passes
 rst_core_n directly.
 
 ================= =====================================================================
@@ -823,12 +831,18 @@ rst_core_n        Clears the scheduler, fill arbiter, reorder write side and eve
                   frame store partner must be reset with rst_core_n, so no response
                   from before the reset arrives after it.
 rst_vid_n         Clears vid_valid, the egress read-ahead buffer and the underrun count,
-                  and stops reading. The read pointer and the committed pixels are
+                  and stops reading, just after the second or third clk_vid edge after
+                  the assertion. A pixel with vid_valid and vid_ready high at an earlier
+                  edge is transferred. The read pointer and the committed pixels are
                   kept. After the release the egress reads again from the first pixel
                   not yet transferred.
-rst_axil_n        Returns BUDGET, RUN, FRAME_BASE and FRAME_SIZE to their reset values.
-                  The clear is synchronous, from rst_axil_n synchronized into
-                  clk_axil, so values seen by clk_core change only at clk_axil edges.
+rst_axil_n        Returns BUDGET, RUN, FRAME_BASE and FRAME_SIZE to their reset values at
+                  the second or third clk_axil edge after the assertion. The clear is
+                  synchronous and its level changes only at clk_core edges at which
+                  clk_axil falls, so each value that clk_core sees goes from its old
+                  value to its reset value at one clk_axil edge. The AXI4-Lite port
+                  closes at the assertion, and a write whose handshakes the registers
+                  take before the clear lands whole.
                   ERROR.SEQ, which is held in the ingress, is cleared once by the
                   clear request that the reset raises. STATUS, UNDERRUN and MBIST
                   keep showing the state of the core and the video side. Traffic goes
@@ -839,7 +853,9 @@ rst_axil_n        Returns BUDGET, RUN, FRAME_BASE and FRAME_SIZE to their reset 
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs of a port are low from the assertion of its domain's reset
-until the release has passed the synchronizer.
+until the release has passed the synchronizer. vid_valid is the exception at
+a video reset. It falls with the egress's clear, so the egress and the sink
+agree on every pixel transferred.
 
 ======= ========= ======= ======== ================================================
 Mode    test_mode scan_en mbist_en Clocks

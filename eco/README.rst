@@ -8,8 +8,16 @@ The lane is the lane of release 1.3. The interface and the specification
 describe the behaviour (doc/interface.rst, registers and underrun clear;
 doc/specification.rst, underrun clear and the reset table).
 
-The sources of release 1.3 stay as they are, so that make still builds the
-1.3 databases. The change is kept as patches, which make applies to a copy of
+This folder, flow/eco/, flow/steps/eco.tcl, scripts/eco.mk,
+scripts/eco_checks.mk, scripts/eco_picture.py, scripts/eco_skew.tcl,
+signoff/ornel_pf_eco.toml and designs/ornel_pf_eco.json build and sign off
+release 1.4 at commit c966f8d, where the Makefile includes the two make files.
+From release 1.5 the sources hold the patched RTL, constraints and testbench,
+the top is laid out again from them, and neither make nor the landing script
+reads these files.
+
+At release 1.4 the sources of release 1.3 stayed as they were, so that make
+still built the 1.3 databases. The change is kept as patches, which make applies to a copy of
 the sources under ``build/eco/src``.
 
 ================== ===========================================================

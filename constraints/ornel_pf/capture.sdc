@@ -21,9 +21,9 @@ source [file join [file dirname [info script]] common.sdc]
 
 # asynchronous inputs
 # in test mode every reset synchronizer passes rst_core_n straight through, so the pin reaches the registers
-# asynchronously. The tester changes it only just after a capture edge, so it has the whole test cycle to
-# reach the registers and, less the output strobe's 4 ns, the AXI4-Lite handshake outputs. rst_vid_n and
-# rst_axil_n are deselected here
+# asynchronously. The tester changes it only while clk_test is stopped, so it has at least the whole test
+# cycle to reach the registers and, less the output strobe's 4 ns, the AXI4-Lite handshake outputs, and no
+# removal relation to a capture edge. rst_vid_n and rst_axil_n are deselected here
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_vid_n rst_axil_n mbist_start}]
 # asynchronous inputs have no hold relation to any clock

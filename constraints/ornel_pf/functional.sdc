@@ -33,7 +33,9 @@ set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk_axil] -to [get_clo
 set_false_path -hold -from [get_clocks clk_axil] -to [get_clocks clk_vid]
 
 # asynchronous inputs
-# resets assert asynchronously and release through synchronizers, and mbist_start has a synchronizer of its own
+# rst_core_n asserts asynchronously and releases through synchronizers, rst_vid_n and rst_axil_n pass two-flop
+# synchronizers both ways and rst_axil_n also closes the AXI4-Lite port at once, and mbist_start has a
+# synchronizer of its own
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports {rst_core_n rst_vid_n rst_axil_n mbist_start}]
 # asynchronous inputs have no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_core_n rst_vid_n rst_axil_n mbist_start}]

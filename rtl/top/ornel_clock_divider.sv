@@ -2,10 +2,10 @@ module ornel_clock_divider (
   input  logic clk,
   input  logic core_rst_n,
   output logic divided_clk,
+  output logic running,
   output logic started
 );
 
-  logic running;
   logic started_q;
   logic divided_q;
 

@@ -70,6 +70,7 @@ module ornel_pf
   logic                              core_test_clock;
   logic                              core_clock;
   logic                              axil_divided_clock;
+  logic                              axil_clock_running;
   logic                              axil_clock_started;
   logic                              axil_test_clock;
   logic                              axil_clock;
@@ -83,9 +84,13 @@ module ornel_pf
   logic                              axil_reset_source_n;
   logic                              core_rst_sync_n;
   logic                              core_rst_n;
+  logic                              vid_rst_sync_n;
   logic                              vid_rst_n;
   logic                              read_rst_n;
+  logic                              axil_rst_sync_n;
+  logic                              axil_rst_q;
   logic                              axil_rst_n;
+  logic                              axil_port_open;
   logic [LANES-1:0]                  lane_rst_n;
 
   logic [7:0]                        cfg_budget;
@@ -203,6 +208,7 @@ module ornel_pf
     .clk(core_clock),
     .core_rst_n(rst_core_n),
     .divided_clk(axil_divided_clock),
+    .running(axil_clock_running),
     .started(axil_clock_started)
   );
 
@@ -265,12 +271,16 @@ module ornel_pf
   // The pin itself is not ANDed in, because only the synchronizer's stages may see it asynchronously
   assign core_rst_n = core_rst_sync_n & (axil_clock_started | test_mode);
 
-  ornel_reset_sync u_vid_reset_sync (
+  // The video and AXI resets assert at a clock edge too, because the egress keeps its read pointer through
+  // the video reset and the core reads the registers. An untimed assertion would race the registers they keep
+  ornel_sync u_vid_reset_sync (
     .clk(vid_clock),
-    .rst_n(vid_reset_source_n),
-    .test_mode(test_mode),
-    .rst_sync_n(vid_rst_n)
+    .rst_n(1'b1),
+    .d(vid_reset_source_n),
+    .q(vid_rst_sync_n)
   );
+
+  assign vid_rst_n = test_mode ? vid_reset_source_n : vid_rst_sync_n;
 
   // the reorder read side restarts with the write side
   ornel_reset_sync u_read_reset_sync (
@@ -280,17 +290,41 @@ module ornel_pf
     .rst_sync_n(read_rst_n)
   );
 
-  ornel_reset_sync u_axil_reset_sync (
-    .clk(axil_clock),
-    .rst_n(axil_reset_source_n),
-    .test_mode(test_mode),
-    .rst_sync_n(axil_rst_n)
+  // The AXI reset is synchronized on clk_core, which also runs while clk_axil is stopped for a core reset. It
+  // changes only at clk_core edges at which clk_axil falls, as the status register does, so the registers'
+  // synchronous clear never meets a rising clk_axil edge. While clk_axil is stopped it can only assert, so
+  // that the first clk_axil edge after an AXI reset at power-up or during a core reset clears the registers
+  ornel_sync u_axil_reset_sync (
+    .clk(core_clock),
+    .rst_n(1'b1),
+    .d(axil_reset_source_n),
+    .q(axil_rst_sync_n)
   );
+
+  always_ff @(posedge core_clock) begin
+    if (!axil_clock_running && !axil_rst_sync_n) begin
+      axil_rst_q <= 1'b0;
+    end else if (axil_divided_clock) begin
+      axil_rst_q <= axil_rst_sync_n;
+    end
+  end
+
+  assign axil_rst_n = test_mode ? axil_reset_source_n : axil_rst_q;
+
+  // closes the AXI port at the assertion itself
+  always_ff @(posedge axil_clock or negedge axil_reset_source_n) begin
+    if (!axil_reset_source_n) begin
+      axil_port_open <= 1'b0;
+    end else begin
+      axil_port_open <= 1'b1;
+    end
+  end
 
   // registers
   ornel_registers u_registers (
     .clk(axil_clock),
     .rst_n(axil_rst_n),
+    .port_open(axil_port_open),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
     .s_axil_awaddr(s_axil_awaddr),

@@ -3,6 +3,7 @@ module ornel_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_open,
 
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -50,6 +51,7 @@ module ornel_registers
 
   localparam logic [31:0] ID_VALUE = 32'h4F50_0101;
 
+  logic        open_q;
   logic        aw_ready_q;
   logic        w_ready_q;
   logic        ar_ready_q;
@@ -88,21 +90,27 @@ module ornel_registers
   logic        clear_ack_sync;
 
   // handshakes
-  // the synchronized reset also gates the outputs, because it asserts before the next edge can clear the flops
-  assign s_axil_awready = aw_ready_q & rst_n;
-  assign s_axil_wready = w_ready_q & rst_n;
-  assign s_axil_arready = ar_ready_q & rst_n;
-  assign s_axil_bvalid = b_valid_q & rst_n;
-  assign s_axil_rvalid = r_valid_q & rst_n;
+  // rst_n changes only between clk edges and clears the block synchronously, and the handshakes open one edge
+  // after it lifts. port_open closes the port as soon as the reset asserts, while the registers behind it
+  // go on taking timed handshakes until the clear, so the assertion never reaches them between edges
+  always_ff @(posedge clk) begin
+    open_q <= rst_n;
+  end
+
+  assign s_axil_awready = aw_ready_q & open_q & port_open;
+  assign s_axil_wready = w_ready_q & open_q & port_open;
+  assign s_axil_arready = ar_ready_q & open_q & port_open;
+  assign s_axil_bvalid = b_valid_q & open_q & port_open;
+  assign s_axil_rvalid = r_valid_q & open_q & port_open;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = r_data_q;
 
-  assign aw_accept = s_axil_awvalid & s_axil_awready;
-  assign w_accept = s_axil_wvalid & s_axil_wready;
-  assign ar_accept = s_axil_arvalid & s_axil_arready;
-  assign b_accept = s_axil_bvalid & s_axil_bready;
-  assign r_accept = s_axil_rvalid & s_axil_rready;
+  assign aw_accept = s_axil_awvalid & aw_ready_q & open_q;
+  assign w_accept = s_axil_wvalid & w_ready_q & open_q;
+  assign ar_accept = s_axil_arvalid & ar_ready_q & open_q;
+  assign b_accept = b_valid_q & s_axil_bready & open_q;
+  assign r_accept = r_valid_q & s_axil_rready & open_q;
 
   // write address and data meet here
   assign write_fire = (aw_held_q | aw_accept) & (w_held_q | w_accept);

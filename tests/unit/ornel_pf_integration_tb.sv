@@ -274,8 +274,12 @@ module ornel_pf_integration_tb;
     expected_eol.delete();
   end
 
+  // vid_valid falls just after the second or third clk_vid edge of a video reset
+  int vid_reset_edges = 0;
+
   always @(posedge clk_vid) begin
-    if (!rst_vid_n) begin
+    vid_reset_edges = rst_vid_n ? 0 : vid_reset_edges + 1;
+    if (vid_reset_edges > 3) begin
       check(!vid_valid, "vid_valid low in video reset");
     end
     if (vid_valid && vid_ready) begin

@@ -46,16 +46,28 @@ module ornel_registers_tb;
   logic [15:0] underrun_gray = '0;
   logic [6:0]  mbist_status = '0;
 
-  ornel_reset_sync u_reset_sync (
+  // the reset as the top delivers it: synchronized both ways, with the port closed at the assertion
+  logic port_open;
+
+  ornel_sync u_reset_sync (
     .clk(clk),
-    .rst_n(rst_axil_n),
-    .test_mode(1'b0),
-    .rst_sync_n(rst_n)
+    .rst_n(1'b1),
+    .d(rst_axil_n),
+    .q(rst_n)
   );
+
+  always_ff @(posedge clk or negedge rst_axil_n) begin
+    if (!rst_axil_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= 1'b1;
+    end
+  end
 
   ornel_registers u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .port_open(port_open),
     .s_axil_awvalid(awvalid),
     .s_axil_awready(awready),
     .s_axil_awaddr(awaddr),
@@ -456,17 +468,23 @@ module ornel_registers_tb;
     araddr = 12'h008;
     @(posedge clk);
     #0.1;
-    check(budget == 8'd56 && run_length == 5'd8, "registers cleared at the first clk edge of reset");
-    repeat (3) @(negedge clk);
+    check(budget == 8'h63, "registers keep their value until the synchronized clear");
+    repeat (2) @(posedge clk);
+    #0.1;
+    check(budget == 8'd56 && run_length == 5'd8, "registers cleared at the third clk edge of reset");
+    repeat (2) @(negedge clk);
     rst_axil_n = 1'b1;
 
-    // the read held through reset is taken at the first edge after release
+    // the read held through reset is taken at the second edge after the synchronized release, because the
+    // handshakes open one edge after the clear
     while (!rst_n) begin
       @(negedge clk);
       check(!ar_fire, "no read accepted in reset");
     end
     @(negedge clk);
-    check(ar_fire, "read accepted in the first cycle after reset");
+    check(!ar_fire, "no read accepted in the first cycle after reset");
+    @(negedge clk);
+    check(ar_fire, "read accepted in the second cycle after reset");
     arvalid = 1'b0;
     rready = 1'b1;
     wait_flag(r_fire, "read after reset");
