@@ -148,10 +148,17 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_axil_n"]
+to = ["axil_port_open"]
+modes = ["func", "mbist"]
+reason = "closes the AXI4-Lite port at the reset's assertion; the register only gates the port's ready and valid outputs, and the registers' clear, synchronized through u_axil_reset_sync, lifts after its release, so the port and the registers behind it open at the same clk_axil edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_vid_n", "rst_axil_n"]
 modes = ["func", "mbist"]
-reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "outside pins; rst_core_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain, and rst_vid_n and rst_axil_n pass two-flop synchronizers on clk_vid and clk_core both ways"
 
 [[crossing]]
 scheme = "other"
