@@ -27,7 +27,7 @@ constraint_files = $(SDC_$(1)) $(filter-out $(SDC_$(1)),$(wildcard constraints/$
 # top's stages from the clock tree on.
 LANE = $(BUILD)/ornel_lane
 LANE_VIEWS_FROM ?= 4_place
-ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures,$(MAKECMDGOALS)),)
+ifneq ($(filter cts-top global-route-top route-top final-top final-lane views-lane-final handoff handoff-% parent-timing views-faults signoff signoff-% pictures reset-sweep%,$(MAKECMDGOALS)),)
 LANE_VIEWS_FROM = 6_final
 endif
 LANE_VIEWS = $(LANE)/views/ornel_lane.lef $(LANE)/views/ornel_lane_slow.lib $(LANE)/views/ornel_lane_typical.lib \
@@ -236,3 +236,4 @@ FORCE:
 # the ECO of release 1.4 reads the definitions above
 include scripts/clear_faults.mk
 include scripts/reset_crossings.mk
+include scripts/reset_sweep.mk

@@ -96,7 +96,9 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_reorder.g_bank[1] +sram_fault_a=g_lane[1]*g_bank[2] +sram_fault_b=g_lane[2]*g_bank[0]",
       "+test=frames",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=reset_sweep_video",
+      "+test=reset_sweep_axil"
     ]
   },
   "spec": "doc/specification.rst",

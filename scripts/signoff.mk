@@ -62,9 +62,11 @@ signoff:
 	  $(call signoff_command,gate-top,$(SIGNOFF_CHECKS) $(TOP_GATE_TESTS)); \
 	  $(call signoff_command,targets-lane,$(SIGNOFF_CHECKS) $(LANE_TARGETS)); \
 	  $(call signoff_command,targets-top,$(SIGNOFF_CHECKS) $(TOP_TARGETS)); \
+	  $(call signoff_command,reset-sweep,$(SIGNOFF_CHECKS) reset-sweep); \
+	  $(call signoff_command,reset-crossings,$(SIGNOFF_CHECKS) reset-crossings reset-crossings-fault); \
 	  wait $$beside; \
 	  cat $(addprefix $(SIGNOFF_DIR)/steps/,signoff-top check-floorplan check-lane-final check-top-final gate-lane \
-	    gate-top targets-lane targets-top) | tee -a $(SIGNOFF_SUMMARY)
+	    gate-top targets-lane targets-top reset-sweep reset-crossings) | tee -a $(SIGNOFF_SUMMARY)
 	$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY) || { echo "signoff: failed steps in $(SIGNOFF_SUMMARY)"; exit 1; }
 	@echo "signoff: every step passed, summary in $(SIGNOFF_SUMMARY)"

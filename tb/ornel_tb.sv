@@ -22,8 +22,10 @@ module ornel_tb;
 
   // ports
 
-  logic clk_core = 1'b0;
-  logic clk_vid = 1'b0;
+  logic clk_core_pin = 1'b0;
+  logic clk_vid_pin = 1'b0;
+  logic clk_core;
+  logic clk_vid;
   logic clk_test = 1'b0;
   logic clk_axil;
   logic rst_core_n = 1'b1;
@@ -85,7 +87,29 @@ module ornel_tb;
   logic mbist_done;
   logic mbist_fail;
 
+`ifdef TIMED_NETLIST
+  // The port budgets count from the mean clock arrival at the registers, so on a netlist with delays the
+  // bench drives and samples its ports at edges that follow the clock pins by that arrival.
+  real clk_core_arrival = 0.0;
+  real clk_vid_arrival = 0.0;
+
+  initial begin
+    if (!$value$plusargs("clk_core_arrival_ns=%f", clk_core_arrival) || !$value$plusargs("clk_vid_arrival_ns=%f", clk_vid_arrival)) begin
+      $display("BENCH FAIL: a timed netlist needs +clk_core_arrival_ns and +clk_vid_arrival_ns");
+      $finish;
+    end
+  end
+
+  always @(clk_core_pin) clk_core <= #(clk_core_arrival) clk_core_pin;
+  always @(clk_vid_pin) clk_vid <= #(clk_vid_arrival) clk_vid_pin;
+
+  ornel_pf dut (.*, .clk_core(clk_core_pin), .clk_vid(clk_vid_pin));
+`else
+  assign clk_core = clk_core_pin;
+  assign clk_vid = clk_vid_pin;
+
   ornel_pf dut (.*);
+`endif
 
   // run control
 
@@ -159,13 +183,13 @@ module ornel_tb;
     fork
       forever begin
         #(core_period / 2.0);
-        if (!follow_test_clock) clk_core = ~clk_core;
+        if (!follow_test_clock) clk_core_pin = ~clk_core_pin;
       end
       begin
         #(vid_offset);
         forever begin
           #(vid_period / 2.0);
-          if (!follow_test_clock) clk_vid = ~clk_vid;
+          if (!follow_test_clock) clk_vid_pin = ~clk_vid_pin;
         end
       end
       begin
@@ -181,8 +205,8 @@ module ornel_tb;
 
   always @(clk_test) begin
     if (follow_test_clock) begin
-      clk_core = clk_test;
-      clk_vid = clk_test;
+      clk_core_pin = clk_test;
+      clk_vid_pin = clk_test;
     end
   end
 
@@ -499,6 +523,19 @@ module ornel_tb;
     end
   end
 
+`ifdef TIMED_NETLIST
+  // On a timed netlist the forwarded clk_axil follows the clk_core pin by its tree and divider, less than
+  // a core period but not in step with the bench's own edges. It restarts between the third and fourth
+  // rising edges of the pin, and its pulses differ from a core period by the rise and fall delays.
+  int core_pin_edges = 0;
+  always @(posedge clk_core_pin) core_pin_edges = rst_core_n ? core_pin_edges + 1 : 0;
+  `define AXIL_RESTART_EDGE core_pin_edges
+  localparam real AXIL_PULSE_TOLERANCE = 0.2;
+`else
+  `define AXIL_RESTART_EDGE core_out_of_reset_cycles
+  localparam real AXIL_PULSE_TOLERANCE = 0.01;
+`endif
+
   // clk_axil is a divided clock: every high pulse lasts one core period
   always @(clk_axil) begin
     if (!checks_on) begin
@@ -508,12 +545,12 @@ module ornel_tb;
       if (!rst_core_n && $realtime - core_reset_time > 4.0 * core_period) fail("clk_axil running in the core reset");
       if (rst_core_n && !axil_started) begin
         axil_started = 1'b1;
-        if (!test_mode && core_out_of_reset_cycles != 3) begin
-          fail($sformatf("clk_axil restarted at clk_core edge %0d after the core reset, not the third", core_out_of_reset_cycles));
+        if (!test_mode && `AXIL_RESTART_EDGE != 3) begin
+          fail($sformatf("clk_axil restarted at clk_core edge %0d after the core reset, not the third", `AXIL_RESTART_EDGE));
         end
       end
     end else if (clk_axil === 1'b0 && axil_rise_time > 0.0 && !test_mode && axil_rise_time > mode_change_time + 4.0 * test_period) begin
-      if ($realtime - axil_rise_time < core_period - 0.01) begin
+      if ($realtime - axil_rise_time < core_period - AXIL_PULSE_TOLERANCE) begin
         fail($sformatf("clk_axil high pulse of %0.3f ns", $realtime - axil_rise_time));
       end
     end
@@ -526,6 +563,8 @@ module ornel_tb;
   logic vid_was_stalled = 1'b0;
   logic [31:0] vid_stalled_word = '0;
   int vid_out_of_reset_cycles = 0;
+  int vid_reset_edges = 0;
+  logic vid_was_running = 1'b0;
   int underrun_cycles = 0;
   logic frame_started = 1'b0;
 
@@ -582,17 +621,27 @@ module ornel_tb;
     word = {vid_eol, vid_sof, vid_cr, vid_cb, vid_y};
     if (!checks_on) begin
       vid_was_stalled = 1'b0;
+      vid_reset_edges = 0;
     end else if (!rst_vid_n || !rst_core_n) begin
-      vid_out_of_reset_cycles = 0;
-      if (vid_valid !== 1'b0) begin
-        if (!rst_vid_n) fail("vid_valid high while rst_vid_n is low");
-        else fail("vid_valid high while rst_core_n is low");
+      // The core reset clears vid_valid at once. The video reset reaches the egress through a
+      // synchronizer, so the port may still transfer at the first three edges after rst_vid_n falls.
+      if (!rst_vid_n) vid_reset_edges++;
+      if (!rst_core_n) begin
+        if (vid_valid !== 1'b0) fail("vid_valid high while rst_core_n is low");
+      end else if (vid_reset_edges <= 3) begin
+        if (vid_reset_edges == 1) vid_was_running = vid_out_of_reset_cycles > 4;
+        if (vid_was_running && $isunknown(vid_valid)) fail($sformatf("vid_valid unknown at clk_vid edge %0d after rst_vid_n fell", vid_reset_edges));
+        if (vid_valid === 1'b1 && vid_ready) output_pixel();
+      end else if (vid_valid !== 1'b0) begin
+        fail($sformatf("vid_valid high at clk_vid edge %0d after rst_vid_n fell", vid_reset_edges));
       end
+      vid_out_of_reset_cycles = 0;
       vid_was_stalled = 1'b0;
       underrun_cycles = 0;
       frame_started = 1'b0;
       clear_acting = 1'b0;
     end else begin
+      vid_reset_edges = 0;
       if (vid_out_of_reset_cycles < 1000) vid_out_of_reset_cycles++;
       if (vid_out_of_reset_cycles > 4 && $isunknown(vid_valid)) fail("vid_valid unknown");
       if (vid_was_stalled) begin
@@ -780,8 +829,21 @@ module ornel_tb;
     if (address == ADDR_BUDGET) reg_budget = data[7:0];
   endtask
 
+  realtime axil_reset_fall = 0.0;
+  realtime axil_port_closing = 0.0;
+
+  always @(negedge rst_axil_n) axil_reset_fall = $realtime;
+
   always @(posedge clk_axil) begin
     if (checks_on && !rst_axil_n && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+`ifdef TIMED_NETLIST
+      // On a timed netlist the outputs close a propagation delay after the pin. The constraints give the
+      // reset pins a core period to reach every register and port, so an edge within that period of the
+      // fall is not judged, and the longest such time is reported.
+      if ($realtime - axil_reset_fall < core_period) begin
+        if ($realtime - axil_reset_fall > axil_port_closing) axil_port_closing = $realtime - axil_reset_fall;
+      end else
+`endif
       fail("AXI handshake signal high while rst_axil_n is low");
     end
   end
@@ -2896,6 +2958,277 @@ module ornel_tb;
     check_underrun();
   endtask
 
+  // reset sweeps
+
+  // A reset pin falls at offsets swept in small steps across one clock edge of the registers that its
+  // assertion can race: the egress's free_ptr, and the AXI registers that the core reads. On a netlist
+  // the probes name the routed flops and nets, from a file written beside the run.
+`ifdef RESET_SWEEP_PROBES
+`include "reset_sweep_probes.svh"
+`else
+`define SWEEP_FREE_PTR dut.u_egress.free_ptr
+`define SWEEP_FREE_PTR_NEXT (dut.u_egress.free_ptr + 10'(dut.u_egress.pop))
+`define SWEEP_FREE_PTR_CLOCK dut.u_egress.clk_vid
+`define SWEEP_REGISTER_CLOCK dut.u_registers.clk
+`define SWEEP_REGISTER_NEXT dut.u_registers.rst_n
+`define SWEEP_CORE_CLOCK dut.u_scheduler.u_budget.clk
+`define SWEEP_BUDGET dut.u_registers.budget_q
+`define SWEEP_RUN dut.u_registers.run_q
+`define SWEEP_FRAME_BASE dut.u_registers.frame_base_q
+`define SWEEP_WIDTH_TILES dut.u_registers.width_tiles_q
+`define SWEEP_HEIGHT_TILES dut.u_registers.height_tiles_q
+`endif
+
+  // Each window runs from before the earliest fall whose effect can still reach the raced registers'
+  // inputs within their setup time, to just after the edge, where a synchronizer's first stage samples
+  // the pin. On the routed top of release 1.4 a reset in mid-cycle reached the free_ptr inputs 3.876 to
+  // 4.629 ns after the pin of rst_vid_n, and the register inputs 1.639 to 3.252 ns after that of
+  // rst_axil_n, so the windows start about 0.5 ns before the latest reach and end 0.5 ns after the edge.
+  // Every run measures the reach again and fails where its window does not cover it with 0.5 ns to spare.
+  real sweep_from_ns;
+  real sweep_to_ns;
+  real sweep_step_ns;
+  localparam real SWEEP_MARGIN_NS = 0.5;
+  localparam int SWEEP_RESET_CYCLES = 5;
+  localparam int SWEEP_RESUME_PIXELS = 4;
+  localparam int SWEEP_RESUME_LIMIT = 200;
+
+  string reach_watching = "";
+  realtime reach_start = 0.0;
+  realtime reach_first = -1.0;
+  realtime reach_last = -1.0;
+
+  function automatic void watch_reach(string what);
+    reach_start = $realtime;
+    reach_first = -1.0;
+    reach_last = -1.0;
+    reach_watching = what;
+  endfunction
+
+  function automatic void note_reach(string what);
+    if (reach_watching != what) return;
+    if (reach_first < 0.0) reach_first = $realtime - reach_start;
+    reach_last = $realtime - reach_start;
+  endfunction
+
+  always @(`SWEEP_FREE_PTR_NEXT) note_reach("video");
+  always @(`SWEEP_REGISTER_NEXT) note_reach("AXI");
+
+  function automatic int sweep_offsets(real from_ns, real to_ns);
+    sweep_from_ns = from_ns;
+    sweep_to_ns = to_ns;
+    sweep_step_ns = 0.005;
+    void'($value$plusargs("sweep_from_ns=%f", sweep_from_ns));
+    void'($value$plusargs("sweep_to_ns=%f", sweep_to_ns));
+    void'($value$plusargs("sweep_step_ns=%f", sweep_step_ns));
+    if (sweep_step_ns <= 0.0 || sweep_to_ns < sweep_from_ns) begin
+      fail($sformatf("no sweep from %0.3f to %0.3f ns in steps of %0.3f ns", sweep_from_ns, sweep_to_ns, sweep_step_ns));
+      return 0;
+    end
+    return $rtoi((sweep_to_ns - sweep_from_ns) / sweep_step_ns + 0.5) + 1;
+  endfunction
+
+  // the first and last change at the raced registers' inputs after a reset that falls in mid-cycle,
+  // against the window
+  function automatic void check_reach(string what);
+    reach_watching = "";
+    if (reach_first < 0.0) begin
+      $display("reset sweep %s: a reset in mid-cycle changes no input of the raced registers before the next edge", what);
+      return;
+    end
+    $display("reset sweep %s: a reset in mid-cycle reaches the raced registers' inputs %0.3f to %0.3f ns after the pin",
+             what, reach_first, reach_last);
+    if (sweep_from_ns > -(reach_last + SWEEP_MARGIN_NS) || sweep_to_ns < SWEEP_MARGIN_NS - reach_first) begin
+      fail($sformatf("%s: the sweep from %0.3f to %0.3f ns does not cover a reach of %0.3f to %0.3f ns and %0.3f ns either side",
+                     what, sweep_from_ns, sweep_to_ns, reach_first, reach_last, SWEEP_MARGIN_NS));
+    end
+  endfunction
+
+  // a sweep stops at its first failure and drops the work in flight, so that the bench can end
+  function automatic logic sweep_failed(int first_error);
+    if (errors == first_error) return 1'b0;
+    discard_expected();
+    return 1'b1;
+  endfunction
+
+  // Video reset. rst_vid_n falls at the offset from the free_ptr edge that follows one after which
+  // free_ptr holds a value whose low carry_bits bits are all ones, so that the increment at that edge
+  // carries through more bits than those. While the egress is held in reset its kept pointer must be
+  // the number of pixels that the sink took.
+  int free_base = 0;
+  int video_reset_transfers[5] = '{0, 0, 0, 0, 0};
+
+  task automatic video_reset_at(input real offset, input int carry_bits, input logic measure);
+    logic [9:0] mask;
+    logic [9:0] previous;
+    logic [9:0] kept;
+    realtime edge_time;
+    int taken;
+    int waited;
+    mask = 10'((1 << carry_bits) - 1);
+    waited = 0;
+    do begin
+      if (stimulus.size() < 200) send_traffic(400, 4, 12, 100, 250);
+      @(posedge `SWEEP_FREE_PTR_CLOCK);
+      edge_time = $realtime;
+      #1.0;
+      previous = `SWEEP_FREE_PTR;
+      waited++;
+    end while (!(vid_valid === 1'b1 && (previous & mask) == mask) && waited < 4 * 1024);
+    if (waited >= 4 * 1024) begin
+      fail($sformatf("free_ptr did not reach a value ending in %0d ones with pixels flowing", carry_bits));
+      return;
+    end
+    #(edge_time + (measure ? vid_period / 2.0 : vid_period + offset) - $realtime);
+    if (measure) watch_reach("video");
+    rst_vid_n = 1'b0;
+    taken = output_count;
+    if (measure) begin
+      #(vid_period / 2.0 - 0.5);
+      check_reach("video");
+    end
+    repeat (SWEEP_RESET_CYCLES) @(negedge clk_vid);
+    taken = output_count - taken;
+    video_reset_transfers[taken < 4 ? taken : 4]++;
+    kept = `SWEEP_FREE_PTR;
+    if (kept !== 10'(output_count - free_base)) begin
+      fail($sformatf("rst_vid_n %0.3f ns from the free_ptr edge after %h: free_ptr keeps %h, the sink took %0d pixels (%h), %0d of them after the fall",
+                     offset, previous, kept, output_count - free_base, 10'(output_count - free_base), taken));
+    end
+    rst_vid_n = 1'b1;
+    taken = output_count;
+    waited = 0;
+    while (output_count < taken + SWEEP_RESUME_PIXELS && waited < SWEEP_RESUME_LIMIT) begin
+      @(posedge clk_vid);
+      waited++;
+    end
+    if (waited >= SWEEP_RESUME_LIMIT) begin
+      fail($sformatf("rst_vid_n %0.3f ns from the free_ptr edge after %h: %0d pixels in %0d clk_vid cycles after the release",
+                     offset, previous, output_count - taken, SWEEP_RESUME_LIMIT));
+    end
+  endtask
+
+  // Pixels flow with vid_ready high from a reorder buffer that stays full, because 1x1 pixels on four
+  // tiles are made faster than the port takes them. One offset in eight waits for a free_ptr value ending
+  // in seven ones (0x07F to 0x080 and its like), the others for four. The reach is measured at a value
+  // ending in nine ones, whose increment changes every bit.
+  task automatic run_reset_sweep_video();
+    int offsets;
+    int first_error;
+    int done;
+    offsets = sweep_offsets(-5.2, 0.5);
+    first_error = errors;
+    free_base = output_count - int'(`SWEEP_FREE_PTR);
+    vid_ready_percent = 100;
+    new_frame(32'h0500_0000, 10, 6);
+    send_traffic(800, 4, 12, 100, 250, 0, 1'b1);
+    wait_accepted(accepted_count + 600);
+    video_reset_at(0.0, 9, 1'b1);
+    done = 0;
+    for (int k = 0; k < offsets && !sweep_failed(first_error); k++) begin
+      video_reset_at(sweep_from_ns + k * sweep_step_ns, k % 8 == 0 ? 7 : 4, 1'b0);
+      done++;
+    end
+    $display("reset sweep video: %0d of %0d offsets from %0.3f to %0.3f ns in steps of %0.3f ns, %0d pixels checked",
+             done, offsets, sweep_from_ns, sweep_to_ns, sweep_step_ns, output_count);
+    $display("reset sweep video: pixels taken after the fall of rst_vid_n: none %0d, one %0d, two %0d, three %0d, more %0d",
+             video_reset_transfers[0], video_reset_transfers[1], video_reset_transfers[2], video_reset_transfers[3],
+             video_reset_transfers[4]);
+    if (!sweep_failed(first_error)) wait_idle();
+  endtask
+
+  // AXI reset. rst_axil_n falls at the offset from a clk_axil edge of the register flops, while BUDGET,
+  // RUN, FRAME_BASE and FRAME_SIZE hold the complements of their reset values. At every clk_core edge of
+  // the core's registers from the fall until the registers are written again, each value must be the
+  // one before the reset or the reset value.
+  localparam logic [7:0] SWEEP_BUDGET = ~ornel_pkg::BUDGET_RESET;
+  localparam logic [4:0] SWEEP_RUN = ~ornel_pkg::RUN_RESET;
+  localparam logic [23:0] SWEEP_FRAME_BASE = 24'hFF_FFFF;
+  localparam logic [7:0] SWEEP_WIDTH_TILES = ~ornel_pkg::WIDTH_TILES_RESET;
+  localparam logic [7:0] SWEEP_HEIGHT_TILES = ~ornel_pkg::HEIGHT_TILES_RESET;
+
+  logic axil_sweep_checking = 1'b0;
+  realtime axil_sweep_fall = 0.0;
+  real axil_sweep_offset = 0.0;
+
+  function automatic void check_kept(string name, logic [23:0] value, logic [23:0] previous, logic [23:0] reset_value);
+    if (value !== previous && value !== reset_value) begin
+      fail($sformatf("rst_axil_n %0.3f ns from a clk_axil edge: %s is %0h at a clk_core edge %0.3f ns after the fall, neither %0h before the reset nor its reset value %0h",
+                     axil_sweep_offset, name, value, $realtime - axil_sweep_fall, previous, reset_value));
+    end
+  endfunction
+
+  always @(posedge `SWEEP_CORE_CLOCK) begin
+    if (axil_sweep_checking) begin
+      check_kept("BUDGET", 24'(`SWEEP_BUDGET), 24'(SWEEP_BUDGET), 24'(ornel_pkg::BUDGET_RESET));
+      check_kept("RUN", 24'(`SWEEP_RUN), 24'(SWEEP_RUN), 24'(ornel_pkg::RUN_RESET));
+      check_kept("FRAME_BASE", 24'(`SWEEP_FRAME_BASE), SWEEP_FRAME_BASE, 24'h0);
+      check_kept("FRAME_SIZE width", 24'(`SWEEP_WIDTH_TILES), 24'(SWEEP_WIDTH_TILES), 24'(ornel_pkg::WIDTH_TILES_RESET));
+      check_kept("FRAME_SIZE height", 24'(`SWEEP_HEIGHT_TILES), 24'(SWEEP_HEIGHT_TILES), 24'(ornel_pkg::HEIGHT_TILES_RESET));
+    end
+  end
+
+  task automatic axil_reset_at(input real offset, input logic measure);
+    realtime edge_time;
+    axil_sweep_checking = 1'b0;
+    axil_write(ADDR_BUDGET, 32'(SWEEP_BUDGET));
+    axil_write(ADDR_RUN, 32'(SWEEP_RUN));
+    axil_write(ADDR_FRAME_BASE, {SWEEP_FRAME_BASE, 8'h00});
+    axil_write(ADDR_FRAME_SIZE, {16'h0, SWEEP_HEIGHT_TILES, SWEEP_WIDTH_TILES});
+    @(posedge `SWEEP_REGISTER_CLOCK);
+    edge_time = $realtime;
+    #(edge_time + (measure ? core_period : 2.0 * core_period + offset) - $realtime);
+    if (measure) watch_reach("AXI");
+    axil_sweep_offset = offset;
+    axil_sweep_fall = $realtime;
+    axil_sweep_checking = 1'b1;
+    rst_axil_n = 1'b0;
+    mirror_axil_reset();
+    if (measure) begin
+      #(core_period - 0.5);
+      check_reach("AXI");
+    end
+    repeat (SWEEP_RESET_CYCLES) @(negedge clk_axil);
+    if ({`SWEEP_BUDGET, `SWEEP_RUN, `SWEEP_FRAME_BASE, `SWEEP_HEIGHT_TILES, `SWEEP_WIDTH_TILES} !==
+        {ornel_pkg::BUDGET_RESET, ornel_pkg::RUN_RESET, 24'h0, ornel_pkg::HEIGHT_TILES_RESET, ornel_pkg::WIDTH_TILES_RESET}) begin
+      fail($sformatf("rst_axil_n %0.3f ns from a clk_axil edge: BUDGET %h, RUN %h, FRAME_BASE %h and FRAME_SIZE %h%h not reset after %0d clk_axil cycles",
+                     offset, `SWEEP_BUDGET, `SWEEP_RUN, `SWEEP_FRAME_BASE, `SWEEP_HEIGHT_TILES, `SWEEP_WIDTH_TILES,
+                     SWEEP_RESET_CYCLES));
+    end
+    rst_axil_n = 1'b1;
+  endtask
+
+  // 1x1 pixels flow throughout, whose values do not depend on BUDGET or RUN, and no frame starts
+  task automatic run_reset_sweep_axil();
+    int offsets;
+    int first_error;
+    int done;
+    offsets = sweep_offsets(-3.8, 0.5);
+    first_error = errors;
+    vid_ready_percent = 100;
+    new_frame(32'h0500_0000, 10, 6);
+    send_traffic(400, 4, 12, 100, 250, 0, 1'b1);
+    wait_accepted(accepted_count + 100);
+    axil_reset_at(0.0, 1'b1);
+    done = 0;
+    for (int k = 0; k < offsets && !sweep_failed(first_error); k++) begin
+      if (stimulus.size() < 100) send_traffic(200, 4, 12, 100, 250);
+      axil_reset_at(sweep_from_ns + k * sweep_step_ns, 1'b0);
+      done++;
+    end
+    axil_sweep_checking = 1'b0;
+    if (axil_port_closing > 0.0) begin
+      $display("reset sweep AXI: a handshake output was still high at a clk_axil edge %0.3f ns after the fall", axil_port_closing);
+    end
+    $display("reset sweep AXI: %0d of %0d offsets from %0.3f to %0.3f ns in steps of %0.3f ns, %0d pixels checked",
+             done, offsets, sweep_from_ns, sweep_to_ns, sweep_step_ns, output_count);
+    if (!sweep_failed(first_error)) begin
+      axil_write(ADDR_BUDGET, 32'(ornel_pkg::BUDGET_RESET));
+      axil_write(ADDR_RUN, 32'(ornel_pkg::RUN_RESET));
+      wait_idle();
+    end
+  endtask
+
   // watchdog
 
   initial begin
@@ -2924,6 +3257,10 @@ module ornel_tb;
     rst_vid_n = 1'b0;
     rst_axil_n = 1'b0;
     core_reset_time = $realtime;
+`ifdef TIMED_NETLIST
+    // the resets may take up to a core period to reach every register and port through their trees
+    @(negedge clk_core);
+`endif
     checks_on = 1'b1;
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_vid %0.3f ns", test_name, seed, core_period, vid_period);
     release_resets();
@@ -2944,6 +3281,8 @@ module ornel_tb;
       "start_rates": run_start_rates();
       "bank_bursts": run_bank_bursts();
       "underrun_clear": run_underrun_clear();
+      "reset_sweep_video": run_reset_sweep_video();
+      "reset_sweep_axil": run_reset_sweep_axil();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_then();
