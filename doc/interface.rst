@@ -157,8 +157,9 @@ s_axil_rresp     out 2     Always OKAY (0).
 
 Every ready and valid output is a register, gated only by registers of the
 AXI reset, so no path runs from an input to an output within a cycle. The
-gate closes the port as soon as rst_axil_n falls, while the registers behind
-it take handshakes, and lose none, until their clear acts at a clk_axil edge.
+gate closes the port as soon as rst_axil_n falls and opens it again only
+after the registers' clear has acted, while the registers behind it take
+handshakes, and lose none, until the clear acts at a clk_axil edge.
 
 The write address and write data channels are taken independently.
 awready and wready are high while the slave is idle. Each falls after its
@@ -351,8 +352,9 @@ Requests that meet
        shadows load at the fourth edge.
    * - Transfer when a reset asserts
      - At rst_core_n and rst_axil_n not accepted. The port's ready and valid
-       outputs fall with the reset's assertion, so no transfer takes place at
-       an edge while the reset is asserted. At rst_vid_n vid_valid is a
+       outputs fall with the reset's assertion, within the 7.5 ns that the
+       constraints allow a reset pin, so no transfer takes place at an edge
+       while the reset is asserted. At rst_vid_n vid_valid is a
        register that falls just after the second or third clk_vid edge after
        the assertion, and every edge before with vid_valid and vid_ready high
        transfers a pixel. vid_ready and the AXI4-Lite master's outputs must

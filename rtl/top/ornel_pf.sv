@@ -311,11 +311,12 @@ module ornel_pf
 
   assign axil_rst_n = test_mode ? axil_reset_source_n : axil_rst_q;
 
-  // closes the AXI port at the assertion itself
+  // Closes the AXI port at the assertion itself, and lets it open again only once the registers' clear has
+  // acted, so that a pulse shorter than the synchronizer's delay cannot open the port ahead of the clear
   always_ff @(posedge axil_clock or negedge axil_reset_source_n) begin
     if (!axil_reset_source_n) begin
       axil_port_open <= 1'b0;
-    end else begin
+    end else if (!axil_rst_n) begin
       axil_port_open <= 1'b1;
     end
   end

@@ -59,7 +59,7 @@ module ornel_registers_tb;
   always_ff @(posedge clk or negedge rst_axil_n) begin
     if (!rst_axil_n) begin
       port_open <= 1'b0;
-    end else begin
+    end else if (!rst_n) begin
       port_open <= 1'b1;
     end
   end
