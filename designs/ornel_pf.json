@@ -96,9 +96,7 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_reorder.g_bank[1] +sram_fault_a=g_lane[1]*g_bank[2] +sram_fault_b=g_lane[2]*g_bank[0]",
       "+test=frames",
-      "+test=hazards",
-      "+test=reset_sweep_video",
-      "+test=reset_sweep_axil"
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ SWEEP_PLUSARGS ?=
 RESET_SWEEP_DIR = $(BUILD)/reset_sweep
 SWEEP_CORNER = slow_1p08V_125C
 
-.PHONY: reset-sweep reset-sweep-video reset-sweep-axil
+.PHONY: reset-sweep reset-sweep-video reset-sweep-axil reset-sweep-rtl
 
 reset-sweep: reset-sweep-video reset-sweep-axil
 
@@ -105,3 +105,20 @@ reset-sweep-video: $(SWEEP_INPUTS)
 
 reset-sweep-axil: $(SWEEP_INPUTS)
 	$(call reset_sweep,reset_sweep_axil,RESET SWEEP AXI)
+
+# both sweeps on the RTL without delays, with probes of the RTL's registers
+RESET_SWEEP_RTL_DIR = $(RESET_SWEEP_DIR)/rtl
+
+reset-sweep-rtl:
+	rm -rf $(RESET_SWEEP_RTL_DIR) && mkdir -p $(RESET_SWEEP_RTL_DIR)
+	cp tests/cases/reset_sweep_rtl_probes.svh $(RESET_SWEEP_RTL_DIR)/reset_sweep_probes.svh
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
+	  +define+RESET_SWEEP_PROBES +incdir+$(RESET_SWEEP_RTL_DIR) -Mdir $(RESET_SWEEP_RTL_DIR)/obj \
+	  -f tests/cases/mbist_fault.f > $(RESET_SWEEP_RTL_DIR)/build.log 2>&1 || { tail -20 $(RESET_SWEEP_RTL_DIR)/build.log; exit 1; }
+	for run in reset_sweep_video reset_sweep_axil; do \
+	  $(RESET_SWEEP_RTL_DIR)/obj/Vornel_tb +test=$$run > $(RESET_SWEEP_RTL_DIR)/$$run.log 2>&1; \
+	  grep -E '^reset sweep' $(RESET_SWEEP_RTL_DIR)/$$run.log | tail -1; \
+	  if grep -qx 'BENCH PASS' $(RESET_SWEEP_RTL_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(RESET_SWEEP_RTL_DIR)/$$run.log; then \
+	    echo "$$run on the RTL: PASS"; else echo "$$run on the RTL: FAIL, log in $(RESET_SWEEP_RTL_DIR)/$$run.log"; exit 1; fi; \
+	done
+

@@ -2961,23 +2961,10 @@ module ornel_tb;
   // reset sweeps
 
   // A reset pin falls at offsets swept in small steps across one clock edge of the registers that its
-  // assertion can race: the egress's free_ptr, and the AXI registers that the core reads. On a netlist
-  // the probes name the routed flops and nets, from a file written beside the run.
+  // assertion can race: the egress's free_ptr, and the AXI registers that the core reads. The probes come
+  // from a file beside the run, which on a netlist names the routed flops and nets.
 `ifdef RESET_SWEEP_PROBES
 `include "reset_sweep_probes.svh"
-`else
-`define SWEEP_FREE_PTR dut.u_egress.free_ptr
-`define SWEEP_FREE_PTR_NEXT (dut.u_egress.free_ptr + 10'(dut.u_egress.pop))
-`define SWEEP_FREE_PTR_CLOCK dut.u_egress.clk_vid
-`define SWEEP_REGISTER_CLOCK dut.u_registers.clk
-`define SWEEP_REGISTER_NEXT dut.u_registers.rst_n
-`define SWEEP_CORE_CLOCK dut.u_scheduler.u_budget.clk
-`define SWEEP_BUDGET dut.u_registers.budget_q
-`define SWEEP_RUN dut.u_registers.run_q
-`define SWEEP_FRAME_BASE dut.u_registers.frame_base_q
-`define SWEEP_WIDTH_TILES dut.u_registers.width_tiles_q
-`define SWEEP_HEIGHT_TILES dut.u_registers.height_tiles_q
-`endif
 
   // Each window runs from before the earliest fall whose effect can still reach the raced registers'
   // inputs within their setup time, to just after the edge, where a synchronizer's first stage samples
@@ -3228,6 +3215,7 @@ module ornel_tb;
       wait_idle();
     end
   endtask
+`endif
 
   // watchdog
 
@@ -3281,8 +3269,10 @@ module ornel_tb;
       "start_rates": run_start_rates();
       "bank_bursts": run_bank_bursts();
       "underrun_clear": run_underrun_clear();
+`ifdef RESET_SWEEP_PROBES
       "reset_sweep_video": run_reset_sweep_video();
       "reset_sweep_axil": run_reset_sweep_axil();
+`endif
       default: fail($sformatf("no run named %s", test_name));
     endcase
     run_then();
