@@ -195,17 +195,24 @@ proc split_memory_pin_nets {master buffer_cell} {
 # link or a synchronizer's input where one domain's chain meets another's. Each register endpoint that
 # misses the margin in any scene, with enough setup slack in every scene, gets one delay cell ahead of
 # its pin in each round. Paths from ports are left to the port budgets unless from_ports is set, because
-# delaying them costs functional setup.
-proc repair_link_hold {modes delay_cell margin setup_floor {rounds 3} {from_ports 0}} {
+# delaying them costs functional setup. Endpoint pins that match a pattern of wide_pins keep wide_margin.
+proc repair_link_hold {modes delay_cell margin setup_floor {rounds 3} {from_ports 0} {wide_pins {}} {wide_margin 0}} {
   add_timing_modes $modes 0
   estimate_parasitics -global_routing
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-        -slack_max $margin -sort_by_slack] {
+        -slack_max [expr {max($margin, $wide_margin)}] -sort_by_slack] {
       if {!$from_ports && [llength [get_ports -quiet [get_full_name [$path startpoint]]]] > 0} continue
       set pin [$path pin]
+      set pin_margin $margin
+      foreach pattern $wide_pins {
+        if {[string match $pattern [get_full_name $pin]]} {
+          set pin_margin $wide_margin
+        }
+      }
+      if {[get_property $path slack] >= $pin_margin} continue
       if {[get_property $pin slack_max] < $setup_floor} continue
       lappend pins [get_full_name $pin]
     }

@@ -39,6 +39,10 @@ set link_hold_modes {mbist capture shift}
 # slack to spare
 set link_hold_rounds 5
 set link_hold_from_ports 1
+# Extraction after detailed routing took up to 0.11 ns of hold from the BIST data pins in shift at the fast
+# corner against the global routes' estimate, so the reorder memories' pins keep twice the margin.
+set link_hold_wide_pins {u_reorder.g_bank*.u_sram.u_macro/*}
+set link_hold_wide_margin 0.2
 
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

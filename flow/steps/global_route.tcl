@@ -32,7 +32,8 @@ if {[llength $setup_modes] > 0} {
   repair_timing -setup -setup_margin $global_route_setup_margin
 }
 if {[llength $link_hold_modes] > 0} {
-  repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0 $link_hold_rounds $link_hold_from_ports
+  repair_link_hold $link_hold_modes sg13g2_dlygate4sd1_1 $hold_margin 1.0 $link_hold_rounds $link_hold_from_ports \
+    $link_hold_wide_pins $link_hold_wide_margin
   set hold_cells [added_cells $names_before]
 }
 
