@@ -3,7 +3,7 @@
 CLEAR_FAULT_DIR = $(BUILD)/bench/clear_faults
 # in two halves, which the landing script runs one behind each level's function checks
 CLEAR_FAULTS_FIRST = clear_data clear_counts clear_level clear_late clear_dropped request_kept
-CLEAR_FAULTS_SECOND = waiting_kept ack_sync_reset video_reset_ignored core_reset_ignored armed_kept id_revision
+CLEAR_FAULTS_SECOND = waiting_kept video_reset_ignored core_reset_ignored armed_kept id_revision
 CLEAR_FAULTS = $(CLEAR_FAULTS_FIRST) $(CLEAR_FAULTS_SECOND)
 
 # a write with wdata[0] low clears the count
@@ -48,12 +48,6 @@ waiting_kept_EDIT = s/clear_pend_q <= 1'\''b0;/clear_pend_q <= clear_pend_q;/
 waiting_kept_RUN = +test=underrun_clear
 waiting_kept_MESSAGES = AXI reset with a waiting clear
 
-# the acknowledge synchronizer is cleared by the AXI reset, so a clear written after it is raised while
-# the video side still acknowledges the one before
-ack_sync_reset_FILE = rtl/top/ornel_registers.sv
-ack_sync_reset_EDIT = /u_clear_ack_sync/,/rst_n/s/\.rst_n(1'\''b1)/.rst_n(rst_n)/
-ack_sync_reset_RUN = +test=underrun_clear
-ack_sync_reset_MESSAGES = clear after the AXI reset, acknowledge held, clk_vid 100.000 ns
 
 # the egress ignores the video reset, and the core reset
 video_reset_ignored_FILE = rtl/top/ornel_egress.sv
@@ -103,3 +97,36 @@ $(CLEAR_FAULT_TARGETS): clear-fault-%:
 	  grep -m 2 -F "$$message" $(CLEAR_FAULT_DIR)/$*/run.log || { echo "planted fault $*: no message '$$message'"; exit 1; }; \
 	done
 	echo "planted fault $*: caught by run $($*_RUN)"
+
+# Faults that change nothing at the ports, whose run must pass on them. The acknowledge synchronizer
+# cleared by the AXI reset was caught in release 1.4, where a clear written in the first cycles after the
+# release was raised while the video side still acknowledged the one before. The handshakes now open one
+# clk_axil edge after the clear lifts, so the first write response comes at the third rising edge after
+# it, when the synchronizer has taken the acknowledge again.
+CLEAR_FAULTS_EQUIVALENT = ack_sync_reset
+
+# the acknowledge synchronizer is cleared by the AXI reset, so a clear written after it is raised while
+# the video side still acknowledges the one before
+ack_sync_reset_FILE = rtl/top/ornel_registers.sv
+ack_sync_reset_EDIT = /u_clear_ack_sync/,/rst_n/s/\.rst_n(1'\''b1)/.rst_n(rst_n)/
+ack_sync_reset_RUN = +test=underrun_clear
+ack_sync_reset_MESSAGES = clear after the AXI reset, acknowledge held, clk_vid 100.000 ns
+
+.PHONY: clear-faults-equivalent $(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT))
+
+clear-faults-equivalent: $(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT))
+
+$(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT)): clear-equivalent-%:
+	rm -rf $(CLEAR_FAULT_DIR)/$* && mkdir -p $(CLEAR_FAULT_DIR)/$*
+	sed '$($*_EDIT)' $($*_FILE) > $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE))
+	test "$$(diff $($*_FILE) $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
+	grep -vx '$($*_FILE)' tests/cases/mbist_fault.f > $(CLEAR_FAULT_DIR)/$*/bench.f
+	echo $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) >> $(CLEAR_FAULT_DIR)/$*/bench.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
+	  -Mdir $(CLEAR_FAULT_DIR)/$*/obj -f $(CLEAR_FAULT_DIR)/$*/bench.f > $(CLEAR_FAULT_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(CLEAR_FAULT_DIR)/$*/build.log; exit 1; }
+	$(CLEAR_FAULT_DIR)/$*/obj/Vornel_tb $($*_RUN) > $(CLEAR_FAULT_DIR)/$*/run.log 2>&1 || true
+	grep -qx 'BENCH PASS' $(CLEAR_FAULT_DIR)/$*/run.log && ! grep -q 'BENCH FAIL' $(CLEAR_FAULT_DIR)/$*/run.log \
+	  || { grep -m 3 'BENCH FAIL' $(CLEAR_FAULT_DIR)/$*/run.log; echo "fault $* changes the run $($*_RUN)"; exit 1; }
+	echo "fault $*: run $($*_RUN) passes on it, as it must"
+
