@@ -673,7 +673,7 @@ spine logic that takes them.
        clear, the ID value or R35, R36 and R39.
      - Done: eco/tb.patch adds underrun_clear after smoke, and smoke reads
        the new ID.
-     - underrun_clear and its twelve planted faults
+     - underrun_clear and its planted faults
    * - R41
      - low
      - The frozen check keeps ports, pins, outline and placement, but not
@@ -769,6 +769,12 @@ crossing that stays is listed with its reason in
 ``tests/cases/reset_crossings.txt``, and the check fails on any other. On the
 release 1.4 sources it reports the cases R47 and R48 and the registers behind
 them. Inputs are taken as timed, so R54 lies outside it.
+
+The planted fault ack_sync_reset of release 1.4, the acknowledge synchronizer cleared by the AXI reset,
+changes nothing at the ports now. The handshakes open one clk_axil edge after the clear lifts, so the first
+write response, and with it the first clear, comes at the third rising edge after it, when the
+synchronizer has taken a held acknowledge again. The underrun_clear run must pass on it
+(``make clear-faults-equivalent``), and the other eleven faults stay caught.
 
 The check treats arithmetic cells as if every input reached every output,
 which can only add crossings. The registers and memories without a reset

@@ -9,8 +9,8 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs of release 1.4 on commit 02a2da8
-(runs/README.rst): run 83 for the lane, run 84 for the ECO'd top and run 85
+Figures come from the signed-off runs of release 1.5 on commit 410ec18
+(runs/README.rst): run 94 for the lane, run 95 for the top and run 96
 for the project's own checks and the hand-off views. A figure from another
 source names it. Each figure is given in one place only. The tables of pins,
 supply taps, clock arrival, reference registers and scan chains are
@@ -18,35 +18,30 @@ generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
 
-Changes in release 1.4
+Changes in release 1.5
 ======================
 
-Release 1.4 changes the top only, as an ECO of the routed release 1.3 top,
-and the lane is the lane of release 1.3. The outline, the port list, every
-pin shape and position, the supply taps and the protocol of every port are
-unchanged (the frozen check of run 84 finds no change in ports, pins, pin
-order, outline or placement). Two registers change (doc/interface.rst,
-"Registers" and "Underrun clear"):
+Release 1.5 lays the top out again from the release 1.4 sources with a
+change of its reset logic, and the lane is the lane of release 1.3. The
+outline, the port list, the pin shapes and positions, the supply taps and
+the registers are those of release 1.4. The resets behave as follows
+(doc/interface.rst, "First cycle after a reset" and "Requests that meet"):
 
-- A write of 1 to bit 0 of UNDERRUN (0x020), with wstrb[0] high, clears the
-  video underrun count. It is taken at the write response and carried to
-  clk_vid by a four-phase handshake; a read whose address transfer
-  completes nine or more clk_axil cycles after the response returns the
-  cleared count, and a read before that can return any value. A clear
-  written while another is in its handshake waits for it. A reset of one
-  domain alone with a clear in flight acts as the specification's table
-  gives (doc/specification.rst, "Underrun clear"); rst_axil_n must stay low
-  for at least four clk_axil cycles.
-- ID reads 0x4F50_0101 (revision 0x01 against 0x00 in release 1.3).
+- rst_vid_n and rst_axil_n act at clock edges. vid_valid falls just after
+  the second or third clk_vid edge after rst_vid_n falls, and every earlier
+  edge with vid_valid and vid_ready high transfers a pixel.
+- The AXI4-Lite ready and valid outputs still fall as rst_axil_n asserts.
+  BUDGET, RUN, FRAME_BASE and FRAME_SIZE take their reset values at the
+  second or third clk_axil edge after it, and the handshakes open just
+  after the second or third clk_axil edge after its release.
+- rst_vid_n must be held low for at least two clk_vid cycles, as rst_axil_n
+  for four clk_axil cycles. vid_ready and the master's outputs must meet
+  their input timing at every edge while a reset asserts.
 
-The new crossing between clk_axil and clk_vid lies inside the block and is
-constrained in the block's SDC; a parent needs no new constraint. The
-hand-off views of release 1.4 come from the ECO'd top (``make eco-handoff``,
-written to build/eco/handoff): the netlist, SPEF, GDS and Liberty change,
-the LEF does not, and the STIL chain description has two chains that are
-four and three flops longer (chains 31 and 29, to scan_out[31] and
-scan_out[29]). The tables of this document
-are generated from the build of runs 83 to 85.
+A parent needs no new constraint. The hand-off views of release 1.5 come
+from ``make handoff``: the netlist, SPEF, GDS, Liberty and STIL change with
+the new layout. The tables of this document are generated from the build of
+runs 94 to 96.
 
 Changes in release 1.3
 ======================
@@ -125,7 +120,7 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 85 (the same as release 1.3's).
+edge (x), read from the abstract of run 96 (the same as release 1.3's).
 
 South edge, 299 pins at a pitch of about 1.68 um, between the reorder SRAMs:
 
@@ -221,8 +216,8 @@ wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 84
-(158.80 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 95
+(158.63 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -230,24 +225,24 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.46
-VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.41
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.24
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 24.97
-VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.29
-VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 24.97
-VDD total                                           132.34
-VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.10
+VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.45
+VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.40
+VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.06
+VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 25.08
+VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.11
+VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 25.08
+VDD total                                           132.19
+VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.09
 VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.89
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.53
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.69
-VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.49
-VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.63
-VSS total                                           132.33
+VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.35
+VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.81
+VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.29
+VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.76
+VSS total                                           132.19
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(181 mW, run 85), each net carries 151 mA. With the same split the lower
+(181 mW, run 96), each net carries 151 mA. With the same split the lower
 west and east pins would carry about 38 mA each. The split at that load was
 not solved.
 
@@ -287,18 +282,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.194%          0.181%          83
-workload, sign-off          ornel_pf      0.361%          0.365%          84
-1.25 x peak, own check      ornel_lane    0.437%          0.405%          85
-1.25 x peak, own check      ornel_pf      0.509%          0.524%          85
-1.25 x peak, own check      levels summed 0.947%          0.929%          85
-shift load, own check       ornel_lane    0.229%          0.202%          85
-shift load, own check       ornel_pf      0.671%          0.652%          85
-shift load, own check       levels summed 0.900%          0.854%          85
+workload, sign-off          ornel_lane    0.194%          0.181%          94
+workload, sign-off          ornel_pf      0.339%          0.337%          95
+1.25 x peak, own check      ornel_lane    0.437%          0.405%          96
+1.25 x peak, own check      ornel_pf      0.505%          0.450%          96
+1.25 x peak, own check      levels summed 0.942%          0.855%          96
+shift load, own check       ornel_lane    0.229%          0.202%          96
+shift load, own check       ornel_pf      0.638%          0.629%          96
+shift load, own check       levels summed 0.867%          0.831%          96
 =========================== ============= =============== =============== =====
 
-The workload power is 158.80 mW for the block with its lanes and 34.31 mW
-for one lane (runs 84 and 83), at the signed-off clock periods.
+The workload power is 158.63 mW for the block with its lanes and 34.31 mW
+for one lane (runs 95 and 94), at the signed-off clock periods.
 
 Clocks
 ======
@@ -340,9 +335,9 @@ top phase. It was timed with the clock arrivals under "Insertion delay".
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 2.46 to 2.73 1.55 to 1.72 1.03 to 1.14
-capture clk_axil_out 2.63 to 2.93 1.66 to 1.85 1.11 to 1.23
-shift   clk_axil_out 5.33 to 5.91 3.27 to 3.64 2.12 to 2.35
+func    clk_axil_out 2.11 to 2.35 1.34 to 1.50 0.92 to 1.01
+capture clk_axil_out 2.47 to 2.76 1.57 to 1.75 1.07 to 1.19
+shift   clk_axil_out 2.66 to 2.97 1.68 to 1.87 1.14 to 1.26
 ======= ============ ============ ============ ============
 
 Each Liberty view of the top carries the forwarded clock. Its clk_axil pin
@@ -398,12 +393,11 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 84),
-from which the port budgets count. The flat design is that of runs 83 and
-84, timed by scripts/integration_clocks.tcl with the parasitics of each
+brackets is sign-off's mean arrival at the top's own registers (run 95),
+from which the port budgets count. The flat design is that of runs 94 and
+95, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 85. The ECO's registers add
-four sinks to clk_axil and three to clk_vid, on leaf buffers of their own.
+ranges equal those of the flat timing of run 96.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
@@ -421,21 +415,21 @@ shift   clk_shift_lane2 3350  2.60 to 3.15 (2.98) 1.65 to 1.96 (1.86) 1.13 to 1.
 shift   clk_shift_lane3 3350  2.58 to 3.07 (2.89) 1.65 to 1.94 (1.81) 1.12 to 1.32 (1.21)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 85 each port budget
+mbist has the func trees. In the hand-off SDC of run 96 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 84:
+the final database of run 95:
 
-======= ============= ======================================================
+======= ============= ===========================================================
 Mode    Clock         Reference pin
-======= ============= ======================================================
-func    clk_core      ``u_reorder.written[0][253]$_DFFE_PN1P_/CLK``
-func    clk_vid       ``u_egress.g_entry[2].pixel_q[12]$_DFF_P_/CLK``
-mbist   clk_core      ``u_reorder.written[0][147]$_DFFE_PN1P_/CLK``
-mbist   clk_vid       ``u_reorder.u_commit_sync.sync_meta[5]$_DFF_PP0_/CLK``
-mbist   clk_axil      ``u_registers.frame_base_q[4]$_DFFE_PP_/CLK``
-capture clk_test      ``u_fill_arbiter.index_request[11]$_DFF_P_/CLK``
-shift   clk_shift_top ``u_reorder.written[0][213]$_DFFE_PN1P_/CLK``
-======= ============= ======================================================
+======= ============= ===========================================================
+func    clk_core      ``u_collector.g_lane[0].g_entry[1].data_q[31]$_DFF_P_/CLK``
+func    clk_vid       ``u_egress.g_entry[2].pixel_q[29]$_DFF_P_/CLK``
+mbist   clk_core      ``u_scheduler.u_ingress.seq_count[2]$_DFF_PN0_/CLK``
+mbist   clk_vid       ``u_egress.g_entry[1].pixel_q[5]$_DFF_P_/CLK``
+mbist   clk_axil      ``u_registers.w_data_q[0]$_DFFE_PP_/CLK``
+capture clk_test      ``u_fill_arbiter.fill_data[81]$_DFF_P_/CLK``
+shift   clk_shift_top ``u_scheduler.u_ingress.hold_u[1]$_DFF_P_/CLK``
+======= ============= ===========================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
 registers see the clock one mean arrival after the block's clock pin, as the
@@ -553,19 +547,16 @@ Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
 then through a segment of 99 to 104 top flops, as the flow's chain report
-counts them; the ECO put four flops into the segment of chain 31
-(scan_out[31]) and three into that of chain 29 (scan_out[29]), which are
-the two longest. The lengths below are
-those of the STIL files of run 85, traced from the final netlists of runs 83
-and 84, and are exact. The floorplan check of run 85 gives the top's chains
-as 518 to 523 flops, because it adds the longest lane chain (419) to every
+counts them. The lengths below are those of the STIL files of run 96,
+traced from the final netlists of runs 94 and 95, and are exact. The
+floorplan check of run 96 gives the top's chains as 518 to 521 flops, because it adds the longest lane chain (419) to every
 top segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
 Level      Chains Length     Cells Inverted Master clock
 ========== ====== ========== ===== ======== ============
 ornel_lane 8      418 to 419 3348  0        clk_lane
-ornel_pf   32     517 to 523 16588 0        clk_test
+ornel_pf   32     517 to 520 16591 0        clk_test
 ========== ====== ========== ===== ======== ============
 
 In shift mode the block gates clk_test into five phases, one clk_test pulse
@@ -585,8 +576,8 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
 phases. Each corner is timed on its own parasitics. The smallest separation
-measured is 7.618 ns, between the top phase and lane 0 at the slow corner,
-and 9.064 ns at the fast corner (run 85), as in release 1.3.
+measured is 8.332 ns, between the top phase and lane 3 at the slow corner,
+and 9.304 ns at the fast corner (run 96).
 
 A pattern is applied as follows.
 
@@ -620,7 +611,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 85).
+7.5 ns (run 96).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -646,9 +637,7 @@ Hand-off views
 
 ``make handoff`` writes the views of each level from its final database into
 build/handoff/ornel_lane and build/handoff/ornel_pf, with a SHA256SUMS file
-in each folder. For release 1.4, ``make eco-handoff`` writes the same views
-of the lane and of the ECO'd top into build/eco/handoff, and those are the
-views of the release. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow,
+in each folder. LEVEL stands for ornel_lane or ornel_pf, CORNER for slow,
 typical or fast, and MODE for func, mbist, capture or shift.
 
 ===================== ==========================================================
@@ -707,8 +696,8 @@ files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such
 call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 85 gives sign-off's worst setup and hold slack of every mode and corner
-within 10.0 ps at the lane and 20.5 ps at the top (18.7 ps in release 1.3),
+run 96 gives sign-off's worst setup and hold slack of every mode and corner
+within 10.0 ps at the lane and 2.1 ps at the top (20.5 ps in release 1.4),
 because the hand-off files fix each reference register once and sign-off
 picks it again at each corner.
 
@@ -746,8 +735,8 @@ responses are always OKAY, and they are listed as such. ``make
 handoff-faults`` gives the check a model in which the hold of s_axil_wvalid
 is 0.1 ns longer, and the check rejects it.
 
-In the release run (run 85) the check passed, with 848 slacks compared and
-the largest difference -0.031 ns (s_axil_wvalid hold at the slow corner).
+In the release run (run 96) the check passed, with 848 slacks compared and
+the largest difference +0.035 ns (scan_in[0] hold at the slow corner).
 On the release 1.2 databases of runs 61 and 62 it passed with the largest
 difference +0.023 ns (runs/r20_parent_timing.rst), and the table, from those
 databases, gives the s_axil_* ports of least slack and of largest difference
@@ -769,171 +758,171 @@ edges.
      - Difference
    * - s_axil_wvalid
      - setup
-     - 4.530
-     - 4.530
+     - 4.242
+     - 4.243
      - -0.000
-     - 6.182
-     - 6.182
-     - +0.001
+     - 6.136
+     - 6.136
+     - +0.000
    * - s_axil_wstrb[2]
      - hold
-     - 0.430
-     - 0.424
-     - +0.006
-     - 0.119
-     - 0.119
+     - 0.452
+     - 0.444
+     - +0.008
+     - 0.130
+     - 0.129
      - +0.001
    * - s_axil_wstrb[0]
      - hold
-     - 0.650
-     - 0.665
-     - -0.015
-     - 0.196
-     - 0.209
-     - -0.014
+     - 0.507
+     - 0.499
+     - +0.008
+     - 0.157
+     - 0.156
+     - +0.001
    * - s_axil_arready
      - setup
-     - 5.597
-     - 5.580
-     - +0.017
-     - 6.589
-     - 6.586
-     - +0.003
+     - 5.574
+     - 5.567
+     - +0.007
+     - 6.606
+     - 6.605
+     - +0.001
    * - s_axil_rdata[19]
      - hold
-     - 0.787
-     - 0.787
+     - 0.819
+     - 0.819
      - +0.000
-     - 0.310
-     - 0.309
+     - 0.314
+     - 0.313
      - +0.001
    * - fs_rsp_valid
      - setup
-     - 0.967
-     - 0.965
-     - +0.002
-     - 2.511
-     - 2.510
+     - 0.837
+     - 0.837
      - +0.001
+     - 2.438
+     - 2.437
+     - +0.000
    * - fs_rsp_valid
      - hold
-     - 0.987
-     - 0.977
-     - +0.010
-     - 0.340
-     - 0.339
+     - 0.948
+     - 0.934
+     - +0.014
+     - 0.336
+     - 0.334
      - +0.001
    * - fs_req_valid
      - setup
-     - 1.335
-     - 1.327
-     - +0.007
-     - 2.703
-     - 2.703
-     - -0.000
+     - 1.164
+     - 1.156
+     - +0.009
+     - 2.668
+     - 2.668
+     - +0.001
    * - fs_req_valid
      - hold
-     - 1.790
-     - 1.791
-     - -0.000
-     - 0.637
-     - 0.635
-     - +0.002
+     - 1.991
+     - 1.992
+     - -0.001
+     - 0.695
+     - 0.693
+     - +0.001
    * - desc_valid
      - setup
-     - 0.984
-     - 0.992
-     - -0.007
-     - 2.972
+     - 1.086
+     - 1.085
+     - +0.001
+     - 2.979
      - 2.977
-     - -0.005
+     - +0.002
    * - desc_valid
      - hold
-     - 0.622
-     - 0.605
-     - +0.017
-     - 0.202
-     - 0.195
-     - +0.007
+     - 0.697
+     - 0.684
+     - +0.014
+     - 0.266
+     - 0.264
+     - +0.002
    * - desc_ready
      - setup
-     - 0.544
-     - 0.546
+     - 0.494
+     - 0.495
      - -0.002
-     - 0.987
-     - 0.987
+     - 0.958
+     - 0.959
      - -0.001
    * - desc_ready
      - hold
-     - 0.588
-     - 0.586
-     - +0.002
-     - 0.202
-     - 0.202
-     - +0.000
-   * - vid_ready
-     - setup
-     - 4.163
-     - 4.160
-     - +0.003
-     - 5.967
-     - 5.965
-     - +0.002
-   * - vid_ready
-     - hold
-     - 1.129
-     - 1.117
-     - +0.012
-     - 0.422
-     - 0.422
+     - 0.596
+     - 0.595
      - +0.001
-   * - vid_valid
-     - setup
-     - 4.861
-     - 4.851
-     - +0.010
-     - 6.367
-     - 6.367
+     - 0.213
+     - 0.212
      - +0.000
+   * - vid_ready
+     - setup
+     - 4.141
+     - 4.138
+     - +0.003
+     - 6.061
+     - 6.058
+     - +0.004
+   * - vid_ready
+     - hold
+     - 0.706
+     - 0.703
+     - +0.003
+     - 0.228
+     - 0.231
+     - -0.003
+   * - vid_valid
+     - setup
+     - 5.555
+     - 5.555
+     - +0.000
+     - 6.618
+     - 6.623
+     - -0.005
    * - vid_valid
      - hold
-     - 1.900
-     - 1.896
-     - +0.004
-     - 0.675
-     - 0.674
-     - +0.002
+     - 1.357
+     - 1.351
+     - +0.006
+     - 0.474
+     - 0.469
+     - +0.005
    * - scan_in[0]
      - setup
-     - 1.508
-     - 1.512
-     - -0.004
-     - 2.714
-     - 2.719
-     - -0.004
+     - 1.234
+     - 1.251
+     - -0.017
+     - 2.628
+     - 2.640
+     - -0.012
    * - scan_in[0]
      - hold
-     - 1.086
-     - 1.063
-     - +0.023
-     - 0.415
-     - 0.408
-     - +0.007
+     - 1.291
+     - 1.256
+     - +0.035
+     - 0.470
+     - 0.457
+     - +0.013
    * - mbist_done
      - setup
-     - 2.531
-     - 2.522
-     - +0.009
-     - 3.136
-     - 3.136
-     - -0.000
+     - 2.651
+     - 2.639
+     - +0.013
+     - 3.193
+     - 3.193
+     - +0.000
    * - mbist_done
      - hold
-     - 0.809
-     - 0.807
+     - 0.708
+     - 0.706
      - +0.002
-     - 0.286
-     - 0.284
+     - 0.237
+     - 0.235
      - +0.002
 
 The s_axil_* ports differ by at most 17 ps at the slow corner and 14 ps at
@@ -948,7 +937,7 @@ Limit                            Figure                                        S
 ================================ ============================================= =================
 1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
                                  read latency of 16 cycles only
-cell count                       108,964 placed (4 x 22,544 + 18,788) against  runs 83, 84
+cell count                       108,580 placed (4 x 22,544 + 18,404) against  runs 94, 95
                                  the requirement's estimate of about 76,500.
                                  In synthesis 18,159 a lane against 16,000,
                                  and 13,478 for the top's own logic against
@@ -965,10 +954,10 @@ load on clk_axil                 the timing model's s_axil_* arcs hold for     r
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
 3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.58 Mpixel/s
-at 1:1 with a frame-store read latency of 8 cycles (run 84). Beyond 16
+at 1:1 with a frame-store read latency of 8 cycles (run 95). Beyond 16
 cycles a 1:1 raster frame may fall below the video rate, and every pixel
 stays correct. The budgeted workload of about 7 subsamples a pixel hits in
-the caches and reaches 76.19 Mpixel/s (run 84).
+the caches and reaches 76.19 Mpixel/s (run 95).
 
 The specification plans each level at its synthesized size
 (doc/specification.rst, "Planned size"). The block's size is set by its
@@ -992,29 +981,28 @@ Regenerating the tables
 The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
 parasitics of both levels, after ``make signoff``. The views, the sign-off
-output and the database of the ECO'd top lie in BUILD/eco/handoff,
-BUILD/signoff/ornel_pf_eco and BUILD/eco/ornel_pf, and its constraints in
-BUILD/eco/src/constraints/ornel_pf. The tables above were rebuilt from the
-build of runs 83 to 85. Each command prints reStructuredText tables.
+output and the top's database lie in BUILD/handoff, BUILD/signoff/ornel_pf
+and BUILD/ornel_pf. The tables above were rebuilt from the build of runs 94
+to 96. Each command prints reStructuredText tables.
 
 ::
 
-   python3 scripts/integration_tables.py pins BUILD/eco/handoff/ornel_pf/ornel_pf.lef
-   python3 scripts/integration_tables.py taps BUILD/eco/handoff/ornel_pf/ornel_pf.lef \
-       BUILD/signoff/ornel_pf_eco
-   python3 scripts/integration_tables.py chains BUILD/eco/handoff/ornel_lane/ornel_lane.stil \
-       BUILD/eco/handoff/ornel_pf/ornel_pf.stil
-   python3 scripts/integration_tables.py references BUILD/eco/handoff/ornel_pf/ornel_pf_*.sdc
+   python3 scripts/integration_tables.py pins BUILD/handoff/ornel_pf/ornel_pf.lef
+   python3 scripts/integration_tables.py taps BUILD/handoff/ornel_pf/ornel_pf.lef \
+       BUILD/signoff/ornel_pf
+   python3 scripts/integration_tables.py chains BUILD/handoff/ornel_lane/ornel_lane.stil \
+       BUILD/handoff/ornel_pf/ornel_pf.stil
+   python3 scripts/integration_tables.py references BUILD/handoff/ornel_pf/ornel_pf_*.sdc
 
 The clock tables need one timing session per mode and corner. For each MODE
 (func, capture, shift) and CORNER (slow, typical, fast)::
 
-   env DESIGN=ornel_pf NETLIST=BUILD/eco/ornel_pf/6_final.v SPEF=BUILD/eco/ornel_pf/parasitics \
+   env DESIGN=ornel_pf NETLIST=BUILD/ornel_pf/6_final.v SPEF=BUILD/ornel_pf/parasitics \
        LANE_NETLIST=BUILD/ornel_lane/6_final.v LANE_SPEF=BUILD/ornel_lane/parasitics \
-       SDC_DIR=BUILD/eco/src/constraints/ornel_pf MODES=MODE CORNERS=CORNER \
+       SDC_DIR=constraints/ornel_pf MODES=MODE CORNERS=CORNER \
        WORK_DIR=BUILD/integration/MODE_CORNER \
        sta -no_init -exit scripts/integration_clocks.tcl > BUILD/integration/clocks_MODE_CORNER.log
-   python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf_eco/report.json \
+   python3 scripts/integration_tables.py clocks BUILD/signoff/ornel_pf/report.json \
        BUILD/integration/clocks_*.log
 
 Each session takes about a minute and a half and 1.2 GB.

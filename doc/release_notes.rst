@@ -1,6 +1,86 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Ornel-PF is commit 410ec18. It lays the top out again from the release 1.4 sources, which
+now hold the RTL, constraint and testbench patches of release 1.4, with one change of its reset logic: the
+video and AXI resets act at clock edges, so that no reset assertion changes a register it does not clear
+between edges. The lane is the lane of release 1.3, rebuilt to the same database. The files of the
+release 1.4 ECO stay in the tree and run at commit c966f8d (``eco/README.rst``).
+
+``make signoff`` on a clean checkout of commit 410ec18, with an empty build folder and 8 threads, gave
+``SIGNOFF PASS ornel_lane`` and ``SIGNOFF PASS ornel_pf``, with every project check passing, the reset
+sweeps passing on the final netlists with their delays, and the hand-off views written and read back
+(runs 94 to 96, ``runs/r27_reset_assertion.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+=====================================  ================================================================
+Change                                 Reason and gain
+=====================================  ================================================================
+video reset (rtl/top/ornel_pf.sv)      rst_vid_n passes a two-flop synchronizer into clk_vid, so the
+                                       egress's clear acts just after the second or third clk_vid edge
+                                       and vid_valid falls with it; the kept read pointer can no longer
+                                       take a mixture of its old and incremented bits (review R47)
+AXI reset (rtl/top/ornel_pf.sv,        rst_axil_n passes a two-flop synchronizer on clk_core and changes
+ornel_registers.sv)                    the registers' clear only at clk_core edges at which clk_axil
+                                       falls, and only asserts while clk_axil is stopped; the port closes
+                                       at the assertion and opens one edge after the clear lifts, so the
+                                       core sees each control value go from old to reset at one clk_axil
+                                       edge (R48, R49)
+capture constraints                    rst_core_n's exception gives the reason of the sign-off
+                                       configuration, that it changes only while clk_test is stopped
+                                       (R53)
+reset-crossing check                   ``make reset-crossings`` lists every register whose next state a
+                                       reset's assertion can change between edges while the reset does
+                                       not clear it, against a list of 468 with their reasons
+reset sweeps                           ``make reset-sweep`` drops each reset at offsets 5 ps apart
+                                       across a clock edge on the final netlists with their delays and
+                                       timing checks; both sweeps fail on the release 1.4 databases
+                                       (run 92) and pass on release 1.5 (run 96)
+layout of the top                      laid out again; the reserves of the global route are 0.25 on
+                                       Metal2 and Metal3 and 0.1 on Metal4, and the link hold repair
+                                       takes five rounds, port paths and a 0.2 ns margin at the reorder
+                                       memories' pins
+documents                              the specification, interface and integration notes state when
+                                       each reset acts, the minimum length of rst_vid_n, and that inputs
+                                       must meet their timing while a reset asserts; corrected statements
+                                       on resets, the underrun clear, STATUS.busy, clk_axil after a core
+                                       reset, clk_vid, tile requests and the scan procedure
+=====================================  ================================================================
+
+Figures
+~~~~~~~
+
+=========================================  =====================  =====================
+Figure                                     Release 1.4            Release 1.5
+=========================================  =====================  =====================
+top setup, every mode and corner           +0.409 ns (run 84)     +0.495 ns (run 95)
+top hold, every mode and corner            +0.061 ns (run 84)     +0.069 ns (run 95)
+top placed cells                           18,788                 18,404
+top cells in synthesis                     13,478                 13,476
+top hold buffers                           1.16%                  0.60%
+top chains                                 518 to 523             518 to 521
+shift edge separation, slow and fast       7.618 and 9.064 ns     8.332 and 9.304 ns
+top static IR, workload, peak, shift       0.365, 0.524, 0.671%   0.340, 0.505, 0.638%
+top power, workload                        158.8 mW               158.6 mW
+mutants, top, all and control              28/30, 19/20           28/30, 19/20
+bench figures                              as release 1.3         as release 1.3
+=========================================  =====================  =====================
+
+Open
+~~~~
+
+A read of STATUS, ERROR or MBIST accepted at the last clk_axil edge before a core reset stops clk_axil
+returns each bit from before or after the reset (R50), and a read of UNDERRUN in the cycle after a reset or
+a clear sets the count to 0 can mix the old count and 0 (R51); the interface states both. The reset sweeps
+run at the slow corner with the checks of synchronizer first stages and scan data pins removed. Cases R36
+and R44 to R46 of the release 1.4 review stay open. The block holds 108,580 placed cells against the
+estimate of about 76,500.
+
 Release 1.4
 -----------
 

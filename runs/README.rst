@@ -102,6 +102,12 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 89   2c55d54    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
 90   37fff09    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
 91   bb1a0f7    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r26_eco`_
+92   410ec18    ornel_pf   reset sweeps    n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
+93   410ec18    ornel_pf   reset crossings n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
+94   410ec18    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r27_reset_assertion`_
+95   410ec18    ornel_pf   sign-off, whole +0.495    0       +0.069       0          0        350,876 um2  `r27_reset_assertion`_
+96   410ec18    both       own checks      n/a       n/a     n/a          0          n/a      n/a          `r27_reset_assertion`_
+97   410ec18    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -130,6 +136,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r24_release_1_3: r24_release_1_3.rst
 .. _r25_shift_phase: r25_shift_phase.rst
 .. _r26_eco: r26_eco.rst
+.. _r27_reset_assertion: r27_reset_assertion.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -164,6 +171,14 @@ before and after; its top has the final DEF checksum of run 87's build of commit
 landing script on commit 2c55d54, with the ECO bench's planted faults split between the two function
 groups, with nothing else running, and runs 90 and 91 the same on the commits that record the release,
 the second with the two halves of the faults named in ``scripts/eco.mk``.
+
+Runs 92 to 97 are those of release 1.5, the top laid out again with the reset change. Run 92 is the reset
+sweeps of commit 410ec18 on the release 1.4 databases, and run 93 the reset-crossing check of commit
+410ec18 on the release 1.4 sources (commit 30e784a); both fail, as they must. Runs 94 to 96 are the
+release run of commit 410ec18, and run 97 the landing script on it, which failed at the planted fault
+ack_sync_reset that the change makes harmless; run 98 is the landing script on the commit that runs that
+fault as one on which the underrun_clear run must pass, and on the commit that records it. The other
+later commits change documents and records only.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.
