@@ -108,6 +108,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 95   410ec18    ornel_pf   sign-off, whole +0.495    0       +0.069       0          0        350,876 um2  `r27_reset_assertion`_
 96   410ec18    both       own checks      n/a       n/a     n/a          0          n/a      n/a          `r27_reset_assertion`_
 97   410ec18    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
+98   895bc16    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -176,8 +177,8 @@ Runs 92 to 97 are those of release 1.5, the top laid out again with the reset ch
 sweeps of commit 410ec18 on the release 1.4 databases, and run 93 the reset-crossing check of commit
 410ec18 on the release 1.4 sources (commit 30e784a); both fail, as they must. Runs 94 to 96 are the
 release run of commit 410ec18, and run 97 the landing script on it, which failed at the planted fault
-ack_sync_reset that the change makes harmless; run 98 is the landing script on the commit that runs that
-fault as one on which the underrun_clear run must pass, and on the commit that records it. The other
+ack_sync_reset that the change makes harmless; run 98 is the landing script on commit 895bc16, which runs that
+fault as one on which the underrun_clear run must pass and records the release. The other
 later commits change documents and records only.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures

@@ -115,7 +115,9 @@ if the AXI reset cleared it; the fault changes nothing at the ports. It moved to
 the run must pass (``make clear-faults-equivalent``), and the landing script was run again on the commit
 that records this.
 
-Run 98 is the landing script on the commit that records the release, with nothing else running.
+Run 98, the landing script on commit 895bc16 with an empty HOME on a clean clone and nothing else running,
+passed in 16.2 minutes: the top's function checks with half of the caught faults took 972 s, the lane's
+with the other half and the equivalent fault 905 s, the unit group 579 s and the layout group 607 s.
 
 Not checked
 -----------
