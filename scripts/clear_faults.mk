@@ -82,7 +82,8 @@ clear-faults-first: $(addprefix clear-fault-,$(CLEAR_FAULTS_FIRST))
 
 clear-faults-second: $(addprefix clear-fault-,$(CLEAR_FAULTS_SECOND))
 
-$(CLEAR_FAULT_TARGETS): clear-fault-%:
+# the edited copy of the fault's source in the bench, built and run with the fault's run, log in run.log
+define clear_fault_run
 	rm -rf $(CLEAR_FAULT_DIR)/$* && mkdir -p $(CLEAR_FAULT_DIR)/$*
 	sed '$($*_EDIT)' $($*_FILE) > $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE))
 	test "$$(diff $($*_FILE) $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
@@ -92,6 +93,10 @@ $(CLEAR_FAULT_TARGETS): clear-fault-%:
 	  -Mdir $(CLEAR_FAULT_DIR)/$*/obj -f $(CLEAR_FAULT_DIR)/$*/bench.f > $(CLEAR_FAULT_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(CLEAR_FAULT_DIR)/$*/build.log; exit 1; }
 	$(CLEAR_FAULT_DIR)/$*/obj/Vornel_tb $($*_RUN) > $(CLEAR_FAULT_DIR)/$*/run.log 2>&1 || true
+endef
+
+$(CLEAR_FAULT_TARGETS): clear-fault-%:
+	$(clear_fault_run)
 	if grep -qx 'BENCH PASS' $(CLEAR_FAULT_DIR)/$*/run.log; then echo "run $($*_RUN) passed the planted fault $*"; exit 1; fi
 	echo '$($*_MESSAGES)' | tr ';' '\n' | while read -r message; do \
 	  grep -m 2 -F "$$message" $(CLEAR_FAULT_DIR)/$*/run.log || { echo "planted fault $*: no message '$$message'"; exit 1; }; \
@@ -110,22 +115,13 @@ CLEAR_FAULTS_EQUIVALENT = ack_sync_reset
 ack_sync_reset_FILE = rtl/top/ornel_registers.sv
 ack_sync_reset_EDIT = /u_clear_ack_sync/,/rst_n/s/\.rst_n(1'\''b1)/.rst_n(rst_n)/
 ack_sync_reset_RUN = +test=underrun_clear
-ack_sync_reset_MESSAGES = clear after the AXI reset, acknowledge held, clk_vid 100.000 ns
 
 .PHONY: clear-faults-equivalent $(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT))
 
 clear-faults-equivalent: $(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT))
 
 $(addprefix clear-equivalent-,$(CLEAR_FAULTS_EQUIVALENT)): clear-equivalent-%:
-	rm -rf $(CLEAR_FAULT_DIR)/$* && mkdir -p $(CLEAR_FAULT_DIR)/$*
-	sed '$($*_EDIT)' $($*_FILE) > $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE))
-	test "$$(diff $($*_FILE) $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
-	grep -vx '$($*_FILE)' tests/cases/mbist_fault.f > $(CLEAR_FAULT_DIR)/$*/bench.f
-	echo $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) >> $(CLEAR_FAULT_DIR)/$*/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(CLEAR_FAULT_DIR)/$*/obj -f $(CLEAR_FAULT_DIR)/$*/bench.f > $(CLEAR_FAULT_DIR)/$*/build.log 2>&1 \
-	  || { tail -20 $(CLEAR_FAULT_DIR)/$*/build.log; exit 1; }
-	$(CLEAR_FAULT_DIR)/$*/obj/Vornel_tb $($*_RUN) > $(CLEAR_FAULT_DIR)/$*/run.log 2>&1 || true
+	$(clear_fault_run)
 	grep -qx 'BENCH PASS' $(CLEAR_FAULT_DIR)/$*/run.log && ! grep -q 'BENCH FAIL' $(CLEAR_FAULT_DIR)/$*/run.log \
 	  || { grep -m 3 'BENCH FAIL' $(CLEAR_FAULT_DIR)/$*/run.log; echo "fault $* changes the run $($*_RUN)"; exit 1; }
 	echo "fault $*: run $($*_RUN) passes on it, as it must"
