@@ -367,10 +367,10 @@ Requests that meet
 First cycle after a reset
 -------------------------
 
-A reset's release passes a two-stage synchronizer in its own domain. Until
-then the domain's ports stay as in reset. A master may hold a transfer at the
-port from the first cycle after the release, and it is accepted as soon as
-the port's ready rises.
+A reset's release passes a two-stage synchronizer, that of rst_axil_n on
+clk_core. Until then the domain's ports stay as in reset. A master may hold a
+transfer at the port from the first cycle after the release, and it is
+accepted as soon as the port's ready rises.
 
 =========== =====================================================================
 Reset       Ports after the release

@@ -521,18 +521,20 @@ A reset of one domain alone changes a clear in flight as follows.
 ========== ===================================================================
 Reset      Clear in flight
 ========== ===================================================================
-rst_axil_n Clears clear_req_q and clear_pend_q at the first clk_axil edge of the
-           reset. A request that a clk_vid edge has sampled before that edge is
-           carried out. One that no clk_vid edge has sampled is dropped, and one
-           sampled only within the synchronizer's resolution window of that edge
-           may go either way. A clear waiting behind another is dropped. No clear
-           is raised by the reset, because the egress acts only on a rising
-           request. The acknowledge of a clear that was carried out can still
-           rise for up to 3 clk_vid and 3 clk_axil periods (85 ns) after that
-           edge, and a new request raised in that time could be taken as
-           acknowledged and dropped. The reset's minimum of four clk_axil cycles
-           low, the two-edge release and the write itself put the first new
-           request at least eight clk_axil cycles (120 ns) after that edge.
+rst_axil_n Clears clear_req_q and clear_pend_q at the clk_axil edge at which
+           the registers' clear acts, the second or third after the assertion.
+           A request that a clk_vid edge has sampled before that edge is
+           carried out. One that no clk_vid edge has sampled is dropped, and
+           one sampled only within the synchronizer's resolution window of
+           that edge may go either way. A clear waiting behind another is
+           dropped. No clear is raised by the reset, because the egress acts
+           only on a rising request. The acknowledge of a clear that was
+           carried out can still rise for up to 3 clk_vid and 3 clk_axil
+           periods (85 ns) after that edge, and a new request raised in that
+           time could be taken as acknowledged and dropped. The reset's
+           minimum of four clk_axil cycles low, the two-edge release and the
+           write itself put the first new request at least six clk_axil cycles
+           (90 ns) after that edge.
 rst_vid_n  Clears the count, u_clear_sync and clear_ack_q. The count stays 0
            until the first transferred pixel with sof, so the clear has had its
            effect. A request still high after the release is acted on again
