@@ -81,6 +81,11 @@ check-floorplan-chain-fault: $(TOP_RESULTS)/$(TOP_FLOORPLAN_STAGE).odb
 	grep -q '^FAIL .* scan links from clk_axil to clk_vid' $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log
 	grep -q '^FAIL 1 chains end on a synchronizer' $(TOP_RESULTS)/logs/check_floorplan_chain_fault.log
 
+# $(call build_bench,FILE_LIST,DIR[,OPTIONS]): the testbench's program DIR/obj/Vornel_tb, built as the
+# sign-off command builds it, log in DIR/build.log
+build_bench = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb $(3) \
+  -Mdir $(2)/obj -f $(1) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
 # memory test against a stuck bit in one memory of each kind; the bench checks the flags it expects
 MBIST_FAULT_DIR = $(BUILD)/bench/mbist_fault
 MBIST_FAULTS = g_bank[1] u_reorder g_lane[2]
@@ -89,12 +94,10 @@ MBIST_FAULTS = g_bank[1] u_reorder g_lane[2]
 
 bench-mbist-fault:
 	mkdir -p $(MBIST_FAULT_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(MBIST_FAULT_DIR) -f tests/cases/mbist_fault.f > $(MBIST_FAULT_DIR)/build.log 2>&1 \
-	  || { tail -20 $(MBIST_FAULT_DIR)/build.log; exit 1; }
+	$(call build_bench,tests/cases/mbist_fault.f,$(MBIST_FAULT_DIR))
 	for fault in $(MBIST_FAULTS); do \
 	  log=$(MBIST_FAULT_DIR)/run_$$(echo $$fault | tr -c 'a-z0-9_\n' '_').log; \
-	  $(MBIST_FAULT_DIR)/Vornel_tb +test=mbist_fault "+sram_fault=$$fault" > $$log 2>&1 || exit 1; \
+	  $(MBIST_FAULT_DIR)/obj/Vornel_tb +test=mbist_fault "+sram_fault=$$fault" > $$log 2>&1 || exit 1; \
 	  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; exit 1; }; \
 	  echo "stuck bit in $$fault: caught"; \
 	done
@@ -127,9 +130,7 @@ $(BENCH_FAULT_TARGETS): bench-fault-%:
 	sed '$($*_EDIT)' $($*_FILE) > $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE))
 	test "$$(diff $($*_FILE) $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
 	{ cat tests/cases/mbist_fault.f; echo $(BENCH_FAULT_DIR)/$*/$(notdir $($*_FILE)); } > $(BENCH_FAULT_DIR)/$*/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(BENCH_FAULT_DIR)/$*/obj -f $(BENCH_FAULT_DIR)/$*/bench.f > $(BENCH_FAULT_DIR)/$*/build.log 2>&1 \
-	  || { tail -20 $(BENCH_FAULT_DIR)/$*/build.log; exit 1; }
+	$(call build_bench,$(BENCH_FAULT_DIR)/$*/bench.f,$(BENCH_FAULT_DIR)/$*)
 	$(BENCH_FAULT_DIR)/$*/obj/Vornel_tb +test=$($*_RUN) > $(BENCH_FAULT_DIR)/$*/run.log 2>&1 || true
 	if grep -qx 'BENCH PASS' $(BENCH_FAULT_DIR)/$*/run.log; then echo "run $($*_RUN) passed the planted fault $*"; exit 1; fi
 	grep -q '$($*_MESSAGE)' $(BENCH_FAULT_DIR)/$*/run.log
@@ -146,9 +147,7 @@ RESULT_PATH_DIR = $(BUILD)/bench/result_path
 bench-result-path:
 	mkdir -p $(RESULT_PATH_DIR)
 	{ cat tests/cases/mbist_fault.f; echo tests/cases/result_path_probe.sv; } > $(RESULT_PATH_DIR)/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(RESULT_PATH_DIR)/obj -f $(RESULT_PATH_DIR)/bench.f > $(RESULT_PATH_DIR)/build.log 2>&1 \
-	  || { tail -20 $(RESULT_PATH_DIR)/build.log; exit 1; }
+	$(call build_bench,$(RESULT_PATH_DIR)/bench.f,$(RESULT_PATH_DIR))
 	$(RESULT_PATH_DIR)/obj/Vornel_tb +test=bank_bursts > $(RESULT_PATH_DIR)/run.log 2>&1 || { tail -5 $(RESULT_PATH_DIR)/run.log; exit 1; }
 	grep -qx 'BENCH PASS' $(RESULT_PATH_DIR)/run.log && ! grep -q 'BENCH FAIL' $(RESULT_PATH_DIR)/run.log
 	grep '^PROBE' $(RESULT_PATH_DIR)/run.log

@@ -89,9 +89,7 @@ define clear_fault_run
 	test "$$(diff $($*_FILE) $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) | grep -c '^>')" -eq 1
 	grep -vx '$($*_FILE)' tests/cases/mbist_fault.f > $(CLEAR_FAULT_DIR)/$*/bench.f
 	echo $(CLEAR_FAULT_DIR)/$*/$(notdir $($*_FILE)) >> $(CLEAR_FAULT_DIR)/$*/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  -Mdir $(CLEAR_FAULT_DIR)/$*/obj -f $(CLEAR_FAULT_DIR)/$*/bench.f > $(CLEAR_FAULT_DIR)/$*/build.log 2>&1 \
-	  || { tail -20 $(CLEAR_FAULT_DIR)/$*/build.log; exit 1; }
+	$(call build_bench,$(CLEAR_FAULT_DIR)/$*/bench.f,$(CLEAR_FAULT_DIR)/$*)
 	$(CLEAR_FAULT_DIR)/$*/obj/Vornel_tb $($*_RUN) > $(CLEAR_FAULT_DIR)/$*/run.log 2>&1 || true
 endef
 

@@ -112,9 +112,7 @@ RESET_SWEEP_RTL_DIR = $(RESET_SWEEP_DIR)/rtl
 reset-sweep-rtl:
 	rm -rf $(RESET_SWEEP_RTL_DIR) && mkdir -p $(RESET_SWEEP_RTL_DIR)
 	cp tests/cases/reset_sweep_rtl_probes.svh $(RESET_SWEEP_RTL_DIR)/reset_sweep_probes.svh
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module ornel_tb \
-	  +define+RESET_SWEEP_PROBES +incdir+$(RESET_SWEEP_RTL_DIR) -Mdir $(RESET_SWEEP_RTL_DIR)/obj \
-	  -f tests/cases/mbist_fault.f > $(RESET_SWEEP_RTL_DIR)/build.log 2>&1 || { tail -20 $(RESET_SWEEP_RTL_DIR)/build.log; exit 1; }
+	$(call build_bench,tests/cases/mbist_fault.f,$(RESET_SWEEP_RTL_DIR),+define+RESET_SWEEP_PROBES +incdir+$(RESET_SWEEP_RTL_DIR))
 	for run in reset_sweep_video reset_sweep_axil; do \
 	  $(RESET_SWEEP_RTL_DIR)/obj/Vornel_tb +test=$$run > $(RESET_SWEEP_RTL_DIR)/$$run.log 2>&1; \
 	  grep -E '^reset sweep' $(RESET_SWEEP_RTL_DIR)/$$run.log | tail -1; \
