@@ -110,6 +110,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 97   410ec18    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 98   895bc16    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 99   3071aa8    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
+100  d87a390    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -180,8 +181,9 @@ sweeps of commit 410ec18 on the release 1.4 databases, and run 93 the reset-cros
 release run of commit 410ec18, and run 97 the landing script on it, which failed at the planted fault
 ack_sync_reset that the change makes harmless; run 98 is the landing script on commit 895bc16, which runs that
 fault as one on which the underrun_clear run must pass and records the release, and run 99 the landing
-script on commit 3071aa8, which corrects two reset statements of the specification and interface. The
-other later commits change documents and records only.
+script on commit 3071aa8, which corrects two reset statements of the specification and interface, and
+run 100 the same on commit d87a390, whose bench checks build the testbench through one macro. The other
+later commits change documents and records only.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

@@ -103,8 +103,8 @@ parent timing                                 848 slacks, -0.031 ns        848 s
 On the new top the video sweep found two pixels transferred after the fall of rst_vid_n at 969 offsets and
 three at 173, as the interface allows, and no register timing violation outside the removed checks.
 
-Runs 97 to 99: the landing script
----------------------------------
+Runs 97 to 100: the landing script
+----------------------------------
 
 The landing script on commit 410ec18 failed in the lane's group: the planted fault ack_sync_reset of
 release 1.4 passed the underrun_clear run ("run +test=underrun_clear passed the planted fault
@@ -121,6 +121,8 @@ with the other half and the equivalent fault 905 s, the unit group 579 s and the
 
 Run 99, the same on commit 3071aa8 (two sentences of the specification and the interface, no other file),
 passed in 16.9 minutes: 1016 s, 944 s, 593 s and 645 s for the same four groups.
+Run 100, the same on commit d87a390 (the bench checks' five testbench builds made one macro, no change
+of option or check), passed in 15.9 minutes: 950 s, 866 s, 539 s and 590 s.
 
 Not checked
 -----------
