@@ -216,6 +216,10 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are word aligned, so the two low address bits are not decoded"
 
+# the kit's deck misses the TopMetal2 space beside wide lines (TM2.bR), which the project's own deck checks
+[decks]
+own = ["signoff/decks/topmetal2_wide_space.drc"]
+
 # supply taps, two on each of the north, east and west edges of the ring at the third points. They follow
 # the outline in flow/ornel_pf/setup.tcl (1998.08 x 3390 um) and move with it
 [power]
