@@ -220,10 +220,11 @@ reason = "registers are word aligned, so the two low address bits are not decode
 [decks]
 own = ["signoff/decks/topmetal2_wide_space.drc"]
 
-# supply taps, two on each of the north, east and west edges of the ring at the third points. They follow
-# the outline in flow/ornel_pf/setup.tcl (1998.08 x 3390 um) and move with it
+# supply taps, two on each of the north, east and west edges of the ring at the third points, on the
+# centre lines of the rails. They follow the outline and the ring in flow/ornel_pf/setup.tcl (1998.08 x
+# 3390 um, VDD outside from 2 to 17 um, VSS inside from 22 to 37 um) and move with them
 [power]
 # the workload run drives clk_vid at 5 ns unless told the signed-off period
 workload = "test=workload +vid_period_ns=13.468"
-sources.VDD = [["TopMetal2", 666.03, 3375.64], ["TopMetal2", 1332.05, 3375.64], ["TopMetal1", 11.24, 1130.0], ["TopMetal1", 11.24, 2260.0], ["TopMetal1", 1987.0, 1130.0], ["TopMetal1", 1987.0, 2260.0]]
-sources.VSS = [["TopMetal2", 666.03, 3364.64], ["TopMetal2", 1332.05, 3364.64], ["TopMetal1", 22.24, 1130.0], ["TopMetal1", 22.24, 2260.0], ["TopMetal1", 1976.0, 1130.0], ["TopMetal1", 1976.0, 2260.0]]
+sources.VDD = [["TopMetal2", 666.03, 3380.5], ["TopMetal2", 1332.05, 3380.5], ["TopMetal1", 9.5, 1130.0], ["TopMetal1", 9.5, 2260.0], ["TopMetal1", 1988.58, 1130.0], ["TopMetal1", 1988.58, 2260.0]]
+sources.VSS = [["TopMetal2", 666.03, 3360.5], ["TopMetal2", 1332.05, 3360.5], ["TopMetal1", 29.5, 1130.0], ["TopMetal1", 29.5, 2260.0], ["TopMetal1", 1968.58, 1130.0], ["TopMetal1", 1968.58, 2260.0]]

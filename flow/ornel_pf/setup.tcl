@@ -41,11 +41,12 @@ set ports_north {
 
 # power grid
 # The ring fills the 40 um between the die edge and the lanes, because its east and west sides carry the
-# lower third's current down from the taps. Each rail still covers the tap points of its own net in the
-# sign-off configuration, so these three values move only together with them.
+# lower third's current down from the taps. The rails stand 5 um apart, the kit's TopMetal2 space beside
+# a line wider than 5 um over a run longer than 50 um. The tap points of the sign-off configuration lie
+# on the rails' centre lines, so these three values move only together with them.
 set ring_offset 2.0
-set ring_width 16.5
-set ring_spacing 2.5
+set ring_width 15.0
+set ring_spacing 5.0
 set strap_tm2_width 12.0
 set strap_tm2_pitch 40.0
 set strap_tm1_width 8.0
