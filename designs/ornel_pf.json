@@ -85,7 +85,7 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=smoke +then=underrun_clear",
+      "+test=smoke +then=underrun_clear,status_timing",
       "+test=random",
       "+test=workload",
       "+test=peak +then=start_rates,bank_bursts",

@@ -105,7 +105,7 @@ bench-mbist-fault:
 # Planted faults of the testbench's runs. Each edits one line of a copy of one RTL file, and the named run
 # must fail on the copy with the message named here.
 BENCH_FAULT_DIR = $(BUILD)/bench/faults
-BENCH_FAULTS = start_room bank_data
+BENCH_FAULTS = start_room bank_data status_phase
 
 # R27: the tag stage keeps one free output FIFO entry more than its pixels in flight need
 start_room_FILE = rtl/lane/ornel_lane_tags.sv
@@ -118,6 +118,12 @@ bank_data_FILE = rtl/top/ornel_collector.sv
 bank_data_EDIT = s/write_data\[bank\] = head_data\[grant_lane\[bank\]\];/write_data[bank] = head_data[last_grant[bank]];/
 bank_data_RUN = bank_bursts
 bank_data_MESSAGE = pixel [0-9]* ([0-9]x[0-9]): got
+
+# the core status register loads at the clk_core edges at which clk_axil rises
+status_phase_FILE = rtl/top/ornel_pf.sv
+status_phase_EDIT = /status_busy <= 1'\''b0;/,/status_busy <= core_busy;/s/end else if (axil_divided_clock) begin/end else if (!(axil_divided_clock)) begin/
+status_phase_RUN = status_timing
+status_phase_MESSAGE = STATUS reads [0-9a-f]* at -*[0-9]* clk_core edges after the accept
 
 BENCH_FAULT_TARGETS = $(addprefix bench-fault-,$(BENCH_FAULTS))
 

@@ -286,6 +286,7 @@ module ornel_tb;
   int stale_count = 0;
   realtime core_reset_time = 0.0;
   int accepted_count = 0;
+  realtime last_accept_time = 0.0;
   int output_count = 0;
   int subsample_total = 0;
   realtime output_times[$];
@@ -353,6 +354,7 @@ module ornel_tb;
     end
     entry.seq = next_seq;
     entry.accept_time = $realtime;
+    last_accept_time = $realtime;
     expected.push_back(entry);
     next_seq = next_seq + 1'b1;
     accepted_count++;
@@ -1415,6 +1417,69 @@ module ornel_tb;
     axil_write(ADDR_BUDGET, 32'd56);
   endtask
 
+  // STATUS.busy against the accept edge of one pixel. Its fill is held until after the read, so the
+  // pixel stays accepted and not committed from its accept to the read. A read returns busy when its
+  // address transfer ends STATUS_BUSY_EDGES or more clk_core edges after the accept, and 0 before that.
+  // The read ends at a fixed edge and the descriptor's gap moves the accept across both clk_axil phases.
+  localparam int STATUS_BUSY_EDGES = 3;
+  localparam int STATUS_FIRST_OFFSET = -1;
+  localparam int STATUS_LAST_OFFSET = 7;
+
+  task automatic run_status_timing();
+    int reads[int];
+    new_frame(32'h0B80_0000, 16, 8);
+    send(make_desc(16 * 4, 16 * 60, 256, 0, 0, 256, 1'b1, 1'b0));
+    wait_idle();
+
+    for (int gap = 0; gap <= STATUS_LAST_OFFSET - STATUS_FIRST_OFFSET; gap++) begin
+      logic [31:0] data;
+      logic [31:0] want;
+      int accepted_before;
+      int fills_before;
+      int beats_before;
+      int offset;
+      int waited;
+      string phase;
+      accepted_before = accepted_count;
+      fills_before = fill_count;
+      beats_before = beat_count;
+      fs_response_percent = 0;
+      @(negedge clk_axil);
+      @(negedge clk_core);
+      send(make_desc(16 * (8 * gap + 3) + 8, 16 * 27 + 8, 256, 0, 0, 256), gap);
+      repeat (6) @(negedge clk_core);
+      axil_read(ADDR_STATUS, data);
+      wait_accepted(accepted_before + 1);
+      waited = 0;
+      while (fill_count == fills_before && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      offset = $rtoi($floor((read_address_time - last_accept_time) / core_period + 0.5));
+      if (fill_count == fills_before || beat_count != beats_before) begin
+        fail($sformatf("status timing: the pixel of gap %0d was not held on a fill, so its read is not judged", gap));
+      end else begin
+        reads[offset]++;
+        want = 32'(offset >= STATUS_BUSY_EDGES);
+        if (offset % 2 == 0) phase = "rising";
+        else phase = "falling";
+        if (data !== want) begin
+          fail($sformatf("STATUS reads %h at %0d clk_core edges after the accept at a %s clk_axil edge, want %h", data,
+                         offset, phase, want));
+        end
+      end
+      fs_response_percent = 100;
+      wait_idle();
+    end
+
+    for (int offset = STATUS_FIRST_OFFSET; offset <= STATUS_LAST_OFFSET; offset++) begin
+      if (!reads.exists(offset)) fail($sformatf("status timing: no STATUS read at %0d clk_core edges after an accept", offset));
+    end
+    $display("status timing: %0d STATUS reads judged at %0d offsets from %0d to %0d clk_core edges after the accept",
+             reads.sum(), reads.num(), STATUS_FIRST_OFFSET, STATUS_LAST_OFFSET);
+    axil_expect(ADDR_STATUS, 32'h0);
+  endtask
+
   // +then=NAME[,NAME] runs these after the run that +test names
   task automatic run_then();
     string names;
@@ -1432,6 +1497,7 @@ module ornel_tb;
           "start_rates": run_start_rates();
           "bank_bursts": run_bank_bursts();
           "underrun_clear": run_underrun_clear();
+          "status_timing": run_status_timing();
           default: fail($sformatf("no run named %s after +then", name));
         endcase
         name = "";
@@ -3269,6 +3335,7 @@ module ornel_tb;
       "start_rates": run_start_rates();
       "bank_bursts": run_bank_bursts();
       "underrun_clear": run_underrun_clear();
+      "status_timing": run_status_timing();
 `ifdef RESET_SWEEP_PROBES
       "reset_sweep_video": run_reset_sweep_video();
       "reset_sweep_axil": run_reset_sweep_axil();
