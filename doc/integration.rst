@@ -9,14 +9,28 @@ processor. The ports are specified in the interface specification
 (doc/interface.rst), and the hand-off views are the GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels.
 
-Figures come from the signed-off runs of release 1.5 on commit 410ec18
-(runs/README.rst): run 94 for the lane, run 95 for the top and run 96
+Figures come from the signed-off runs of release 1.6 on commit 3cc9381
+(runs/README.rst): run 103 for the lane, run 104 for the top and run 105
 for the project's own checks and the hand-off views. A figure from another
 source names it. Each figure is given in one place only. The tables of pins,
 supply taps, clock arrival, reference registers and scan chains are
 generated from the build of these runs by scripts/integration_tables.py and
 scripts/integration_clocks.tcl, as described under "Regenerating the
 tables".
+
+Changes in release 1.6
+======================
+
+Release 1.6 lays the top out again with a supply ring of two 15 um rails
+5 um apart, in place of 16.5 um rails 2.5 um apart, which broke the kit's
+TopMetal2 space beside wide lines (TM2.bR). The ring still fills 2 to 37 um
+from the die edge. The twelve supply pins are 15 x 15 um on the rails'
+centre lines, 9.5 um (VDD) and 29.5 um (VSS) from the die edge (table under
+"Supply"), so a parent's supply wires must move with them. The outline, the
+port list, the signal pins, the registers and the lane are those of release
+1.5. The netlist, SPEF, GDS, Liberty, LEF and STIL of the top change with the
+new layout, and the tables of this document are generated from the build of
+runs 103 to 105.
 
 Changes in release 1.5
 ======================
@@ -40,8 +54,7 @@ the registers are those of release 1.4. The resets behave as follows
 
 A parent needs no new constraint. The hand-off views of release 1.5 come
 from ``make handoff``: the netlist, SPEF, GDS, Liberty and STIL change with
-the new layout. The tables of this document are generated from the build of
-runs 94 to 96.
+the new layout.
 
 Changes in release 1.3
 ======================
@@ -120,7 +133,7 @@ pins.
 Every signal pin is a 0.2 x 1.0 um rectangle on Metal4 that touches the die
 edge. The pins of one edge are spread evenly over their stretch of it, bit 0
 of each bus first from the west. Positions are the pin centres along the
-edge (x), read from the abstract of run 96 (the same as release 1.3's).
+edge (x), read from the abstract of run 105 (the same as release 1.3's).
 
 South edge, 299 pins at a pitch of about 1.68 um, between the reorder SRAMs:
 
@@ -209,15 +222,15 @@ Supply
 ======
 
 VDD and VSS enter the block only at its supply ring, through twelve pins of
-16.5 x 16.5 um, two per net on each of the north, west and east sides at
+15 x 15 um, two per net on each of the north, west and east sides at
 their third points. The pins lie inside the outline under the abstract's
 blockage and do not reach the die edge, so the parent must draw its supply
 wires onto them in the pins' own layer, TopMetal2 from the north and
 TopMetal1 from the west and east, because no layer above is free.
 
 The current of each pin is the sum over the grid resistors that leave it in
-sign-off's static IR solution of the top at the workload power of run 95
-(158.63 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+sign-off's static IR solution of the top at the workload power of run 104
+(157.82 mW, from the ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 files of the sign-off output). The lower west and east pins carry the most,
 because the lanes' lower halves draw their current along the ring's west and
 east sides.
@@ -225,24 +238,24 @@ east sides.
 === ========= ===== ======== ======== ============= ============
 Net Layer     Edge  x (um)   y (um)   Size (um)     Current (mA)
 === ========= ===== ======== ======== ============= ============
-VDD TopMetal2 north 666.03   3,379.75 16.50 x 16.50 7.45
-VDD TopMetal2 north 1,332.05 3,379.75 16.50 x 16.50 8.40
-VDD TopMetal1 west  10.25    1,130.00 16.50 x 16.50 33.06
-VDD TopMetal1 west  10.25    2,260.00 16.50 x 16.50 25.08
-VDD TopMetal1 east  1,987.83 1,130.00 16.50 x 16.50 33.11
-VDD TopMetal1 east  1,987.83 2,260.00 16.50 x 16.50 25.08
-VDD total                                           132.19
-VSS TopMetal2 north 666.03   3,360.75 16.50 x 16.50 8.09
-VSS TopMetal2 north 1,332.05 3,360.75 16.50 x 16.50 7.89
-VSS TopMetal1 west  29.25    1,130.00 16.50 x 16.50 32.35
-VSS TopMetal1 west  29.25    2,260.00 16.50 x 16.50 25.81
-VSS TopMetal1 east  1,968.83 1,130.00 16.50 x 16.50 32.29
-VSS TopMetal1 east  1,968.83 2,260.00 16.50 x 16.50 25.76
-VSS total                                           132.19
+VDD TopMetal2 north 666.03   3,380.50 15.00 x 15.00 7.54
+VDD TopMetal2 north 1,332.05 3,380.50 15.00 x 15.00 8.44
+VDD TopMetal1 west  9.50     1,130.00 15.00 x 15.00 31.34
+VDD TopMetal1 west  9.50     2,260.00 15.00 x 15.00 26.44
+VDD TopMetal1 east  1,988.58 1,130.00 15.00 x 15.00 31.34
+VDD TopMetal1 east  1,988.58 2,260.00 15.00 x 15.00 26.42
+VDD total                                           131.53
+VSS TopMetal2 north 666.03   3,360.50 15.00 x 15.00 8.69
+VSS TopMetal2 north 1,332.05 3,360.50 15.00 x 15.00 8.37
+VSS TopMetal1 west  29.50    1,130.00 15.00 x 15.00 34.30
+VSS TopMetal1 west  29.50    2,260.00 15.00 x 15.00 23.00
+VSS TopMetal1 east  1,968.58 1,130.00 15.00 x 15.00 34.15
+VSS TopMetal1 east  1,968.58 2,260.00 15.00 x 15.00 23.01
+VSS total                                           131.53
 === ========= ===== ======== ======== ============= ============
 
 Under the project's own peak load, 1.25 times the testbench's peak run
-(181 mW, run 96), each net carries 151 mA. With the same split the lower
+(180 mW, run 105), each net carries 150 mA. With the same split the lower
 west and east pins would carry about 38 mA each. The split at that load was
 not solved.
 
@@ -252,7 +265,7 @@ Grid
 =================== =========================== ========== ====================
 Element             Layer                       Width (um) Pitch (um)
 =================== =========================== ========== ====================
-ring, each net      TopMetal2 (north, south),   16.5       2.5 apart
+ring, each net      TopMetal2 (north, south),   15         5 apart
                     TopMetal1 (west, east)
 straps across the   TopMetal2                   12         40
 die
@@ -264,8 +277,8 @@ reorder SRAMs
 cell rails          Metal1                      0.44       3.78
 =================== =========================== ========== ====================
 
-VDD is the outer ring, 2 to 18.5 um from the die edge, and VSS the inner one,
-21 to 37.5 um from it. The TopMetal2 straps of both nets cover about 60% of
+VDD is the outer ring, 2 to 17 um from the die edge, and VSS the inner one,
+22 to 37 um from it. The TopMetal2 straps of both nets cover about 60% of
 the die and join the lanes' TopMetal1 supply pins. Each cell rail reaches a
 TopMetal1 strap through a via stack of at most four cuts across the strap,
 which leaves the routing tracks under the rest of the strap free on Metal2
@@ -282,18 +295,18 @@ the supply pins. The drops of the two levels add.
 =========================== ============= =============== =============== =====
 Load                        Level         VDD             VSS             Run
 =========================== ============= =============== =============== =====
-workload, sign-off          ornel_lane    0.194%          0.181%          94
-workload, sign-off          ornel_pf      0.339%          0.337%          95
-1.25 x peak, own check      ornel_lane    0.437%          0.405%          96
-1.25 x peak, own check      ornel_pf      0.505%          0.450%          96
-1.25 x peak, own check      levels summed 0.942%          0.855%          96
-shift load, own check       ornel_lane    0.229%          0.202%          96
-shift load, own check       ornel_pf      0.638%          0.629%          96
-shift load, own check       levels summed 0.867%          0.831%          96
+workload, sign-off          ornel_lane    0.194%          0.181%          103
+workload, sign-off          ornel_pf      0.406%          0.312%          104
+1.25 x peak, own check      ornel_lane    0.437%          0.405%          105
+1.25 x peak, own check      ornel_pf      0.545%          0.416%          105
+1.25 x peak, own check      levels summed 0.982%          0.821%          105
+shift load, own check       ornel_lane    0.229%          0.202%          105
+shift load, own check       ornel_pf      0.716%          0.608%          105
+shift load, own check       levels summed 0.945%          0.810%          105
 =========================== ============= =============== =============== =====
 
-The workload power is 158.63 mW for the block with its lanes and 34.31 mW
-for one lane (runs 95 and 94), at the signed-off clock periods.
+The workload power is 157.82 mW for the block with its lanes and 34.31 mW
+for one lane (runs 104 and 103), at the signed-off clock periods.
 
 Clocks
 ======
@@ -335,9 +348,9 @@ top phase. It was timed with the clock arrivals under "Insertion delay".
 ======= ============ ============ ============ ============
 Mode    Clock        Slow (ns)    Typical (ns) Fast (ns)
 ======= ============ ============ ============ ============
-func    clk_axil_out 2.11 to 2.35 1.34 to 1.50 0.92 to 1.01
-capture clk_axil_out 2.47 to 2.76 1.57 to 1.75 1.07 to 1.19
-shift   clk_axil_out 2.66 to 2.97 1.68 to 1.87 1.14 to 1.26
+func    clk_axil_out 2.35 to 2.61 1.47 to 1.63 0.96 to 1.07
+capture clk_axil_out 2.50 to 2.80 1.56 to 1.74 1.03 to 1.14
+shift   clk_axil_out 2.50 to 2.79 1.55 to 1.73 1.03 to 1.14
 ======= ============ ============ ============ ============
 
 Each Liberty view of the top carries the forwarded clock. Its clk_axil pin
@@ -393,42 +406,42 @@ The table gives the earliest and the latest clock arrival at the register
 clock pins of the flat design (the top's netlist with the lane netlist in
 each lane, the memories left out), counted from the clock's edge at its
 input pin. The shift phases are counted from their own edges. The figure in
-brackets is sign-off's mean arrival at the top's own registers (run 95),
-from which the port budgets count. The flat design is that of runs 94 and
-95, timed by scripts/integration_clocks.tcl with the parasitics of each
+brackets is sign-off's mean arrival at the top's own registers (run 104),
+from which the port budgets count. The flat design is that of runs 103 and
+104, timed by scripts/integration_clocks.tcl with the parasitics of each
 corner and the platform's cell Liberty. At the slow and fast corners the
-ranges equal those of the flat timing of run 96.
+ranges equal those of the flat timing of run 105.
 
 ======= =============== ===== =================== =================== ===================
 Mode    Clock           Sinks Slow (ns)           Typical (ns)        Fast (ns)
 ======= =============== ===== =================== =================== ===================
-func    clk_core        16099 1.19 to 3.08 (2.77) 0.76 to 1.91 (1.76) 0.52 to 1.29 (1.19)
-func    clk_axil        177   2.86 to 3.21 (3.04) 1.80 to 2.02 (1.91) 1.20 to 1.34 (1.27)
-func    clk_vid         316   1.74 to 2.16 (1.94) 1.11 to 1.37 (1.23) 0.75 to 0.93 (0.84)
-func    clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
-capture clk_test        16597 1.35 to 3.17 (2.94) 0.86 to 2.03 (1.87) 0.59 to 1.38 (1.26)
-shift   clk_test        5     2.75 to 3.04 (2.90) 1.73 to 1.91 (1.82) 1.16 to 1.28 (1.22)
-shift   clk_shift_top   3192  4.05 to 6.16 (5.78) 2.48 to 3.81 (3.57) 1.60 to 2.50 (2.33)
-shift   clk_shift_lane0 3350  3.77 to 4.41 (4.19) 2.35 to 2.72 (2.58) 1.56 to 1.80 (1.69)
-shift   clk_shift_lane1 3350  3.70 to 4.32 (4.05) 2.27 to 2.64 (2.46) 1.48 to 1.71 (1.58)
-shift   clk_shift_lane2 3350  2.60 to 3.15 (2.98) 1.65 to 1.96 (1.86) 1.13 to 1.32 (1.24)
-shift   clk_shift_lane3 3350  2.58 to 3.07 (2.89) 1.65 to 1.94 (1.81) 1.12 to 1.32 (1.21)
+func    clk_core        16102 1.00 to 2.95 (2.70) 0.63 to 1.83 (1.69) 0.42 to 1.21 (1.13)
+func    clk_axil        177   2.68 to 3.02 (2.85) 1.67 to 1.89 (1.78) 1.10 to 1.25 (1.18)
+func    clk_vid         316   1.84 to 2.18 (2.00) 1.16 to 1.38 (1.26) 0.77 to 0.91 (0.84)
+func    clk_test        5     2.64 to 2.94 (2.79) 1.66 to 1.85 (1.75) 1.11 to 1.24 (1.17)
+capture clk_test        16600 1.16 to 3.11 (2.87) 0.72 to 1.94 (1.79) 0.48 to 1.29 (1.19)
+shift   clk_test        5     2.64 to 2.94 (2.79) 1.66 to 1.85 (1.75) 1.11 to 1.24 (1.17)
+shift   clk_shift_top   3195  1.15 to 3.37 (2.90) 0.71 to 2.09 (1.81) 0.48 to 1.39 (1.21)
+shift   clk_shift_lane0 3350  3.97 to 4.62 (4.39) 2.44 to 2.83 (2.67) 1.60 to 1.85 (1.73)
+shift   clk_shift_lane1 3350  3.48 to 4.07 (3.85) 2.13 to 2.48 (2.33) 1.38 to 1.61 (1.50)
+shift   clk_shift_lane2 3350  2.52 to 3.00 (2.80) 1.58 to 1.88 (1.73) 1.07 to 1.25 (1.15)
+shift   clk_shift_lane3 3350  2.60 to 3.10 (2.95) 1.64 to 1.93 (1.82) 1.10 to 1.29 (1.21)
 ======= =============== ===== =================== =================== ===================
 
-mbist has the func trees. In the hand-off SDC of run 96 each port budget
+mbist has the func trees. In the hand-off SDC of run 105 each port budget
 counts from the clock pin of one register near the mean arrival, found on
-the final database of run 95:
+the final database of run 104:
 
 ======= ============= ===========================================================
 Mode    Clock         Reference pin
 ======= ============= ===========================================================
-func    clk_core      ``u_collector.g_lane[0].g_entry[1].data_q[31]$_DFF_P_/CLK``
-func    clk_vid       ``u_egress.g_entry[2].pixel_q[29]$_DFF_P_/CLK``
-mbist   clk_core      ``u_scheduler.u_ingress.seq_count[2]$_DFF_PN0_/CLK``
-mbist   clk_vid       ``u_egress.g_entry[1].pixel_q[5]$_DFF_P_/CLK``
-mbist   clk_axil      ``u_registers.w_data_q[0]$_DFFE_PP_/CLK``
-capture clk_test      ``u_fill_arbiter.fill_data[81]$_DFF_P_/CLK``
-shift   clk_shift_top ``u_scheduler.u_ingress.hold_u[1]$_DFF_P_/CLK``
+func    clk_core      ``u_collector.g_lane[2].g_entry[3].seq_q[7]$_DFF_P_/CLK``
+func    clk_vid       ``u_egress.fetch_valid[1]$_DFF_PN0_/CLK``
+mbist   clk_core      ``u_collector.g_lane[0].g_entry[0].data_q[16]$_DFF_P_/CLK``
+mbist   clk_vid       ``u_egress.fetch_valid[1]$_DFF_PN0_/CLK``
+mbist   clk_axil      ``u_registers.u_underrun_sync.sync_meta[7]$_DFF_P_/CLK``
+capture clk_test      ``u_reorder.g_bank[0].u_sram.a_capture[20]$_DFF_P_/CLK``
+shift   clk_shift_top ``u_fill_arbiter.order_key[7][11]$_DFFE_PP_/CLK``
 ======= ============= ===========================================================
 
 The parent should therefore balance its clock tree so that the neighbours'
@@ -547,9 +560,9 @@ Every flop is on a chain except the five flops of the phase generator's ring
 counter and the clk_axil divider. The top has 4 * LANE_CHAINS (32) chains
 from scan_in to scan_out. Chain k * 8 + c runs through chain c of lane k and
 then through a segment of 99 to 104 top flops, as the flow's chain report
-counts them. The lengths below are those of the STIL files of run 96,
-traced from the final netlists of runs 94 and 95, and are exact. The
-floorplan check of run 96 gives the top's chains as 518 to 521 flops, because it adds the longest lane chain (419) to every
+counts them. The lengths below are those of the STIL files of run 105,
+traced from the final netlists of runs 103 and 104, and are exact. The
+floorplan check of run 105 gives the top's chains as 518 to 521 flops, because it adds the longest lane chain (419) to every
 top segment, so its figures bound the lengths from above.
 
 ========== ====== ========== ===== ======== ============
@@ -576,8 +589,8 @@ clk_shift_lane3 lane 3, and its reset synchronizer  40           45
 
 Every flop's shift edge must stay at least 7 ns from the edges of the other
 phases. Each corner is timed on its own parasitics. The smallest separation
-measured is 8.332 ns, between the top phase and lane 3 at the slow corner,
-and 9.304 ns at the fast corner (run 96).
+measured is 8.043 ns, between the top phase and lane 3 at the slow corner,
+and 9.186 ns at the fast corner (run 105).
 
 A pattern is applied as follows.
 
@@ -611,7 +624,7 @@ March C- runs through the BIST port of every SRAM, port A first, at the
 clk_core period, with one engine in each lane and one for the two reorder
 SRAMs. A run takes 5,120 to 5,152 clk_core cycles (specification, "MBIST"),
 and the gate-level run of the final netlists took 5,138 cycles, 38.5 us at
-7.5 ns (run 96).
+7.5 ns (run 105).
 
 1. With test_mode and scan_en low, clk_core and clk_vid running and every
    reset released, stop the descriptor traffic and wait until STATUS.busy is
@@ -696,8 +709,8 @@ files count from a register near the mean clock arrival, which a sign-off
 procedure finds on the routed clock tree. In the hand-off files each such
 call is replaced by the register that it picks on the final database (table
 under "Insertion delay"), so they read in any SDC timer. The read-back of
-run 96 gives sign-off's worst setup and hold slack of every mode and corner
-within 10.0 ps at the lane and 2.1 ps at the top (20.5 ps in release 1.4),
+run 105 gives sign-off's worst setup and hold slack of every mode and corner
+within 10.0 ps at the lane and 8.4 ps at the top (2.1 ps in release 1.5),
 because the hand-off files fix each reference register once and sign-off
 picks it again at each corner.
 
@@ -735,8 +748,8 @@ responses are always OKAY, and they are listed as such. ``make
 handoff-faults`` gives the check a model in which the hold of s_axil_wvalid
 is 0.1 ns longer, and the check rejects it.
 
-In the release run (run 96) the check passed, with 848 slacks compared and
-the largest difference +0.035 ns (scan_in[0] hold at the slow corner).
+In the release run (run 105) the check passed, with 848 slacks compared and
+the largest difference -0.026 ns (s_axil_wvalid hold at the slow corner).
 On the release 1.2 databases of runs 61 and 62 it passed with the largest
 difference +0.023 ns (runs/r20_parent_timing.rst), and the table, from those
 databases, gives the s_axil_* ports of least slack and of largest difference
@@ -937,10 +950,10 @@ Limit                            Figure                                        S
 ================================ ============================================= =================
 1:1 raster rate                  the video rate is held up to a frame-store    doc/interface.rst
                                  read latency of 16 cycles only
-cell count                       108,580 placed (4 x 22,544 + 18,404) against  runs 94, 95
+cell count                       109,124 placed (4 x 22,544 + 18,948) against  runs 103, 104
                                  the requirement's estimate of about 76,500.
                                  In synthesis 18,159 a lane against 16,000,
-                                 and 13,478 for the top's own logic against
+                                 and 13,476 for the top's own logic against
                                  12,500
 sustained 1x1 and 2x1 traffic    4 pixels per 12 cycles a lane (44.4           start_rates run,
                                  Mpixel/s), limited by the 4-entry output      commit 1fd18f8
@@ -954,10 +967,10 @@ load on clk_axil                 the timing model's s_axil_* arcs hold for     r
 
 The raster run of the testbench measures 0.751 fill beats a pixel at 1:1 and
 3.401 at 2.6:1, against 0.75 and at least 1.69 planned, and 88.58 Mpixel/s
-at 1:1 with a frame-store read latency of 8 cycles (run 95). Beyond 16
+at 1:1 with a frame-store read latency of 8 cycles (run 104). Beyond 16
 cycles a 1:1 raster frame may fall below the video rate, and every pixel
 stays correct. The budgeted workload of about 7 subsamples a pixel hits in
-the caches and reaches 76.19 Mpixel/s (run 95).
+the caches and reaches 76.19 Mpixel/s (run 104).
 
 The specification plans each level at its synthesized size
 (doc/specification.rst, "Planned size"). The block's size is set by its
@@ -982,8 +995,8 @@ The generated tables are rebuilt from a build folder (here BUILD) that holds
 the hand-off views, the sign-off output and the final netlists and
 parasitics of both levels, after ``make signoff``. The views, the sign-off
 output and the top's database lie in BUILD/handoff, BUILD/signoff/ornel_pf
-and BUILD/ornel_pf. The tables above were rebuilt from the build of runs 94
-to 96. Each command prints reStructuredText tables.
+and BUILD/ornel_pf. The tables above were rebuilt from the build of runs 103
+to 105. Each command prints reStructuredText tables.
 
 ::
 

@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Ornel-PF is commit 3cc9381. It lays the top out again from the release 1.5 sources with a
+new supply ring, whose rails broke the kit's TopMetal2 space beside wide lines (TM2.bR), and adds a deck
+of the project's own for that rule to the top's sign-off and a testbench sequence that times STATUS
+against a pixel's accept. The RTL and the lane are those of release 1.5.
+
+``make signoff`` on a clean checkout of commit 3cc9381, with an empty build folder and 8 threads, gave
+``SIGNOFF PASS ornel_lane`` and ``SIGNOFF PASS ornel_pf``, with every project check passing, the reset
+sweeps passing on the final netlists with their delays, and the hand-off views written and read back
+(runs 103 to 105, ``runs/r28_topmetal2_space.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+=====================================  ================================================================
+Change                                 Reason and gain
+=====================================  ================================================================
+supply ring (flow/ornel_pf/setup.tcl)  rails 15 um wide and 5 um apart, where 16.5 um rails 2.5 um
+                                       apart broke TM2.bR along the south and north sides; the ring
+                                       still fills 2 to 37 um from the die edge
+supply taps (signoff/ornel_pf.toml)    on the rails' centre lines, 9.5 um (VDD) and 29.5 um (VSS)
+                                       from the die edge, with the pins of the abstract
+TopMetal2 deck                         ``signoff/decks/topmetal2_wide_space.drc`` checks TM2.bR in the
+(signoff/decks)                        top's sign-off, because the kit's deck does not report two wide
+                                       lines side by side; on the release 1.5 top it reports both gaps
+                                       of the ring (run 101)
+STATUS timing (tb/ornel_tb.sv)         the smoke run reads STATUS at clk_core offsets -1 to 7 from a
+                                       pixel's accept over both clk_axil phases, so a status register
+                                       that loads at the rising clk_axil edges now fails a run; it is
+                                       planted as status_phase in ``make bench-faults``
+=====================================  ================================================================
+
+Figures
+~~~~~~~
+
+=========================================  =====================  =====================
+Figure                                     Release 1.5            Release 1.6
+=========================================  =====================  =====================
+top setup, every mode and corner           +0.495 ns (run 95)     +0.424 ns (run 104)
+top hold, every mode and corner            +0.069 ns (run 95)     +0.056 ns (run 104)
+top setup at placement, slow corner        +0.660 ns              +0.688 ns
+top placed cells                           18,404                 18,948
+top hold buffers                           0.60%                  0.81%
+top chains                                 518 to 521             518 to 521
+shift edge separation, slow and fast       8.332 and 9.304 ns     8.043 and 9.186 ns
+top static IR, workload, peak, shift       0.340, 0.505, 0.638%   0.406, 0.545, 0.716%
+top power, workload                        158.6 mW               157.8 mW
+parent timing, largest difference          +0.035 ns              -0.026 ns
+mutants, top, all and control              28/30, 19/20           28/30, 19/20
+bench figures                              as release 1.3         as release 1.3
+=========================================  =====================  =====================
+
+The narrower rails raise the top's static drop under the shift load to 0.716% on VDD, within the 0.8%
+limit. The lane's figures and its final database are those of release 1.5.
+
+Open
+~~~~
+
+The open items of release 1.5 stay open. The block holds 109,124 placed cells against the estimate of
+about 76,500.
+
 Release 1.5
 -----------
 

@@ -997,7 +997,7 @@ TopMetal2 straps join the lanes' TopMetal1 pins.
 =========================  ==========  ==========  ==============
 Grid element               Layer       Width (um)  Pitch (um)
 =========================  ==========  ==========  ==============
-ring, each rail            TopMetal1,  16.5        2.5 apart
+ring, each rail            TopMetal1,  15          5 apart
                            TopMetal2
 straps across the die      TopMetal2   12          40
 straps in the spine        TopMetal1   8           60
@@ -1009,7 +1009,11 @@ straps free for signals.
 
 The ring fills the 40 um between the die edge and the lanes, because the
 lanes' lower halves draw their current along its east and west sides from
-taps 1,100 um above the south band. The TopMetal2 straps cover about 60% of
+taps 1,100 um above the south band. Its rails stand 5 um apart, the kit's
+TopMetal2 space beside a line wider than 5 um over a run longer than 50 um
+(TM2.bR). The kit's deck does not report two wide lines closer than that, so
+the top's sign-off also runs the project's own deck for this rule
+(``signoff/decks/topmetal2_wide_space.drc``). The TopMetal2 straps cover about 60% of
 the die, below the kit's density limit, and join every lane supply strap they
 cross with six vias. The lanes take 139.4 mA of the 157.6 mA per rail at the
 workload power.
@@ -1620,6 +1624,20 @@ the core with no clock edge. The run sends traffic in capture mode and applies
 eight 1 ns pulses, each zero to three clk_test cycles after a frame-store
 request. After each pulse fs_req_valid must stay low for 40 cycles while no
 descriptor is sent, as after any core reset.
+
+**STATUS timing** (smoke run, after underrun_clear). A STATUS read returns
+the values that the core held in the clk_core cycle before the one that ends
+with the read address transfer, and busy follows its condition by one
+clk_core cycle (``doc/interface.rst``). One pixel on a tile not read before
+is held on its fill, so it stays accepted and not committed until after the
+read. The read's address transfer ends at a fixed clk_axil edge, and the
+descriptor's gap moves the accept edge from one clk_core edge after the read
+to seven before it, over both clk_axil phases. Each read must return busy
+from three edges after the accept on and 0 before. A missed offset, or a
+pixel that is not held on its fill, fails the run. The sequence catches a
+status register that loads at the clk_core edges at which clk_axil rises, the
+condition of its load in ``rtl/top/ornel_pf.sv`` inverted, which every other
+run passes. ``make bench-faults`` plants that change as status_phase.
 
 **Demand claim and release** (``make formal``). A demand claim also takes a
 slot that is released in the same cycle. A PDR proof on the tag stage and the

@@ -111,6 +111,11 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 98   895bc16    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 99   3071aa8    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
 100  d87a390    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r27_reset_assertion`_
+101  6f54303    ornel_pf   sign-off, drc   n/a       n/a     n/a          n/a        2        350,876 um2  `r28_topmetal2_space`_
+102  5031b5f    ornel_pf   routed, own      +0.155    0       +0.037       0          0        354,387 um2  `r28_topmetal2_space`_
+103  3cc9381    ornel_lane sign-off, whole +0.639    0       +0.051       0          0        401,017 um2  `r28_topmetal2_space`_
+104  3cc9381    ornel_pf   sign-off, whole +0.424    0       +0.056       0          0        354,387 um2  `r28_topmetal2_space`_
+105  3cc9381    both       own checks      n/a       n/a     n/a          0          n/a      n/a          `r28_topmetal2_space`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -140,6 +145,7 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 .. _r25_shift_phase: r25_shift_phase.rst
 .. _r26_eco: r26_eco.rst
 .. _r27_reset_assertion: r27_reset_assertion.rst
+.. _r28_topmetal2_space: r28_topmetal2_space.rst
 
 Run 33 used commit 8dec4c1 with a lane outline 876 um wide, which was not committed. The flow's own
 runs 36 and 37 give the final report's slack over every mode and corner (run 36's total was not kept),
@@ -184,6 +190,12 @@ fault as one on which the underrun_clear run must pass and records the release, 
 script on commit 3071aa8, which corrects two reset statements of the specification and interface, and
 run 100 the same on commit d87a390, whose bench checks build the testbench through one macro. The other
 later commits change documents and records only.
+
+Runs 101 to 105 are those of release 1.6, the top laid out again with the new supply ring. Run 101 is the
+sign-off's drc check of commit 6f54303, with the project's TopMetal2 deck, on a rebuild of the release 1.5
+top, which fails with the deck's two markers (its DRC column counts them), and run 102 the top flow of
+commit 5031b5f with the new ring, whose figures are the flow's own. Runs 103 to 105 are the release run of
+commit 3cc9381.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

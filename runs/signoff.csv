@@ -32,19 +32,19 @@ ornel_pf,bench_raster_mpix_s_1_to_1_latency_16,76.3
 ornel_pf,bench_raster_port_limit_mpix_s_1_to_1,177.7
 ornel_pf,bench_raster_port_limit_mpix_s_2_6_to_1,39.2
 ornel_pf,bench_underrun_clear_read_cycles,5
-ornel_pf,cell_area_um2,350876
+ornel_pf,cell_area_um2,354387
 ornel_pf,core_area_um2,6.44576e+06
 ornel_pf,die_area_um2,6.77349e+06
-ornel_pf,excepted_endpoints,3032
+ornel_pf,excepted_endpoints,3036
 ornel_pf,exceptions,30
-ornel_pf,hold_slack_ns,0.068552
+ornel_pf,hold_slack_ns,0.056427
 ornel_pf,max_delays_ns,17.5
 ornel_pf,period_ns,7.5
-ornel_pf,power_mw,158.63
-ornel_pf,setup_slack_ns,0.495093
+ornel_pf,power_mw,157.819
+ornel_pf,setup_slack_ns,0.424116
 ornel_pf,synth_cells,13476
 ornel_pf,timed_endpoints,34603
-ornel_pf,wire_length_um,2.42372e+06
+ornel_pf,wire_length_um,2.41121e+06
 ornel_pf_eco,bench_hit_latency_cycles,20
 ornel_pf_eco,bench_mean_subsamples,7.001
 ornel_pf_eco,bench_output_mpix_s,76.19
