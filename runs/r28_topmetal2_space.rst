@@ -98,6 +98,19 @@ The rails lost 9% of their width, and the drop under the shift load rose to 0.71
 limit of 0.8%. The worst workload drop
 moved to the west end of the south band (VDD 0.406% at the west reorder SRAM's capture registers).
 
+Run 106: the landing script
+---------------------------
+
+Run 106, the landing script on commit f55658c with an empty HOME on a clean clone and nothing else
+running, passed in 17.1 minutes: the top's function checks with half of the caught faults took 1,027 s,
+the lane's with the other half and the equivalent fault 956 s, the unit group 592 s and the layout group
+808 s, which builds and runs the new planted fault status_phase beside start_room and bank_data (590 to
+645 s in runs 98 to 100)::
+
+   BENCH FAIL at 3903.750 ns: STATUS reads 00000001 at 2 clk_core edges after the accept at a rising clk_axil
+     edge, want 00000000
+   planted fault status_phase: caught by run status_timing
+
 Not run: the kit's recommended rules other than TM2.bR on release 1.6, since the design has no MIM
 capacitor, pad or npn transistor. The smoke run was not repeated with per-bit delays, and the STATUS
 sequence times only the rise of busy; ERROR.SEQ and MBIST pass the same status register and are not timed.
