@@ -196,7 +196,8 @@ Runs 101 to 105 are those of release 1.6, the top laid out again with the new su
 sign-off's drc check of commit 6f54303, with the project's TopMetal2 deck, on a rebuild of the release 1.5
 top, which fails with the deck's two markers (its DRC column counts them), and run 102 the top flow of
 commit 5031b5f with the new ring, whose figures are the flow's own. Runs 103 to 105 are the release run of
-commit 3cc9381, and run 106 the landing script on commit f55658c, which records it.
+commit 3cc9381, and run 106 the landing script on commit f55658c, which records it. A later commit takes
+the STATUS sequence's accept time from the pixel's own entry in the testbench, with the same checks.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

@@ -286,7 +286,6 @@ module ornel_tb;
   int stale_count = 0;
   realtime core_reset_time = 0.0;
   int accepted_count = 0;
-  realtime last_accept_time = 0.0;
   int output_count = 0;
   int subsample_total = 0;
   realtime output_times[$];
@@ -354,7 +353,6 @@ module ornel_tb;
     end
     entry.seq = next_seq;
     entry.accept_time = $realtime;
-    last_accept_time = $realtime;
     expected.push_back(entry);
     next_seq = next_seq + 1'b1;
     accepted_count++;
@@ -1455,10 +1453,10 @@ module ornel_tb;
         @(posedge clk_core);
         waited++;
       end
-      offset = $rtoi($floor((read_address_time - last_accept_time) / core_period + 0.5));
       if (fill_count == fills_before || beat_count != beats_before) begin
         fail($sformatf("status timing: the pixel of gap %0d was not held on a fill, so its read is not judged", gap));
       end else begin
+        offset = $rtoi($floor((read_address_time - expected[$].accept_time) / core_period + 0.5));
         reads[offset]++;
         want = 32'(offset >= STATUS_BUSY_EDGES);
         if (offset % 2 == 0) phase = "rising";
