@@ -117,6 +117,8 @@ Run  Commit     Level      Stage reached   WNS (ns)  TNS     Hold (ns)    Overfl
 104  3cc9381    ornel_pf   sign-off, whole +0.424    0       +0.056       0          0        354,387 um2  `r28_topmetal2_space`_
 105  3cc9381    both       own checks      n/a       n/a     n/a          0          n/a      n/a          `r28_topmetal2_space`_
 106  f55658c    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r28_topmetal2_space`_
+107  af6513f    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r28_topmetal2_space`_
+108  af6513f    both       landing checks  n/a       n/a     n/a          n/a        n/a      n/a          `r28_topmetal2_space`_
 ==== ========== ========== =============== ========= ======= ============ ========== ======== ============ ====================
 
 .. _r01_cell_count: r01_cell_count.rst
@@ -197,7 +199,9 @@ sign-off's drc check of commit 6f54303, with the project's TopMetal2 deck, on a 
 top, which fails with the deck's two markers (its DRC column counts them), and run 102 the top flow of
 commit 5031b5f with the new ring, whose figures are the flow's own. Runs 103 to 105 are the release run of
 commit 3cc9381, and run 106 the landing script on commit f55658c, which records it. A later commit takes
-the STATUS sequence's accept time from the pixel's own entry in the testbench, with the same checks.
+the STATUS sequence's accept time from the pixel's own entry in the testbench, with the same checks, and
+runs 107 and 108 are the landing script on commit af6513f: run 107 failed in the sign-off command's own
+mutant proof, and run 108 passed.
 
 Runs 30 and 31 wrote ``runs/signoff.csv``, the sign-off command's record of each level's main figures
 (``signoff run --record``, called by ``make signoff``), which later whole runs are compared with.

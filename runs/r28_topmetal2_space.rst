@@ -111,6 +111,19 @@ the lane's with the other half and the equivalent fault 956 s, the unit group 59
      edge, want 00000000
    planted fault status_phase: caught by run status_timing
 
+Runs 107 and 108, the landing script on commit af6513f (the STATUS sequence's accept time taken from the
+pixel's entry in the expected queue, and its scope listed in tb/pending), each on a clean clone with an
+empty HOME. Run 107 failed after 887 s in the lane's function group, where the sign-off command's mutant
+check stopped on an error of its own while it cleared a proof file::
+
+   ERROR mutants      0 of 1 items passed, 395 s
+           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+
+Its build folder had held the start of an earlier landing run on the previous commit, which was stopped a
+minute in, and processes of that run may have outlived the stop in the same folder; the cause was not
+established. Run 108 on a new build folder, with nothing else running, passed in 17.5 minutes (1,048 s,
+963 s, 595 s and 834 s), with both levels' mutant checks and the planted fault status_phase passing.
+
 Not run: the kit's recommended rules other than TM2.bR on release 1.6, since the design has no MIM
 capacitor, pad or npn transistor. The smoke run was not repeated with per-bit delays, and the STATUS
 sequence times only the rise of busy; ERROR.SEQ and MBIST pass the same status register and are not timed.
